@@ -1,0 +1,206 @@
+Goosander-QRD interface
+=======================
+
+This document specifies everything that can be seen at the ports of ``qrd``: the
+signals, the packet formats, the handshakes, reset, malformed input and every case
+in which two requests meet on one resource. It is complete enough to write a
+testbench from, together with the algorithm in ``specification.rst``.
+
+Ports
+-----
+
+Every port is synchronous to the rising edge of ``core_clk``.
+
+============================  =====  =====  ==================================================
+Port                          Dir    Width  Use
+============================  =====  =====  ==================================================
+``core_clk``                  in     1      Clock, 940 ps in functional mode, 10 ns in scan shift
+``core_rst_n``                in     1      Synchronous reset, active low
+``s_axis_tdata``              in     64     Input stream data
+``s_axis_tvalid``             in     1      Input stream valid
+``s_axis_tready``             out    1      Input stream ready
+``s_axis_tlast``              in     1      Last beat of an input packet
+``s_axis_tuser``              in     1      Marks a configuration beat
+``m_axis_tdata``              out    64     Output stream data
+``m_axis_tvalid``             out    1      Output stream valid
+``m_axis_tready``             in     1      Output stream ready
+``m_axis_tlast``              out    1      Last beat of an output packet (the trailer)
+``m_axis_tuser``              out    1      First beat of an output packet
+``scan_en``                   in     1      Scan enable, held low in functional mode
+``scan_in``                   in     8      Scan chain inputs
+``scan_out``                  out    8      Scan chain outputs, low in the RTL
+============================  =====  =====  ==================================================
+
+Both streams follow AXI4-Stream. A beat transfers on a rising edge at which
+``tvalid`` and ``tready`` are both high. Once ``m_axis_tvalid`` is high, it stays
+high and ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` stay unchanged until
+the beat transfers, except at reset. ``s_axis_tready`` and ``m_axis_tvalid`` come
+straight from flip-flops, and neither depends combinationally on any input.
+
+Number format
+-------------
+
+Every value on the streams is Q4.12: a 16-bit two's complement number with four
+integer bits (sign included) and twelve fraction bits, so 1.0 is ``16'h1000`` and the
+range is -8.0 to 8.0 - 2^-12. A complex value takes 32 bits as ``{im[15:0], re[15:0]}``.
+
+Input stream
+------------
+
+A packet is the sequence of beats up to and including a beat with ``s_axis_tlast``
+high. The first beat after reset, or after a beat with ``tlast``, starts a new packet.
+Two kinds of packet are well formed.
+
+Channel estimate
+  Eight beats with ``s_axis_tuser`` low on every beat and ``s_axis_tlast`` high on the
+  eighth beat only. The estimate is the 4x4 complex channel matrix H, row-major, two
+  entries a beat. Beat b (0 to 7) carries H[b/2][2(b%2)] in bits [31:0] and
+  H[b/2][2(b%2)+1] in bits [63:32]. Rows are indexed by receive antenna and columns
+  by layer (transmit antenna), both from 0.
+
+Configuration beat
+  A single beat with ``s_axis_tuser`` and ``s_axis_tlast`` both high.
+
+  ========  ===================  ===========================================================
+  Bits      Field                Meaning
+  ========  ===================  ===========================================================
+  [15:0]    ``sqrt_alpha``       square root of the noise term, Q4.12, positive
+  [31:16]   ``tone_count``       estimates in the burst, unsigned; 0 gives no end-of-burst flag
+  [63:32]   reserved             ignored
+  ========  ===================  ===========================================================
+
+A configuration beat applies to every estimate that follows it on the stream, up to
+the next configuration beat. Until the first configuration beat after reset,
+``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. Every channel row must satisfy
+|H_i| < 8, where |H_i| is the Euclidean norm of row i. A larger row saturates a
+leader as the reference model does, and the result is then not an MMSE factor.
+
+Every well-formed estimate gets the next sequence number, from 0 after reset,
+16 bits wide and wrapping. The estimate that is the ``tone_count``-th after the
+configuration beat in force (counting from 1) carries the end-of-burst flag.
+
+Malformed packets
+  Any other packet is malformed: a ``tuser`` beat without ``tlast``, an estimate with
+  fewer or more than eight beats, or a packet whose first beat has ``tuser`` low and
+  a later beat has it high. A malformed packet is accepted beat by beat and then
+  dropped whole. It gets no sequence number, changes no configuration and counts
+  once in the dropped-packet count of the trailer.
+
+Output stream
+-------------
+
+Each well-formed estimate gives one packet of 14 beats, in sequence order.
+``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 13.
+
+The packet carries the normalized factor F (upper triangular in detection order),
+the unitary factor Qa and the detection order, all as defined in
+``specification.rst``. Let the detection order be the layers s1, s2, s3, s4, where
+s1 is detected first. Row t (1 to 4) of the triangle is row s(5-t) of F, from column
+t to column 4, so the triangle's first row is the layer detected last.
+
+======  =================================================================
+Beat    Bits [31:0] and bits [63:32]
+======  =================================================================
+0       F[s4][1], F[s4][2]
+1       F[s4][3], F[s4][4]
+2       F[s3][2], F[s3][3]
+3       F[s3][4], F[s2][3]
+4       F[s2][4], F[s1][4]
+5 - 12  Qa column-major: beat 5 + 2(j-1) + m carries Qa[2m+1][j], Qa[2m+2][j]
+13      trailer
+======  =================================================================
+
+Rows and columns of F and Qa are numbered from 1 here (rows of F by layer, rows of Qa
+by receive antenna, columns by triangle column). Beat 5 is therefore
+``{Qa[2][1], Qa[1][1]}`` and beat 12 is ``{Qa[4][4], Qa[3][4]}``. The diagonal entries
+F[s4][1], F[s3][2], F[s2][3] and F[s1][4] are real and not negative, so their imaginary
+halves are zero.
+
+The trailer holds:
+
+========  ====================  ======================================================
+Bits      Field                 Meaning
+========  ====================  ======================================================
+[1:0]     ``layer_first``       s1, the layer detected first (0 to 3)
+[3:2]     ``layer_second``      s2
+[5:4]     ``layer_third``       s3
+[7:6]     ``layer_last``        s4
+[8]       ``end_of_burst``      the estimate was the last of its burst
+[15:9]    reserved              zero
+[31:16]   ``sequence``          sequence number of the estimate
+[47:32]   ``dropped``           malformed packets dropped since the previous trailer,
+                                saturating at 65535
+[63:48]   reserved              zero
+========  ====================  ======================================================
+
+The dropped-packet count is taken when the trailer is built, near the end of the
+decomposition. A packet dropped in the same cycle counts toward the next trailer, so
+the split of drops between trailers is not fixed. Once input has stopped and the last
+packet has left, the counts of all trailers add up to the number of malformed
+packets.
+
+Throughput and latency
+----------------------
+
+A decomposition starts only at the boundary of a 96-cycle frame, when a whole
+estimate waits and the output memories have room. With estimates arriving at least
+every 96 cycles and ``m_axis_tready`` high, one packet leaves every 96 cycles. A
+packet leaves between about 360 and 500 cycles after the last beat of its estimate.
+The testbench figure ``cycles_per_decomposition`` is the number of cycles between the
+first and the last trailer transfers of a sustained workload, divided by the number
+of packets less one.
+
+Reset
+-----
+
+``core_rst_n`` is sampled at the rising edge of ``core_clk``. The block has a single
+clock domain, so this reset always resets the whole block.
+
+- At the first edge at which ``core_rst_n`` is low, ``s_axis_tready`` and
+  ``m_axis_tvalid`` go low. No beat transfers at that edge or while reset lasts.
+- Reset discards every queued estimate, the configuration FIFO and the configuration
+  in force, every decomposition in flight and every packet not yet transferred. A
+  packet whose transfer was under way is cut short, and its remaining beats are lost.
+  The sequence number and the dropped-packet count return to zero, and a packet
+  under way on the input stream is forgotten, so the next beat starts a new packet.
+- The first edge at which ``core_rst_n`` is high ends reset. ``s_axis_tready`` rises
+  within two cycles. A beat presented in the first cycle after reset is held by its
+  source, as AXI4-Stream requires, and is accepted when ``s_axis_tready`` rises.
+  ``m_axis_tready`` may be high in the first cycle after reset, and ``m_axis_tvalid``
+  stays low until a new packet is ready.
+
+Requests that meet
+------------------
+
+==================================================  =========================================================
+Case                                                Outcome
+==================================================  =========================================================
+Configuration FIFO full (two entries waiting)       The third configuration beat waits with ``s_axis_tready``
+                                                    low, and so do the beats behind it. It enters as soon as
+                                                    a decomposition reaches the second entry's estimate.
+Configuration beat with no estimate since the       The new beat takes the place of the newest entry, which
+previous one                                        would apply to no estimate.
+Input memories full (32 estimates stored)           ``s_axis_tready`` goes low at the start of the next
+                                                    estimate until a decomposition releases one. No beat is
+                                                    lost.
+Output memories full                                No decomposition starts until a packet slot is free.
+                                                    Estimates wait, and ``s_axis_tready`` drops once the
+                                                    input memories fill.
+``m_axis_tready`` low                               The beat is held. Packets queue in the output memories.
+A malformed packet between estimates                Dropped as above. The estimates around it keep
+                                                    consecutive sequence numbers.
+Reset during traffic                                As in Reset. Nothing transfers during reset.
+==================================================  =========================================================
+
+``s_axis_tready`` may also drop for a cycle or two while the input buffer passes a
+configuration beat, and a source must not depend on its timing. Packets always
+leave in sequence order, whatever the backpressure.
+
+Scan
+----
+
+In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The RTL drives
+``scan_out`` low. Scan insertion after synthesis stitches eight chains from
+``scan_in[k]`` to ``scan_out[k]``. In shift mode (``scan_en`` high, 10 ns clock)
+each chain shifts by one flip-flop a cycle. The chains use flip-flops with an inverted
+output, so a chain may invert the shifted data.
