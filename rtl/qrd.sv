@@ -1,6 +1,8 @@
 // Square-root MMSE QR preprocessor
 
-module qrd #(
+module qrd
+  import qrd_program_pkg::*;
+#(
   parameter int LANES = 3
 ) (
   input  logic        core_clk,
@@ -103,7 +105,7 @@ module qrd #(
   logic [3:0][63:0] column_write_data;
   logic [3:0][63:0] column_write_mask;
   logic [3:0][1:0]  column_write_half;
-  logic [3:0][1:0][3:0] column_write_source;
+  logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source;
 
   qrd_sram_1r1w #(.DEPTH(64)) u_col_mem0 (
     .clk           (core_clk),
@@ -190,11 +192,11 @@ module qrd #(
   logic                  mac_h_half;
   logic                  mac_one;
   logic                  mac_in_memory;
-  logic [7:0][5:0]       file_read_address;
-  logic [7:0][31:0]      file_read_data;
+  logic [2*LANES+1:0][5:0]  file_read_address;
+  logic [2*LANES+1:0][31:0] file_read_data;
   logic [3:0]            file_write_enable;
   logic [3:0][5:0]       file_write_address;
-  logic [3:0][2:0]       file_write_source;
+  logic [3:0][DATA_WIDTH-1:0] file_write_source;
   logic [3:0][31:0]      file_write_data;
   logic [LANES-1:0]      lane_valid;
   logic [LANES-1:0][1:0] lane_tag;
@@ -320,7 +322,7 @@ module qrd #(
   );
 
   // register file
-  qrd_regfile u_regfile (
+  qrd_regfile #(.READ_PORTS(2 * LANES + 2)) u_regfile (
     .clk           (core_clk),
     .scan_en       (scan_en),
     .force_on      (reset),

@@ -1,6 +1,8 @@
 // Operand and write-back routing
 
-module qrd_route #(
+module qrd_route
+  import qrd_program_pkg::*;
+#(
   parameter int LANES = 3
 ) (
   input  logic                        clk,
@@ -12,15 +14,15 @@ module qrd_route #(
   input  logic [31:0]                 mac_result,
   input  logic [15:0]                 magnitude,
 
-  input  logic [7:0][31:0]            file_read_data,
+  input  logic [2*LANES+1:0][31:0]    file_read_data,
   input  logic [3:0][63:0]            column_read_data,
   input  logic [1:0][63:0]            in_read_data,
 
-  input  logic [3:0][2:0]             file_write_source,
+  input  logic [3:0][DATA_WIDTH-1:0]  file_write_source,
   output logic [3:0][31:0]            file_write_data,
 
   input  logic [3:0][1:0]             column_write_half,
-  input  logic [3:0][1:0][3:0]        column_write_source,
+  input  logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source,
   output logic [3:0][63:0]            column_write_data,
   output logic [3:0][63:0]            column_write_mask,
 
@@ -52,24 +54,28 @@ module qrd_route #(
   localparam logic [1:0] FROM_MEMORY = 2'd1;
   localparam logic [1:0] FROM_ANGLE = 2'd2;
 
+  localparam int MAC_PORT = 2 * LANES;
+  localparam int ANGLE_PORT = 2 * LANES + 1;
+  localparam int SOURCES = 1 << DATA_WIDTH;
+
   // results that can be written back
-  logic [15:0][31:0] results;
+  logic [SOURCES-1:0][31:0] results;
 
   always_comb begin
     results = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       results[2*lane] = lane_result0[lane];
       results[2*lane+1] = lane_result1[lane];
-      results[8+2*lane] = lane_delayed0[lane];
-      results[8+2*lane+1] = lane_delayed1[lane];
+      results[DATA_DELAYED+2*lane] = lane_delayed0[lane];
+      results[DATA_DELAYED+2*lane+1] = lane_delayed1[lane];
     end
-    results[6] = mac_result;
-    results[7] = {16'd0, magnitude};
+    results[DATA_MAC] = mac_result;
+    results[DATA_ANGLE] = {16'd0, magnitude};
   end
 
   // register file write data
   for (genvar port = 0; port < 4; port++) begin : g_file_write
-    assign file_write_data[port] = results[{1'b0, file_write_source[port]}];
+    assign file_write_data[port] = results[file_write_source[port]];
   end
 
   // column memory write data and mask
@@ -84,14 +90,14 @@ module qrd_route #(
   logic [63:0] in_word;
   assign in_word = in_read_data[mac_in_memory];
   assign mac_a = mac_h_half ? in_word[63:32] : in_word[31:0];
-  assign mac_c = mac_one ? {16'd0, 16'h1000} : file_read_data[6];
+  assign mac_c = mac_one ? {16'd0, 16'h1000} : file_read_data[MAC_PORT];
 
   // angle unit operands
   function automatic logic [31:0] angle_value(input logic [1:0] source, input logic [1:0] memory, input logic half);
     logic [63:0] word;
     word = column_read_data[memory];
     case (source)
-      FROM_PORT: return file_read_data[7];
+      FROM_PORT: return file_read_data[ANGLE_PORT];
       FROM_MEMORY: return half ? word[63:32] : word[31:0];
       FROM_ANGLE: return {16'd0, magnitude};
       default: return mac_result;

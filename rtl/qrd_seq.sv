@@ -32,17 +32,17 @@ module qrd_seq
   output logic                   mac_one,
   output logic                   mac_in_memory,
 
-  output logic [7:0][5:0]        file_read_address,
+  output logic [2*LANES+1:0][5:0] file_read_address,
   output logic [3:0]             file_write_enable,
   output logic [3:0][5:0]        file_write_address,
-  output logic [3:0][2:0]        file_write_source,
+  output logic [3:0][DATA_WIDTH-1:0] file_write_source,
 
   output logic [3:0]             column_read_enable,
   output logic [3:0][5:0]        column_read_address,
   output logic [3:0]             column_write_enable,
   output logic [3:0][5:0]        column_write_address,
   output logic [3:0][1:0]        column_write_half,
-  output logic [3:0][1:0][3:0]   column_write_source,
+  output logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source,
 
   output logic [LANES-1:0]       lane_valid,
   output logic [LANES-1:0][1:0]  lane_tag,
@@ -227,7 +227,7 @@ module qrd_seq
   end
 
   // register file reads and writes
-  for (genvar port = 0; port < 8; port++) begin : g_file_read
+  for (genvar port = 0; port < 2 * LANES + 2; port++) begin : g_file_read
     logic [FILE_READ_WIDTH-1:0] row;
     logic [2:0] slot;
     assign row = FILE_READ[port][cycle];
@@ -251,7 +251,7 @@ module qrd_seq
       file_write_enable[port] <= row[FILE_WRITE_VALID] && context_active[slot] && !reset;
       file_write_address[port] <= file_address(slot, row[FILE_WRITE_LEADER], row[FILE_WRITE_ROW +: 2],
                                                row[FILE_WRITE_COLUMN +: 2]);
-      file_write_source[port] <= row[FILE_WRITE_DATA +: 3];
+      file_write_source[port] <= row[FILE_WRITE_DATA +: DATA_WIDTH];
     end
   end
 
@@ -262,7 +262,7 @@ module qrd_seq
     logic [MEM_WRITE_WIDTH-1:0] write_row;
     logic [2:0] write_context;
     logic [1:0] half_enable;
-    logic [1:0][3:0] half_source;
+    logic [1:0][DATA_WIDTH-1:0] half_source;
     assign read_row = MEM_READ[memory][cycle];
     assign read_context = context_of(read_row[MEM_READ_PHASE +: 3]);
     assign write_row = MEM_WRITE[memory][cycle];
@@ -279,11 +279,11 @@ module qrd_seq
       half_source = '0;
       if (write_row[MEM_WRITE_PART_VALID0]) begin
         half_enable[first_half] = 1'b1;
-        half_source[first_half] = write_row[MEM_WRITE_DATA0 +: 4];
+        half_source[first_half] = write_row[MEM_WRITE_DATA0 +: DATA_WIDTH];
       end
       if (write_row[MEM_WRITE_PART_VALID1]) begin
         half_enable[second_half] = 1'b1;
-        half_source[second_half] = write_row[MEM_WRITE_DATA1 +: 4];
+        half_source[second_half] = write_row[MEM_WRITE_DATA1 +: DATA_WIDTH];
       end
     end
 

@@ -7,6 +7,7 @@ for scripts/check_schedule.py."""
 
 import argparse
 import hashlib
+import itertools
 import random
 import sys
 
@@ -23,10 +24,13 @@ OUT_WORDS = 14
 
 # operand and source codes shared with the RTL
 SOURCE_FILE, SOURCE_MEMORY, SOURCE_ZERO, SOURCE_ONE, SOURCE_MINUS_ONE = range(5)
-DATA_LANE = 0          # lane L result s is code 2L + s
-DATA_MAC = 6
-DATA_ANGLE = 7
-DATA_LANE_DELAYED = 8  # lane L result s, one cycle later, is code 8 + 2L + s
+# write-back data codes: lane L result s is 2L + s, then the MAC and the angle unit,
+# then the lane results one cycle later
+DATA_LANE = 0
+DATA_MAC = 2 * LANES
+DATA_ANGLE = 2 * LANES + 1
+DATA_LANE_DELAYED = 2 * LANES + 2
+DATA_WIDTH = (4 * LANES + 1).bit_length()
 SOURCE_LATCH = 5       # upper half of the word read for the row before
 
 # tree of the row updates and of each re-triangularization step: (keep, zero)
@@ -237,7 +241,7 @@ class Decomposition:
                 p.read(operand, use, op)
             else:
                 fields["operand"] = "file"
-                p.control(use, "file_read6", **self.file_address(operand))
+                p.control(use, f"file_read{2 * LANES}", **self.file_address(operand))
                 p.read(operand, use, op)
             if h_word is not None:
                 p.take("in_read", use - 1, op)
@@ -498,7 +502,7 @@ class Decomposition:
         p = self.p
         best = None
         issue = earliest
-        subsets = [(0,), (1,), (2,), (0, 1), (0, 2), (1, 2), (0, 1, 2)]
+        subsets = [lanes for size in range(1, LANES + 1) for lanes in itertools.combinations(range(LANES), size)]
         slack = self.random.choice((0, 0, 1, 2, 3))
         while best is None:
             if issue > earliest + 600:
@@ -558,7 +562,7 @@ class Decomposition:
             if ready_time(p, name) <= time and p.free(*key) and key not in taken:
                 return "memory"
             return None
-        if ready_time(p, name) <= time and p.free("file_read7", time) and ("file_read7", time) not in taken:
+        if ready_time(p, name) <= time and p.free(f"file_read{2 * LANES + 1}", time) and (f"file_read{2 * LANES + 1}", time) not in taken:
             return "port"
         return None
 
@@ -592,7 +596,7 @@ class Decomposition:
                     if how_held is None:
                         continue
                     if how_held == "port":
-                        taken.add(("file_read7", load))
+                        taken.add((f"file_read{2 * LANES + 1}", load))
                     how_direct = self.value_source(direct, issue, taken)
                     if how_direct is None:
                         continue
@@ -628,8 +632,8 @@ class Decomposition:
         for time, name, how, role in plan:
             where = {}
             if how == "port":
-                p.take("file_read7", time, op)
-                p.control(time, "file_read7", **self.file_address(name))
+                p.take(f"file_read{2 * LANES + 1}", time, op)
+                p.control(time, f"file_read{2 * LANES + 1}", **self.file_address(name))
                 p.read(name, time, op)
             elif how == "memory":
                 memory, place = self.memory_place(name)
@@ -1015,30 +1019,51 @@ class Decomposition:
 
 COMMON = [("valid", 1), ("phase", 3)]
 HALF = [("half_position", 1), ("half", 2)]
-CHANNELS = (
-    [("mac", COMMON + [("first", 1), ("last", 1), ("h_half", 1), ("one", 1)]),
-     ("in_read", COMMON + [("word", 3)])]
-    + [(f"file_read{port}", COMMON + [("leader", 1), ("row", 2), ("column", 2)]) for port in range(8)]
-    + [(f"mem_read{memory}", COMMON + [("kind", 2), ("value", 2)]) for memory in range(4)]
-    + [(f"lane{lane}", COMMON + [("tag", 2), ("tree", 1), ("source0", 3), ("source1", 3), ("memory0", 2),
-                                 ("memory1", 2), ("half_position0", 1), ("half0", 2), ("half_position1", 1),
-                                 ("half1", 2)]) for lane in range(LANES)]
-    + [(f"lane_load{lane}", COMMON + [("tag", 2)]) for lane in range(LANES)]
-    + [("angle", COMMON + [("mode", 2), ("source", 2), ("held", 1), ("memory", 2)] + HALF),
-       ("angle_hold", COMMON + [("source", 2), ("memory", 2)] + HALF)]
-    + [(f"file_write{port}", COMMON + [("data", 3), ("leader", 1), ("row", 2), ("column", 2)])
-       for port in range(RF_WRITE_PORTS)]
-    + [(f"mem_write{memory}", COMMON + [("kind", 2), ("value", 2),
-                                        ("part_valid0", 1), ("data0", 4), ("half_position0", 1), ("half0", 2),
-                                        ("part_valid1", 1), ("data1", 4), ("half_position1", 1), ("half1", 2)])
-       for memory in range(4)]
-    + [("norm", COMMON + [("first", 1), ("memory", 2), ("position", 2)]),
-       ("order", COMMON + [("step", 2), ("position", 2), ("first", 1), ("commit", 1)])]
-    + [(f"out_capture{slot}", COMMON + [("zero", 1), ("memory", 2)] + HALF) for slot in range(2)]
-    + [("out_write", COMMON + [("beat", 4), ("trailer", 1)]),
-       ("release", COMMON),
-       ("packet_done", COMMON)]
-)
+
+
+def make_channels():
+    return (
+        [("mac", COMMON + [("first", 1), ("last", 1), ("h_half", 1), ("one", 1)]),
+         ("in_read", COMMON + [("word", 3)])]
+        + [(f"file_read{port}", COMMON + [("leader", 1), ("row", 2), ("column", 2)]) for port in range(2 * LANES + 2)]
+        + [(f"mem_read{memory}", COMMON + [("kind", 2), ("value", 2)]) for memory in range(4)]
+        + [(f"lane{lane}", COMMON + [("tag", 2), ("tree", 1), ("source0", 3), ("source1", 3), ("memory0", 2),
+                                     ("memory1", 2), ("half_position0", 1), ("half0", 2), ("half_position1", 1),
+                                     ("half1", 2)]) for lane in range(LANES)]
+        + [(f"lane_load{lane}", COMMON + [("tag", 2)]) for lane in range(LANES)]
+        + [("angle", COMMON + [("mode", 2), ("source", 2), ("held", 1), ("memory", 2)] + HALF),
+           ("angle_hold", COMMON + [("source", 2), ("memory", 2)] + HALF)]
+        + [(f"file_write{port}", COMMON + [("data", DATA_WIDTH), ("leader", 1), ("row", 2), ("column", 2)])
+           for port in range(RF_WRITE_PORTS)]
+        + [(f"mem_write{memory}", COMMON + [("kind", 2), ("value", 2),
+                                            ("part_valid0", 1), ("data0", DATA_WIDTH), ("half_position0", 1),
+                                            ("half0", 2), ("part_valid1", 1), ("data1", DATA_WIDTH),
+                                            ("half_position1", 1), ("half1", 2)])
+           for memory in range(4)]
+        + [("norm", COMMON + [("first", 1), ("memory", 2), ("position", 2)]),
+           ("order", COMMON + [("step", 2), ("position", 2), ("first", 1), ("commit", 1)])]
+        + [(f"out_capture{slot}", COMMON + [("zero", 1), ("memory", 2)] + HALF) for slot in range(2)]
+        + [("out_write", COMMON + [("beat", 4), ("trailer", 1)]),
+           ("release", COMMON),
+           ("packet_done", COMMON)]
+    )
+
+
+CHANNELS = make_channels()
+
+
+def configure(lanes, frame):
+    """Sets the lane count and the frame, for trial programs."""
+    global LANES, FRAME, DATA_MAC, DATA_ANGLE, DATA_LANE_DELAYED, DATA_WIDTH, CHANNELS
+    LANES = lanes
+    FRAME = frame
+    DATA_MAC = 2 * LANES
+    DATA_ANGLE = 2 * LANES + 1
+    DATA_LANE_DELAYED = 2 * LANES + 2
+    DATA_WIDTH = (4 * LANES + 1).bit_length()
+    CHANNELS = make_channels()
+
+
 ANGLE_MODES = {"phase_file": 0, "phase_memory": 1, "tree_hold": 2, "tree_sqrt": 3}
 ANGLE_SOURCES = {"port": 0, "memory": 1, "bypass_angle": 2, "bypass_mac": 3}
 
@@ -1154,6 +1179,11 @@ def write_package(program, path, digest):
         f"  localparam int FRAME = {FRAME};",
         f"  localparam int CONTEXTS = {CONTEXTS};",
         f"  localparam int LANE_TAGS = {TAGS};",
+        f"  localparam int PROGRAM_LANES = {LANES};",
+        f"  localparam int DATA_MAC = {DATA_MAC};",
+        f"  localparam int DATA_ANGLE = {DATA_ANGLE};",
+        f"  localparam int DATA_DELAYED = {DATA_LANE_DELAYED};",
+        f"  localparam int DATA_WIDTH = {DATA_WIDTH};",
         f"  localparam int PROGRAM_LENGTH = {max(pin for pin, _, _ in program.controls) + 1};",
         "",
     ]
@@ -1216,7 +1246,10 @@ def main():
     parser.add_argument("--package", help="write the SystemVerilog package here")
     parser.add_argument("--fields", help="write the field offsets package here")
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--lanes", type=int, default=LANES)
+    parser.add_argument("--frame", type=int, default=FRAME)
     args = parser.parse_args()
+    configure(args.lanes, args.frame)
     try:
         program, decomposition = build(args.seed)
     except ScheduleError as error:
