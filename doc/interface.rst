@@ -71,9 +71,9 @@ Configuration beat
 
 A configuration beat applies to every estimate that follows it on the stream, up to
 the next configuration beat. Until the first configuration beat after reset,
-``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. Every channel row must satisfy
-|H_i| < 8, where |H_i| is the Euclidean norm of row i. A larger row saturates a
-leader as the reference model does, and the result is then not an MMSE factor.
+``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. The Euclidean norm of every row of H must be below 8. A
+larger row saturates a leader as the reference model does, and the result is then
+not an MMSE factor.
 
 Every well-formed estimate gets the next sequence number, from 0 after reset,
 16 bits wide and wrapping. The estimate that is the ``tone_count``-th after the

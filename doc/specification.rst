@@ -25,7 +25,7 @@ P = (alpha I + H* H)^(-1), together with Qa, the top block of the unitary factor
 the augmented matrix [H; sqrt(alpha) I]. The block works on the normalized factor
 F = sqrt(alpha) P^(1/2). F starts as the identity for every noise term, its singular
 values are at most one, and Qa = H F / sqrt(alpha). The detector knows alpha and
-applies 1/sqrt(alpha) itself. Working on F keeps every leader below |H_i| and every
+applies 1/sqrt(alpha) itself. Working on F keeps every leader below the norm of its channel row and every
 entry of F and Qa within one, so nothing saturates for any noise term.
 
 Row updates
@@ -136,8 +136,8 @@ Accuracy
 A double-precision reference performs the same steps in the same order with exact
 rotations, following the detection order of the fixed-point result. Against it, the
 fixed-point F and Qa stay within the bounds below, in units of 2^-12, for channels
-with independent Gaussian real and imaginary parts of unit variance (rows with
-|H_i| >= 8 excluded).
+with independent Gaussian real and imaginary parts of unit variance (rows whose
+norm reaches 8 excluded).
 
 ==================  ==================  ==================
 sqrt(alpha)         F, largest error    Qa, largest error
@@ -154,3 +154,161 @@ bits. Below sqrt(alpha) = 1/32 the error in Qa reaches the size of its entries, 
 the output is only bit-exact to the reference model there and is not an accurate
 MMSE factor. The order agrees with the double-precision order whenever the two
 smallest norms in a step differ by more than 2^-6 in F's units.
+
+Architecture
+------------
+
+========================================  ==================  ====================================================
+Unit                                      Module              Work
+========================================  ==================  ====================================================
+Input stream and configuration decode     ``qrd_in``          parses packets, writes estimates to the input
+                                                              memories, keeps the configuration FIFO
+Sequencer                                 ``qrd_seq``         starts decompositions at frame boundaries and plays
+                                                              the static program
+Multiply-accumulate                       ``qrd_mac``         one complex product a cycle with three real
+                                                              multipliers, one leader sum at a time
+Angle unit                                ``qrd_angle``       vectoring CORDIC, one leader a cycle
+Rotation lanes (``LANES`` = 3)            ``qrd_lane``,       rotate one row a cycle in a tree step, or two
+                                          ``qrd_rotator``     entries of one column in a phase step
+Register file                             ``qrd_regfile``     48 words of 32 bits in flip-flops, eight 48:1 read
+                                                              selects, four write ports
+Routing                                   ``qrd_route``       write-back data selects and the operands of the MAC
+                                                              and the angle unit
+Order and output                          ``qrd_out``         row norms, order, packet assembly, output buffer and
+                                                              register slice
+SRAM wrapper                              ``qrd_sram_1r1w``   one 1R1W macro
+Clock gate wrapper                        ``qrd_clock_gate``  ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``,
+                                                              forced on during reset
+========================================  ==================  ====================================================
+
+Memories
+~~~~~~~~
+
+====================================  ======================  ==========================================================
+Memory                                Macro                   Contents
+====================================  ======================  ==========================================================
+``u_in_mem0``, ``u_in_mem1``          ``fakeregfile_128x64``  estimate n in memory n mod 2, words 8 (n/2 mod 16) + beat
+``u_col_mem0`` to ``u_col_mem3``      ``fakeregfile_64x64``   column j+1 of Qa, and of F after update 4
+``u_out_mem0``, ``u_out_mem1``        ``fakeregfile_128x64``  packet n in memory n mod 2, words 16 (n/2 mod 8) + beat
+====================================  ======================  ==========================================================
+
+A decomposition in flight owns a context c, the index of its start frame modulo 8.
+In column memory j, context c owns words 4c to 4c+3: Qa rows 1 and 2, Qa rows 3 and 4,
+F rows of layers 0 and 1, and F rows of layers 2 and 3, the lower row in bits
+[31:0]. Word 32 + c holds the angle unit's intermediate magnitude of column j+1
+during re-triangularization. Every memory reads synchronously: data read in a cycle
+was addressed in the cycle before. The design never reads and writes one address in
+the same cycle.
+
+Register file
+~~~~~~~~~~~~~
+
+Words 0 to 15 and 16 to 31 are the two factor frames, which hold F during the four
+row updates (F[r][j] in word 16f + 4r + j - 1, frame f = c mod 2). Words 32 to 47 are
+four leader slots of four words (slot c mod 4), which take the MAC's leaders h_j and
+then the angle unit's magnitudes m_j. A word written in one cycle is read in the
+next, so no read select is pipelined. Read ports 2L and 2L+1 belong to lane L, port 6
+to the MAC and port 7 to the angle unit. Each word has its own clock gate, opened by
+a write.
+
+Lanes and angle unit
+~~~~~~~~~~~~~~~~~~~~
+
+The angle unit vectors one leader a cycle. Its operands come from read port 7, a
+column memory, its own magnitude in the cycle that it appears, the MAC's result in
+the cycle that it appears, or ``sqrt_alpha``. A tree vectoring takes one leader
+from a hold register that is loaded up to four cycles before it issues. Stage k of
+the angle unit sends its two direction bits (stage 0 the two quadrant bits) to
+every lane through one forwarding register.
+
+A pass of a lane is the set of follower rows that one vectoring steers. Two cycles
+after the vectoring issues, the lanes that carry its rows load its directions into
+one of four tagged register sets, stage by stage. Every row carries a tag, so the
+rows of up to four passes can interleave on a lane. A lane operand is a register
+file port, a column memory half, a constant (0, 1 or -1), or the upper half of the
+word read for the row before. The last lets rows 2w and 2w+1 of Qa share one read,
+and their results are written back together one cycle later.
+
+Order and output
+~~~~~~~~~~~~~~~~
+
+The order unit has its own two squarers. It reads F's entries from the column
+memories, sums each row, and keeps the smallest norm and its position for each
+context modulo 4. At the last row of a step it passes the pick to the sequencer,
+which moves the picked layer to the leader position of the context's order and
+keeps the others in their order. Rows are then addressed by position. The packet is
+assembled from the column memories into an output memory at the end of the program
+and leaves through a three-word buffer and the output register slice.
+
+Schedule
+--------
+
+A free-running counter divides time into frames of 96 cycles. At the last cycle of
+a frame a decomposition starts if a whole estimate waits and fewer than 16 packets
+are in flight or waiting in the output memories. Every decomposition then plays the
+same program, so two decompositions never meet on a unit, port or memory, and
+nothing stalls mid-program. The program is made by ``scripts/schedule.py``, which
+places every operation at its earliest cycle whose resources are free modulo 96,
+and is folded into 96 rows for each unit. A row drives that unit's controls in the
+next cycle. Rows read the context of their own decomposition for the frame, slot,
+order and ``sqrt_alpha``.
+
+======================  ====================================  =====================
+Latency                 From                                  To
+======================  ====================================  =====================
+9 cycles                read cycle of a CORDIC operand        its result written
+7 cycles                read of the last MAC term             the leader written
+3 cycles                read of the last norm term            the order compare
+1 cycle                 register file write                   first read
+2 cycles                column memory write                   first data read
+======================  ====================================  =====================
+
+The program (seed 93) takes 418 cycles, so five decompositions are in flight.
+``scripts/check_schedule.py`` proves the following of it:
+
+=====================================  ===============  =============
+Property                               Value            Bound
+=====================================  ===============  =============
+Factor frame held (first write to      cycles 20 to     192
+last read)                             207, 187
+Leader slot held                       188 cycles       384
+Order record held                      135 cycles       384
+Leader read to first rotated write     18 cycles        40
+Program length                         418 cycles       768 (8 contexts)
+=====================================  ===============  =============
+
+Resources used by one decomposition, which is what every 96 cycles carry:
+
+=============================  =======  ==========
+Resource                       Used     Capacity
+=============================  =======  ==========
+Lane row slots                 196      288
+Angle unit issues              48       96
+MAC terms                      48       96
+Norm terms                     29       96
+Register file writes           180      384
+Column memory 2 reads, writes  57, 51   96, 96
+Input and output memory words  48, 14   96, 96
+=============================  =======  ==========
+
+The estimate's input slot is released at cycle 164, after its last read, and the
+packet is complete at cycle 417. Four lanes cannot hold a 72-cycle frame: the factor
+frame alone is held 187 cycles against 144, and the scheduler finds no placement.
+
+Clocks, reset and modes
+-----------------------
+
+``core_clk`` is the only clock. ``core_rst_n`` is registered once, and the
+registered reset clears control state only. Datapath and register file flip-flops
+have no reset, because no operand comes from a word that the program has not
+written. ``s_axis_tready`` and ``m_axis_tvalid`` also take the raw ``core_rst_n``.
+Clock gates sit in front of each lane, the angle unit, the MAC, the norm datapath,
+the output register slice and each register file word, and every gate is open while
+reset is asserted.
+
+======  ===========================  =============================================
+Mode    SDC                          Case
+======  ===========================  =============================================
+func    ``constraints/func.sdc``     940 ps, ``scan_en`` and reset timed at 940 ps
+shift   ``constraints/shift.sdc``    10 ns, ``scan_en`` = 1
+======  ===========================  =============================================

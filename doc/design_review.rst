@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and every
+later change to the architecture was reviewed the same way. Each row gives the case
+that failed, its severity, the fix now in ``specification.rst`` and the test or run
+that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - alpha = 1, H = [[2,1,0,0],[0,1,0,0], [0,0,1,0],[0,0,0,1]]: norms give order 1,2,3,4 but a fixed 4,3,2,1 triangle lets only layer 4 be detected first
+     - high
+     - Ordered re-triangularization: the smallest-norm layer is zeroed into column 4 first, and so on
+     - bench ``order``, ``random``
+   * - DR-2
+     - A configuration beat behind 31 queued estimates was applied to all of them
+     - high
+     - Two-entry configuration FIFO tagged with the sequence number of the next estimate; a third beat waits
+     - bench ``config``
+   * - DR-3
+     - p0 = 4, H_1 = [1.5 1.5 1.5 1.5]: the leader 12 saturates to 8 and the (0,4) angle is 82.9 degrees instead of 85.2
+     - high
+     - Work on F = sqrt(alpha) P with F_0 = I; the configuration carries sqrt(alpha)
+     - bench ``snr``, ``random``
+   * - DR-4
+     - Update 1 read F[1][2], never written by this decomposition
+     - high
+     - Operand selects give 0, 1 or -1 for known entries; column 0 is never stored
+     - ``make check-schedule`` (no read of an unwritten word), bench ``backtoback``, gate-level runs
+   * - DR-5
+     - tready 1, 0, 1 with registered port flops loses or repeats a beat
+     - high
+     - ``m_axis_tready`` or an empty register opens the output register's clock gate; a three-word buffer sits behind it
+     - bench ``backpressure``
+   * - DR-6
+     - A gate enable is X at power-up, so the output unit gets no clock in reset
+     - high
+     - Every clock gate is forced open while reset is asserted
+     - four-state reset simulation (``make xcheck``)
+   * - DR-7
+     - p0 = 4, H = diag(0.1, 0.2, 0.25, 0.3): rounded norms tie and give 4,1,2,3
+     - medium
+     - Norms kept at full precision, never rounded
+     - bench ``order``
+   * - DR-8
+     - core_rst_n low at edge t: s_axis_tready still 1 in cycle t, a beat transfers
+     - high
+     - Handshake flops also take the raw ``core_rst_n``
+     - bench ``reset``
+   * - DR-9
+     - Stage 1 did not forward the quadrant bits
+     - low
+     - Quadrant bits forwarded with stage 0
+     - bench ``random`` (negative real leaders), ``order``
+   * - DR-10
+     - 302 ps output budget against insertion delay
+     - none as limited
+     - Port budgets count from the mean clock arrival; port registers on the balanced tree
+     - sign-off ``clocks`` and ``slack`` (first full pass)
+   * - DR-11
+     - All 1,536 read-select bits sent to five units take 1,536 of 1,640 lane-column tracks
+     - high
+     - The eight 48:1 selects sit with the register file; only 8 x 32 bits leave it
+     - placement congestion and the register file timing report
+   * - DR-12
+     - Vectoring stage with the quadrant turn needs 770 ps; an extra stage pushes the frame hold past 192
+     - high
+     - LVT CORDIC datapaths, quadrant turn in the read cycle, F_0 from the operand select
+     - ``make check-schedule`` (frame held 187 of 192 cycles), placed timing at SS
+   * - DR-13
+     - 43,500 cells before tree, hold buffers and repair; outline too small
+     - medium
+     - Budget 51,000 to 55,000 placed cells; the first synthesis fixes the outline
+     - first synthesis and placed utilization (``runs/``)
+   * - DR-14
+     - Four lanes: 144 cycles of frame against a 175-cycle hold
+     - medium
+     - LANES = 3; trial programs and synthesis at 2, 3 and 4 lanes
+     - ``runs/trial_synthesis.rst``
+   * - DR-15
+     - Norms on the MAC: 77 of 96 MAC slots and unbroken row sums left re-triangularization waiting up to 45 cycles for norms
+     - high
+     - Norms on two squarers of the order unit; the MAC takes leaders only (48 of 96)
+     - ``make check-schedule``
+   * - DR-16
+     - One direction set a lane stage: at 68% lane use a pass found no free window of its length for 600 cycles
+     - high
+     - Four tagged direction sets a lane, so passes interleave
+     - ``make check-schedule``, the lane's loop assertion
+   * - DR-17
+     - Column memory 2 read once a row: 60 of 96 reads and 57 of 96 writes, and tree passes of step 3 found no slot
+     - medium
+     - Rows 2w and 2w+1 of Qa share one read and one write in a tree pass
+     - ``make check-schedule``, bench ``random``
+   * - DR-18
+     - Re-triangularization magnitudes in the leader slot held it about 550 cycles, more than the 384 before its reuse
+     - high
+     - Those magnitudes go to column-memory scratch words or straight from the angle unit's output
+     - ``make check-schedule`` (leader slot held 188 of 384 cycles)
+   * - DR-19
+     - sqrt(alpha) = 2^-7: Qa's error against the double-precision result reaches the size of its entries
+     - medium
+     - None in the number format: Q4.12 leaves F few bits at high SNR. The bound table in the specification states the limit
+     - bench ``snr`` (bounds table in ``specification.rst``)
