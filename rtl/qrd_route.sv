@@ -93,27 +93,37 @@ module qrd_route
   assign mac_c = mac_one ? {16'd0, 16'h1000} : file_read_data[MAC_PORT];
 
   // angle unit operands
-  function automatic logic [31:0] angle_value(input logic [1:0] source, input logic [1:0] memory, input logic half);
-    logic [63:0] word;
-    word = column_read_data[memory];
-    case (source)
-      FROM_PORT: return file_read_data[ANGLE_PORT];
-      FROM_MEMORY: return half ? word[63:32] : word[31:0];
-      FROM_ANGLE: return {16'd0, magnitude};
-      default: return mac_result;
-    endcase
-  endfunction
+  logic [31:0]      held_source;
+  logic [31:0]      direct;
+  logic [15:0]      held;
 
-  logic [15:0] held;
-  logic [31:0] direct;
+  always_comb begin
+    logic [63:0] word;
+    word = column_read_data[hold_memory];
+    case (hold_source)
+      FROM_PORT: held_source = file_read_data[ANGLE_PORT];
+      FROM_MEMORY: held_source = hold_half ? word[63:32] : word[31:0];
+      FROM_ANGLE: held_source = {16'd0, magnitude};
+      default: held_source = mac_result;
+    endcase
+  end
+
+  always_comb begin
+    logic [63:0] word;
+    word = column_read_data[angle_memory];
+    case (angle_source)
+      FROM_PORT: direct = file_read_data[ANGLE_PORT];
+      FROM_MEMORY: direct = angle_half ? word[63:32] : word[31:0];
+      FROM_ANGLE: direct = {16'd0, magnitude};
+      default: direct = mac_result;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (hold_valid) begin
-      held <= angle_value(hold_source, hold_memory, hold_half)[15:0];
+      held <= held_source[15:0];
     end
   end
-
-  assign direct = angle_value(angle_source, angle_memory, angle_half);
 
   always_comb begin
     case (angle_mode)

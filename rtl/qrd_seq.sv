@@ -93,10 +93,14 @@ module qrd_seq
   output logic                   packet_done
 );
 
-  localparam logic [6:0] LAST_CYCLE = 7'(FRAME - 1);
+  localparam int CYCLE_BITS = $clog2(FRAME);
+  localparam logic [CYCLE_BITS-1:0] LAST_CYCLE = CYCLE_BITS'(FRAME - 1);
+
+  // The program is generated for one lane count, so LANES must match it.
+  assert property (@(posedge clk) LANES == PROGRAM_LANES);
 
   // frame counter
-  logic [6:0] cycle;
+  logic [CYCLE_BITS-1:0] cycle;
   logic [2:0] frame;
 
   always_ff @(posedge clk) begin
@@ -107,7 +111,7 @@ module qrd_seq
       cycle <= '0;
       frame <= frame + 3'd1;
     end else begin
-      cycle <= cycle + 7'd1;
+      cycle <= cycle + 1'b1;
     end
   end
 
@@ -169,8 +173,8 @@ module qrd_seq
   end
 
   // slot of a program row
-  function automatic logic [2:0] context_of(input logic [2:0] phase);
-    return frame - phase;
+  function automatic logic [2:0] context_of(input logic [2:0] now, input logic [2:0] phase);
+    return now - phase;
   endfunction
 
   function automatic logic [5:0] file_address(input logic [2:0] slot, input logic leader, input logic [1:0] row,
@@ -181,10 +185,10 @@ module qrd_seq
     return {1'b0, slot[0], row, column};
   endfunction
 
-  function automatic logic [5:0] column_address(input logic [2:0] slot, input logic [1:0] kind,
-                                                input logic [1:0] value);
+  function automatic logic [5:0] column_address(input logic [2:0] slot, input logic [3:0][1:0] order,
+                                                input logic [1:0] kind, input logic [1:0] value);
     logic [1:0] row;
-    row = context_order[slot][value];
+    row = order[value];
     case (kind)
       2'd1: return {3'b100, slot};
       2'd2: return {1'b0, slot, 1'b1, row[1]};
@@ -192,9 +196,9 @@ module qrd_seq
     endcase
   endfunction
 
-  function automatic logic half_of(input logic [2:0] slot, input logic by_position, input logic [1:0] value);
+  function automatic logic half_of(input logic [3:0][1:0] order, input logic by_position, input logic [1:0] value);
     logic [1:0] row;
-    row = context_order[slot][value];
+    row = order[value];
     return by_position ? row[0] : value[0];
   endfunction
 
@@ -208,9 +212,9 @@ module qrd_seq
   logic in_read_memory;
 
   assign mac_row = MAC[cycle];
-  assign mac_context = context_of(mac_row[MAC_PHASE +: 3]);
+  assign mac_context = context_of(frame, mac_row[MAC_PHASE +: 3]);
   assign in_row = IN_READ[cycle];
-  assign in_context = context_of(in_row[IN_READ_PHASE +: 3]);
+  assign in_context = context_of(frame, in_row[IN_READ_PHASE +: 3]);
   assign in_live = in_row[IN_READ_VALID] && context_active[in_context];
   assign in_sequence = context_sequence[in_context];
 
@@ -231,7 +235,7 @@ module qrd_seq
     logic [FILE_READ_WIDTH-1:0] row;
     logic [2:0] slot;
     assign row = FILE_READ[port][cycle];
-    assign slot = context_of(row[FILE_READ_PHASE +: 3]);
+    assign slot = context_of(frame, row[FILE_READ_PHASE +: 3]);
 
     always_ff @(posedge clk) begin
       if (row[FILE_READ_VALID]) begin
@@ -245,7 +249,7 @@ module qrd_seq
     logic [FILE_WRITE_WIDTH-1:0] row;
     logic [2:0] slot;
     assign row = FILE_WRITE[port][cycle];
-    assign slot = context_of(row[FILE_WRITE_PHASE +: 3]);
+    assign slot = context_of(frame, row[FILE_WRITE_PHASE +: 3]);
 
     always_ff @(posedge clk) begin
       file_write_enable[port] <= row[FILE_WRITE_VALID] && context_active[slot] && !reset;
@@ -264,15 +268,17 @@ module qrd_seq
     logic [1:0] half_enable;
     logic [1:0][DATA_WIDTH-1:0] half_source;
     assign read_row = MEM_READ[memory][cycle];
-    assign read_context = context_of(read_row[MEM_READ_PHASE +: 3]);
+    assign read_context = context_of(frame, read_row[MEM_READ_PHASE +: 3]);
     assign write_row = MEM_WRITE[memory][cycle];
-    assign write_context = context_of(write_row[MEM_WRITE_PHASE +: 3]);
+    assign write_context = context_of(frame, write_row[MEM_WRITE_PHASE +: 3]);
 
     // place each part of a write in its half
     logic first_half;
     logic second_half;
-    assign first_half = half_of(write_context, write_row[MEM_WRITE_HALF_POSITION0], write_row[MEM_WRITE_HALF0 +: 2]);
-    assign second_half = half_of(write_context, write_row[MEM_WRITE_HALF_POSITION1], write_row[MEM_WRITE_HALF1 +: 2]);
+    assign first_half = half_of(context_order[write_context], write_row[MEM_WRITE_HALF_POSITION0],
+                                write_row[MEM_WRITE_HALF0 +: 2]);
+    assign second_half = half_of(context_order[write_context], write_row[MEM_WRITE_HALF_POSITION1],
+                                 write_row[MEM_WRITE_HALF1 +: 2]);
 
     always_comb begin
       half_enable = '0;
@@ -289,11 +295,11 @@ module qrd_seq
 
     always_ff @(posedge clk) begin
       column_read_enable[memory] <= read_row[MEM_READ_VALID] && context_active[read_context] && !reset;
-      column_read_address[memory] <= column_address(read_context, read_row[MEM_READ_KIND +: 2],
-                                                    read_row[MEM_READ_VALUE +: 2]);
+      column_read_address[memory] <= column_address(read_context, context_order[read_context],
+                                                    read_row[MEM_READ_KIND +: 2], read_row[MEM_READ_VALUE +: 2]);
       column_write_enable[memory] <= write_row[MEM_WRITE_VALID] && context_active[write_context] && !reset;
-      column_write_address[memory] <= column_address(write_context, write_row[MEM_WRITE_KIND +: 2],
-                                                     write_row[MEM_WRITE_VALUE +: 2]);
+      column_write_address[memory] <= column_address(write_context, context_order[write_context],
+                                                     write_row[MEM_WRITE_KIND +: 2], write_row[MEM_WRITE_VALUE +: 2]);
       column_write_half[memory] <= half_enable;
       column_write_source[memory] <= half_source;
     end
@@ -306,9 +312,9 @@ module qrd_seq
     logic [LANE_LOAD_WIDTH-1:0] load_row;
     logic [2:0] load_context;
     assign row = LANE[lane][cycle];
-    assign slot = context_of(row[LANE_PHASE +: 3]);
+    assign slot = context_of(frame, row[LANE_PHASE +: 3]);
     assign load_row = LANE_LOAD[lane][cycle];
-    assign load_context = context_of(load_row[LANE_LOAD_PHASE +: 3]);
+    assign load_context = context_of(frame, load_row[LANE_LOAD_PHASE +: 3]);
 
     always_ff @(posedge clk) begin
       lane_valid[lane] <= row[LANE_VALID] && context_active[slot] && !reset;
@@ -318,8 +324,8 @@ module qrd_seq
       lane_source1[lane] <= row[LANE_SOURCE1 +: 3];
       lane_memory0[lane] <= row[LANE_MEMORY0 +: 2];
       lane_memory1[lane] <= row[LANE_MEMORY1 +: 2];
-      lane_half0[lane] <= half_of(slot, row[LANE_HALF_POSITION0], row[LANE_HALF0 +: 2]);
-      lane_half1[lane] <= half_of(slot, row[LANE_HALF_POSITION1], row[LANE_HALF1 +: 2]);
+      lane_half0[lane] <= half_of(context_order[slot], row[LANE_HALF_POSITION0], row[LANE_HALF0 +: 2]);
+      lane_half1[lane] <= half_of(context_order[slot], row[LANE_HALF_POSITION1], row[LANE_HALF1 +: 2]);
       lane_load_valid[lane] <= load_row[LANE_LOAD_VALID] && context_active[load_context] && !reset;
       lane_load_tag[lane] <= load_row[LANE_LOAD_TAG +: 2];
     end
@@ -332,9 +338,9 @@ module qrd_seq
   logic [2:0] hold_context;
 
   assign angle_row = ANGLE[cycle];
-  assign angle_context = context_of(angle_row[ANGLE_PHASE +: 3]);
+  assign angle_context = context_of(frame, angle_row[ANGLE_PHASE +: 3]);
   assign hold_row = ANGLE_HOLD[cycle];
-  assign hold_context = context_of(hold_row[ANGLE_HOLD_PHASE +: 3]);
+  assign hold_context = context_of(frame, hold_row[ANGLE_HOLD_PHASE +: 3]);
 
   always_ff @(posedge clk) begin
     angle_valid <= angle_row[ANGLE_VALID] && context_active[angle_context] && !reset;
@@ -342,12 +348,14 @@ module qrd_seq
     angle_source <= angle_row[ANGLE_SOURCE +: 2];
     angle_held <= angle_row[ANGLE_HELD];
     angle_memory <= angle_row[ANGLE_MEMORY +: 2];
-    angle_half <= half_of(angle_context, angle_row[ANGLE_HALF_POSITION], angle_row[ANGLE_HALF +: 2]);
+    angle_half <= half_of(context_order[angle_context], angle_row[ANGLE_HALF_POSITION],
+                          angle_row[ANGLE_HALF +: 2]);
     angle_sqrt_alpha <= context_sqrt_alpha[angle_context];
     hold_valid <= hold_row[ANGLE_HOLD_VALID] && context_active[hold_context] && !reset;
     hold_source <= hold_row[ANGLE_HOLD_SOURCE +: 2];
     hold_memory <= hold_row[ANGLE_HOLD_MEMORY +: 2];
-    hold_half <= half_of(hold_context, hold_row[ANGLE_HOLD_HALF_POSITION], hold_row[ANGLE_HOLD_HALF +: 2]);
+    hold_half <= half_of(context_order[hold_context], hold_row[ANGLE_HOLD_HALF_POSITION],
+                         hold_row[ANGLE_HOLD_HALF +: 2]);
   end
 
   // row norms and order
@@ -357,15 +365,15 @@ module qrd_seq
   logic [2:0] order_row_context;
 
   assign norm_row = NORM[cycle];
-  assign norm_context = context_of(norm_row[NORM_PHASE +: 3]);
+  assign norm_context = context_of(frame, norm_row[NORM_PHASE +: 3]);
   assign order_row = ORDER[cycle];
-  assign order_row_context = context_of(order_row[ORDER_PHASE +: 3]);
+  assign order_row_context = context_of(frame, order_row[ORDER_PHASE +: 3]);
 
   always_ff @(posedge clk) begin
     norm_valid <= norm_row[NORM_VALID] && context_active[norm_context] && !reset;
     norm_first <= norm_row[NORM_FIRST];
     norm_memory <= norm_row[NORM_MEMORY +: 2];
-    norm_half <= half_of(norm_context, 1'b1, norm_row[NORM_POSITION +: 2]);
+    norm_half <= half_of(context_order[norm_context], 1'b1, norm_row[NORM_POSITION +: 2]);
     order_valid <= order_row[ORDER_VALID] && context_active[order_row_context] && !reset;
     order_context <= order_row_context;
     order_step <= order_row[ORDER_STEP +: 2];
@@ -379,13 +387,14 @@ module qrd_seq
     logic [OUT_CAPTURE_WIDTH-1:0] row;
     logic [2:0] slot;
     assign row = OUT_CAPTURE[part][cycle];
-    assign slot = context_of(row[OUT_CAPTURE_PHASE +: 3]);
+    assign slot = context_of(frame, row[OUT_CAPTURE_PHASE +: 3]);
 
     always_ff @(posedge clk) begin
       capture_valid[part] <= row[OUT_CAPTURE_VALID] && context_active[slot] && !reset;
       capture_zero[part] <= row[OUT_CAPTURE_ZERO];
       capture_memory[part] <= row[OUT_CAPTURE_MEMORY +: 2];
-      capture_half[part] <= half_of(slot, row[OUT_CAPTURE_HALF_POSITION], row[OUT_CAPTURE_HALF +: 2]);
+      capture_half[part] <= half_of(context_order[slot], row[OUT_CAPTURE_HALF_POSITION],
+                                    row[OUT_CAPTURE_HALF +: 2]);
     end
   end
 
@@ -396,7 +405,7 @@ module qrd_seq
   logic [PACKET_DONE_WIDTH-1:0] done_row;
 
   assign out_row = OUT_WRITE[cycle];
-  assign out_context = context_of(out_row[OUT_WRITE_PHASE +: 3]);
+  assign out_context = context_of(frame, out_row[OUT_WRITE_PHASE +: 3]);
   assign out_row_sequence = context_sequence[out_context];
   assign release_row = RELEASE[cycle];
   assign done_row = PACKET_DONE[cycle];
@@ -409,9 +418,9 @@ module qrd_seq
     out_sequence <= out_row_sequence;
     out_end_of_burst <= context_end_of_burst[out_context];
     out_order <= context_order[out_context];
-    release_estimate <= release_row[RELEASE_VALID] && context_active[context_of(release_row[RELEASE_PHASE +: 3])]
+    release_estimate <= release_row[RELEASE_VALID] && context_active[context_of(frame, release_row[RELEASE_PHASE +: 3])]
                         && !reset;
-    packet_done <= done_row[PACKET_DONE_VALID] && context_active[context_of(done_row[PACKET_DONE_PHASE +: 3])]
+    packet_done <= done_row[PACKET_DONE_VALID] && context_active[context_of(frame, done_row[PACKET_DONE_PHASE +: 3])]
                    && !reset;
   end
 
