@@ -84,7 +84,9 @@ Malformed packets
   fewer or more than eight beats, or a packet whose first beat has ``tuser`` low and
   a later beat has it high. A malformed packet is accepted beat by beat and then
   dropped whole. It gets no sequence number, changes no configuration and counts
-  once in the dropped-packet count of the trailer.
+  once in the dropped-packet count of the trailer, at its last beat. A packet whose
+  first beat has ``tuser`` low waits for room like an estimate, because it is not
+  known to be malformed until later.
 
 Output stream
 -------------
@@ -157,7 +159,10 @@ Reset
 clock domain, so this reset always resets the whole block.
 
 - At the first edge at which ``core_rst_n`` is low, ``s_axis_tready`` and
-  ``m_axis_tvalid`` go low. No beat transfers at that edge or while reset lasts.
+  ``m_axis_tvalid`` go low. Both are flip-flops, so a beat can still transfer at
+  that edge: an input beat is then discarded with the rest of the queue, and an
+  output beat counts as delivered. No beat transfers at any later edge while reset
+  lasts.
 - Reset discards every queued estimate, the configuration FIFO and the configuration
   in force, every decomposition in flight and every packet not yet transferred. A
   packet whose transfer was under way is cut short, and its remaining beats are lost.
@@ -177,7 +182,8 @@ Case                                                Outcome
 ==================================================  =========================================================
 Configuration FIFO full (two entries waiting)       The third configuration beat waits with ``s_axis_tready``
                                                     low, and so do the beats behind it. It enters as soon as
-                                                    a decomposition reaches the second entry's estimate.
+                                                    the decomposition of the oldest entry's first estimate
+                                                    starts.
 Configuration beat with no estimate since the       The new beat takes the place of the newest entry, which
 previous one                                        would apply to no estimate.
 Input memories full (32 estimates stored)           ``s_axis_tready`` goes low at the start of the next
