@@ -1,0 +1,54 @@
+# qrd synthesis for ASAP7
+
+set out [lindex $argv 0]
+set sources [lrange $argv 1 end]
+set top $env(DESIGN_TOP)
+set platform $env(FLOW_HOME)/platforms/asap7
+file mkdir $out
+
+set_thread_count $env(THREADS)
+
+# Read the slow corner in all three flavours, standard cells first because the first library sets the units.
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
+  }
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# physical views for the wire estimate
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# Bar small drives, as the platform does, and every flop without a plain rising-edge scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Keep every register of the RTL under its own name and polarity for the equivalence and sign-off checks.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $env(SDC)
+
+# keep instantiated clock gates
+set_dont_touch [get_cells *u_icg]
+
+synthesize -stages $out/stages
+
+# results
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record -flat $out/registers.tsv
+write_netlist -flat $out/$top.v
+write_reference -findings $out/ref.findings $out/ref.v

@@ -1,0 +1,20 @@
+# Tool commands and options
+
+THREADS ?= 8
+
+# synthesis, with a run record as first argument
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
+
+# layout, which takes OpenROAD scripts
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# equivalence: WORK REFERENCE NETLIST STAGES TOP [INPUT=VALUE ...]
+EQUIV := eqcheck
+EQUIV_RUN = THREADS=$(THREADS) tools/equiv.sh
