@@ -98,8 +98,11 @@ module qrd_lane (
   logic [1:0]                   quadrant_used;
   logic [13:0]                  directions_used;
 
+  // Clear the direction registers in reset so that four-state simulation sees no unknown in an idle lane.
   always_ff @(posedge gated_clk) begin
-    if (load_active[0]) begin
+    if (reset) begin
+      quadrant_held <= '0;
+    end else if (load_active[0]) begin
       quadrant_held[load_tag_pipe[0]] <= quadrant_forward_q;
     end
   end
@@ -114,7 +117,9 @@ module qrd_lane (
     assign fresh = load_active[stage] && load_tag_pipe[stage] == row_tag_pipe[stage];
 
     always_ff @(posedge gated_clk) begin
-      if (load_active[stage]) begin
+      if (reset) begin
+        direction_held[stage] <= '0;
+      end else if (load_active[stage]) begin
         direction_held[stage][load_tag_pipe[stage]] <= forwarded;
       end
     end

@@ -1,0 +1,58 @@
+# Goosander-QRD
+
+SHELL := /bin/bash
+PYTHON ?= python3
+LANES ?= 3
+FRAME ?= 96
+SEED ?= 93
+
+.PHONY: all program check-program check-schedule bench function ci ci-steps clean
+
+all: place
+
+include flow/flow.mk
+
+# static program of the sequencer
+PROGRAM_FILES := scripts/schedule/program.lst rtl/qrd_program_pkg.sv rtl/qrd_fields_pkg.sv
+
+program:
+	$(PYTHON) scripts/schedule.py --lanes $(LANES) --frame $(FRAME) --seed $(SEED) \
+	  --listing scripts/schedule/program.lst --package rtl/qrd_program_pkg.sv --fields rtl/qrd_fields_pkg.sv
+
+# Regenerate the program beside the committed one and compare.
+check-program:
+	@mkdir -p build/program
+	@$(PYTHON) scripts/schedule.py --seed $(SEED) --listing build/program/program.lst \
+	  --package build/program/qrd_program_pkg.sv --fields build/program/qrd_fields_pkg.sv
+	@for file in $(PROGRAM_FILES); do \
+	  cmp -s $$file build/program/$$(basename $$file) || { echo "program: $$file differs from its generator"; exit 1; }; \
+	done
+	@echo "program: committed files match scripts/schedule.py"
+
+# The listing must pass and the deliberately broken one must fail.
+check-schedule:
+	@mkdir -p build
+	$(PYTHON) scripts/check_schedule.py scripts/schedule/program.lst --package rtl/qrd_program_pkg.sv
+	@if $(PYTHON) scripts/check_schedule.py tests/cases/bad_schedule.lst > build/bad_schedule.log 2>&1; then \
+	  echo "check-schedule: the broken listing passed"; exit 1; \
+	else \
+	  grep -c 'collides\|reads' build/bad_schedule.log | sed 's/^/check-schedule: broken listing caught, errors: /'; \
+	fi
+
+# testbench on the RTL, as sign-off runs it
+bench:
+	signoff run signoff/qrd.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/qrd.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# what CI runs on every landing, one target a step
+CI_STEPS := check-program check-schedule function place check-floorplan check-slvt check-regfile equiv equiv-placed early
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,52 @@
+# qrd flow settings
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set design_top qrd
+set vt_flavours {R L SL}
+
+# floorplan
+set target_utilization 0.52
+set die_aspect 1.5
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+
+# macros
+set macro_halo 1.08
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffers_per_pin 2
+set hold_fill 0.5
+set column_gap 24.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_span 12.0
+
+# power grid
+set strap_m5 {0.12 5.4 0.3}
+set strap_m6 {0.288 5.4 0.513}
+set strap_m7 {0.544 21.6 2.0}
+set strap_m8 {1.6 21.6 4.0}
+set strap_m9 {1.6 21.6 4.0}
+set strap_macro_m5 {0.12 2.16 1.08}
+set via_pitch_m6_m7 0.078
+set via_pitch_m8_m9 0.114
+
+# taps
+set tap_distance 25
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+set placement_density 0.62
+set placement_seed 1
+set port_buffer BUFx4_ASAP7_75t_R
+set tie_separation 1.08
+set setup_margin 0
+
+# checks
+set regfile_storage {^u_regfile\..*storage_q}
