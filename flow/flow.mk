@@ -105,3 +105,12 @@ early: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $< --out $(FLOW_DIR)/early
 
 flow-ci: place check-floorplan check-slvt check-regfile equiv equiv-placed early
+
+# small picture of the placed design, drawn by OpenROAD without a display
+picture: runs/placed.png
+
+runs/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	@mkdir -p runs
+	DEF=$< PNG=$@ RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@echo "picture: $@"
