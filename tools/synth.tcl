@@ -36,7 +36,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+# a trial run may set the lane count
+set parameters {}
+if {[info exists env(LANES)] && $env(LANES) ne ""} {
+  lappend parameters -parameter LANES=$env(LANES)
+}
+read_rtl -top $top {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $env(SDC)
 
 # keep instantiated clock gates
