@@ -114,3 +114,21 @@ runs/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	DEF=$< PNG=$@ RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@echo "picture: $@"
+
+# trial synthesis at each lane count, with a program scheduled for it
+TRIAL_DIR = build/synth_trial
+TRIAL_FRAME_2 = 144
+TRIAL_FRAME_3 = 96
+TRIAL_FRAME_4 = 96
+
+trial-synthesis:
+	@for lanes in 2 3 4; do \
+	  dir=$(TRIAL_DIR)/lanes$$lanes; mkdir -p $$dir; \
+	  frame=$$(eval echo \$$TRIAL_FRAME_$$lanes); \
+	  python3 scripts/schedule.py --lanes $$lanes --frame $$(case $$lanes in 2) echo $(TRIAL_FRAME_2);; 3) echo $(TRIAL_FRAME_3);; *) echo $(TRIAL_FRAME_4);; esac) \
+	    --listing $$dir/program.lst --package $$dir/qrd_program_pkg.sv --fields $$dir/qrd_fields_pkg.sv > $$dir/schedule.log || exit 1; \
+	  files=$$(echo $(DESIGN_FILES) | sed "s#rtl/qrd_program_pkg.sv#$$dir/qrd_program_pkg.sv#; s#rtl/qrd_fields_pkg.sv#$$dir/qrd_fields_pkg.sv#"); \
+	  LANES=$$lanes DESIGN_TOP=$(DESIGN_TOP) SDC=$(FUNC_SDC) $(call SYNTH_RUN,$$dir/run.json) $$dir/synth $$files > $$dir/synth.log 2>&1 \
+	    || { tail -n 20 $$dir/synth.log; exit 1; }; \
+	  echo "trial: LANES=$$lanes $$(head -1 $$dir/schedule.log | cut -d, -f2) $$(grep -h '^cells\|^registers\|^area' $$dir/synth/results.txt | tr '\n' ' ')"; \
+	done
