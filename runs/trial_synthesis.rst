@@ -4,7 +4,7 @@ Trial synthesis at two, three and four lanes
 The lane count moves the size most, so the first synthesis was run at each count
 the architecture allows, each with a program scheduled for it by
 ``scripts/schedule.py`` (seed 93). ``make trial-synthesis`` repeats the run; the
-figures below come from commit ``fe177cd`` plus the trial target, synthesized at
+figures below come from the RTL of commit ``919910c``, synthesized at
 SS with all three threshold flavours.
 
 =====  ==============  ==============  ===========  ==========  =================
