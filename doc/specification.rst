@@ -312,3 +312,47 @@ Mode    SDC                          Case
 func    ``constraints/func.sdc``     940 ps, ``scan_en`` and reset timed at 940 ps
 shift   ``constraints/shift.sdc``    10 ns, ``scan_en`` = 1
 ======  ===========================  =============================================
+
+Size and floorplan
+------------------
+
+Synthesis at SS gives about 62,000 cells, of which 6,900 are flip-flops, and
+8,120 um2 of standard-cell area (``runs/trial_synthesis.rst``). The plan's estimate
+of about 45,000 cells left out most of the register file's selects and the inverter
+that follows most flip-flops, because the kit's scan flip-flops have only an
+inverted output. The planned size of the block is therefore about 62,000
+synthesized and 67,000 placed cells.
+
+The core holds the standard cells and the 2,060 um2 of macros at the starting
+utilization of 52%, so it is (8,120 + 2,060) / 0.52, about 19,600 um2. A 3:2 die
+with a 2.16 um margin then measures about 177 x 118 um, and ``flow/floorplan.tcl``
+derives it from each synthesis in the same way. Data flows from west to east:
+
+- the input memories stand at the west edge, mirrored so that their pins (one long
+  side, on M4) face east, and the output memories at the east edge with their pins
+  facing west;
+- the column memories stand in pairs at the north and south edges, 24 um apart and
+  mirrored so that their pins face the register file in the middle of the die;
+- every macro keeps a 1.08 um halo, and its pin side a soft blockage wide enough for
+  two hold buffers a pin at half density;
+- the input stream's pins sit in the middle of the west edge, the output stream's in
+  the middle of the east edge, and clock, reset and scan pins in a 12 um window in
+  the middle of the south edge.
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at
+21.6 um that join M6 to M8, and M8 and M9 straps at 21.6 um that are the block's
+supply pins. M5 straps at 2.16 um cover each SRAM. Signals use M2 to M7 over the
+cells' M1 pins, and M8 and M9 carry power only.
+
+Timing budget
+-------------
+
+With scan flip-flops at SS, 28 ps of setup uncertainty and the 5% derate, a stage
+has about 720 ps of logic in RVT and 755 ps in LVT. A CORDIC stage is two chained
+18-bit additions after a direction select, and the quadrant turn sits in the first
+stage rather than in the read cycle, which follows the register file's 48:1 select.
+A register file read (flip-flop, select, wire to the unit, setup) takes about 510
+ps. The output stream leaves 330 ps inside the block and the input stream and reset
+about 500 ps, so every input drives a flip-flop through at most one gate and every
+output comes from a flip-flop. SLVT cells are kept for the paths that need them and
+stay below 32% of all cells.
