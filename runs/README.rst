@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that reached a layout stage, newest last. Times in ps at SS with
+ideal clocks before the clock tree; area in um2 of placed cells and macros. A
+record of each run that decided something stands beside this table.
+
+==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
+Date        Run                     Stage reached     WNS     TNS     Hold    Overflow  DRC    Area     Record
+==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
+2026-12-19  first placement         global place      -35.8   -84.8   +20.1   n/a       n/a    11,057   ``2026-12-19-first-placement.rst``
+2026-12-19  first placement         detailed place    +14.0   0.0     +35.1   n/a       n/a    11,052   ``2026-12-19-first-placement.rst``
+==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
+
+Overflow and DRC have no figure before global and detailed routing.
