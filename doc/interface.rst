@@ -147,7 +147,7 @@ Throughput and latency
 A decomposition starts only at the boundary of a 96-cycle frame, when a whole
 estimate waits and the output memories have room. With estimates arriving at least
 every 96 cycles and ``m_axis_tready`` high, one packet leaves every 96 cycles. A
-packet leaves between about 360 and 500 cycles after the last beat of its estimate.
+packet leaves between about 480 and 530 cycles after the last beat of its estimate.
 The testbench figure ``cycles_per_decomposition`` is the number of cycles between the
 first and the last trailer transfers of a sustained workload, divided by the number
 of packets less one.
@@ -186,9 +186,9 @@ Configuration FIFO full (two entries waiting)       The third configuration beat
                                                     starts.
 Configuration beat with no estimate since the       The new beat takes the place of the newest entry, which
 previous one                                        would apply to no estimate.
-Input memories full (32 estimates stored)           ``s_axis_tready`` goes low at the start of the next
-                                                    estimate until a decomposition releases one. No beat is
-                                                    lost.
+Input memories full (32 estimates stored)           The next estimate waits, with at most its first two
+                                                    beats in the input buffer, until a decomposition
+                                                    releases a slot. No beat is lost.
 Output memories full                                No decomposition starts until a packet slot is free.
                                                     Estimates wait, and ``s_axis_tready`` drops once the
                                                     input memories fill.
@@ -198,15 +198,16 @@ A malformed packet between estimates                Dropped as above. The estima
 Reset during traffic                                As in Reset. Nothing transfers during reset.
 ==================================================  =========================================================
 
-``s_axis_tready`` may also drop for a cycle or two while the input buffer passes a
-configuration beat, and a source must not depend on its timing. Packets always
-leave in sequence order, whatever the backpressure.
+``s_axis_tready`` comes from a flip-flop behind a two-beat input buffer, so when a
+packet has to wait, the buffer may already hold its first beat and the beat after
+it, and ``s_axis_tready`` drops from the third. A source must not depend on the
+exact cycle. Packets always leave in sequence order, whatever the backpressure.
 
 Scan
 ----
 
-In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The RTL drives
-``scan_out`` low. Scan insertion after synthesis stitches eight chains from
+In functional mode ``scan_en`` is low, ``scan_in`` is ignored and ``scan_out`` has
+no defined value. The RTL drives ``scan_out`` low. Scan insertion after synthesis stitches eight chains from
 ``scan_in[k]`` to ``scan_out[k]``. In shift mode (``scan_en`` high, 10 ns clock)
 each chain shifts by one flip-flop a cycle. The chains use flip-flops with an inverted
 output, so a chain may invert the shifted data.

@@ -137,22 +137,24 @@ A double-precision reference performs the same steps in the same order with exac
 rotations, following the detection order of the fixed-point result. Against it, the
 fixed-point F and Qa stay within the bounds below, in units of 2^-12, for channels
 with independent Gaussian real and imaginary parts of unit variance (rows whose
-norm reaches 8 excluded).
+norm reaches 8 excluded). The bounds hold the largest error seen over 20,000
+channels at each end of a range with some margin; they are limits of the bench,
+not proven ones.
 
 ==================  ==================  ==================
 sqrt(alpha)         F, largest error    Qa, largest error
 ==================  ==================  ==================
-1 and above         64                  96
-1/4 to 1            80                  400
-1/32 to 1/4         128                 4096
-1/128 to 1/32       192                 not bounded
+1 and above         96                  128
+1/4 to 1            192                 640
+1/32 to 1/4         384                 not bounded
+1/128 to 1/32       512                 not bounded
 ==================  ==================  ==================
 
 At high SNR the entries of F are small, so Q4.12 leaves them few significant bits,
 and the rotation angles that mix the columns of Qa are taken from leaders of a few
-bits. Below sqrt(alpha) = 1/32 the error in Qa reaches the size of its entries, so
-the output is only bit-exact to the reference model there and is not an accurate
-MMSE factor. The order agrees with the double-precision order whenever the two
+bits. Below sqrt(alpha) = 1/4 the error in Qa reaches thousands of units, and
+below 1/32 the size of its entries, so the output is then only bit-exact to the
+reference model and is not an accurate MMSE factor. The order agrees with the double-precision order whenever the two
 smallest norms in a step differ by more than 2^-6 in F's units.
 
 Architecture

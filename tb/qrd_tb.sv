@@ -1,0 +1,1200 @@
+// qrd testbench
+
+`timescale 1ns/1ps
+
+module qrd_tb;
+  import qrd_model_pkg::*;
+  import qrd_reference_pkg::*;
+
+  // design ports
+  logic        core_clk;
+  logic        core_rst_n;
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  wire         s_axis_tready;
+  logic        s_axis_tlast;
+  logic        s_axis_tuser;
+  wire  [63:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  logic        m_axis_tready;
+  wire         m_axis_tlast;
+  wire         m_axis_tuser;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  qrd dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  localparam int FRAME = 96;
+  localparam int ONE_Q12 = 4096;
+  localparam real ORDER_MARGIN = 1.0 / 64.0;
+
+  // run settings
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint cycle;
+  longint max_cycles;
+  int     errors;
+  int     max_errors;
+  bit     verbose;
+  bit     trace;
+
+  // input stream
+  typedef struct {
+    logic [63:0] data;
+    bit          last;
+    bit          user;
+    int          gap;
+  } beat_t;
+
+  beat_t in_queue[$];
+  beat_t in_beat;
+  bit    in_valid;
+
+  // output ready pattern
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_SINGLE_DROPS, READY_LOW} ready_mode_t;
+  ready_mode_t ready_mode;
+  int          ready_percent;
+
+  // reset control
+  int  reset_cycles;
+  bit  in_reset;
+  bit  reset_seen;
+  int  reset_count;
+  longint release_cycle;
+  bit  ready_seen_after_release;
+
+  // input packet parser
+  logic [63:0] packet_data[$];
+  bit          packet_user[$];
+  bit          packet_flagged;
+  int          config_sqrt_alpha;
+  int          config_tone_count;
+  int          burst_count;
+  int          sequence_next;
+  int          malformed_known;
+  int          malformed_total;
+  int          estimates_accepted;
+  int          config_first_estimate[$];
+  longint      estimate_done_cycle[$];
+  longint      beat_accept_cycle[$];
+
+  // expected output, 14 beats a packet
+  logic [63:0] expected_beats[$];
+  int          expected_sequence[$];
+  longint      expected_since[$];
+  bit          expected_isolated[$];
+  int          out_index;
+  int          packets_done;
+  int          dropped_reported;
+  longint      trailer_cycle[$];
+  longint      latency_worst;
+
+  // samples
+  logic        early_s_tready;
+  logic        early_m_tvalid;
+  logic [63:0] early_m_tdata;
+  logic        early_m_tlast;
+  logic        early_m_tuser;
+  logic        late_s_tready;
+  logic        late_m_tvalid;
+  logic [63:0] late_m_tdata;
+  logic        late_m_tlast;
+  logic        late_m_tuser;
+  logic        held_m_tvalid;
+  logic [63:0] held_m_tdata;
+  logic        held_m_tlast;
+  logic        held_m_tuser;
+  bit          out_transfer;
+  bit          edge_in_reset;
+  int          ready_low_streak;
+  int          stall_streak;
+
+  // accuracy bookkeeping
+  bit  accuracy_on;
+  bit  nulling_on;
+  real worst_f_ratio;
+  real worst_qa_ratio;
+  real worst_nulling;
+  real worst_order_gap;
+  int  accuracy_count;
+  int  tie_steps;
+  int  orders_seen[int];
+  int  first_layers_seen[int];
+  int  natural_orders;
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.94;
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // ------------------------------------------------------------------
+  // reporting
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("qrd_tb: %0d check(s) failed in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("[cycle %0d] ERROR %s", cycle, message);
+    if (errors >= max_errors) finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // stimulus helpers
+
+  function automatic int saturate16(real value);
+    if (value > 32767.0) return 32767;
+    if (value < -32768.0) return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic real gaussian();
+    real u1, u2;
+    u1 = ($urandom + 1.0) / 4294967297.0;
+    u2 = $urandom / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom_range(0, high - low));
+  endfunction
+
+  // Channel with unit-variance Gaussian parts
+  task automatic gaussian_channel(output int h_re[4][4], output int h_im[4][4]);
+    /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+      /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+        h_re[r][c] = saturate16(gaussian() * ONE_Q12);
+        h_im[r][c] = saturate16(gaussian() * ONE_Q12);
+      end
+    end
+  endtask
+
+  // sqrt_alpha spread over the accuracy table, band edges included
+  function automatic int random_sqrt_alpha();
+    int edges[10] = '{32, 127, 128, 1023, 1024, 4095, 4096, 8192, 16384, 32767};
+    if ($urandom_range(0, 3) == 0) return edges[$urandom_range(0, 9)];
+    return int'(32.0 * (2.0 ** ($urandom_range(0, 9000) / 1000.0)));
+  endfunction
+
+  task automatic push_beat(logic [63:0] data, bit last, bit user, int gap);
+    beat_t beat;
+    beat.data = data;
+    beat.last = last;
+    beat.user = user;
+    beat.gap = gap;
+    in_queue.push_back(beat);
+  endtask
+
+  task automatic push_estimate(input int h_re[4][4], input int h_im[4][4], input int gap, input int beat_gap = 0);
+    logic [63:0] data;
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+      data[15:0]  = h_re[b / 2][2 * (b % 2)][15:0];
+      data[31:16] = h_im[b / 2][2 * (b % 2)][15:0];
+      data[47:32] = h_re[b / 2][2 * (b % 2) + 1][15:0];
+      data[63:48] = h_im[b / 2][2 * (b % 2) + 1][15:0];
+      push_beat(data, b == 7, 1'b0, (b == 0) ? gap : beat_gap);
+    end
+  endtask
+
+  task automatic push_config(int sqrt_alpha, int tone_count, int gap);
+    logic [63:0] data;
+    data = {$urandom, 32'h0};
+    data[15:0] = sqrt_alpha[15:0];
+    data[31:16] = tone_count[15:0];
+    push_beat(data, 1'b1, 1'b1, gap);
+  endtask
+
+  task automatic push_random_estimate(int gap);
+    int h_re[4][4];
+    int h_im[4][4];
+    gaussian_channel(h_re, h_im);
+    push_estimate(h_re, h_im, gap);
+  endtask
+
+  // Channels far from the Gaussian ones: zero, full scale, tiny, random bits
+  task automatic special_channel(input int kind, output int h_re[4][4], output int h_im[4][4]);
+    /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+      /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+        case (kind)
+          0: begin h_re[r][c] = 0; h_im[r][c] = 0; end
+          1: begin h_re[r][c] = (r == c) ? 32767 : 0; h_im[r][c] = 0; end
+          2: begin h_re[r][c] = random_range(-16, 16); h_im[r][c] = random_range(-16, 16); end
+          3: begin h_re[r][c] = random_range(-32768, 32767); h_im[r][c] = random_range(-32768, 32767); end
+          default: begin
+            h_re[r][c] = saturate16(gaussian() * ONE_Q12);
+            h_im[r][c] = saturate16(gaussian() * ONE_Q12);
+          end
+        endcase
+      end
+    end
+  endtask
+
+  // Malformed packet of the given kind
+  task automatic push_malformed(int kind, int gap);
+    logic [63:0] data;
+    int length, marked;
+    case (kind)
+      // tuser beat without tlast
+      0: begin
+        push_beat({$urandom, $urandom}, 1'b0, 1'b1, gap);
+        push_beat({$urandom, $urandom}, 1'b1, 1'b0, 0);
+      end
+      1: begin
+        length = random_range(2, 4);
+        /*verilator unroll_disable*/ for (int b = 0; b < length; b++)
+          push_beat({$urandom, 16'h0, 16'h2000}, b == length - 1, 1'b1, b == 0 ? gap : 0);
+      end
+      // short estimate
+      2: begin
+        length = random_range(1, 7);
+        /*verilator unroll_disable*/ for (int b = 0; b < length; b++)
+          push_beat({$urandom, $urandom}, b == length - 1, 1'b0, b == 0 ? gap : 0);
+      end
+      // long estimate
+      3: begin
+        length = random_range(9, 12);
+        /*verilator unroll_disable*/ for (int b = 0; b < length; b++)
+          push_beat({$urandom, $urandom}, b == length - 1, 1'b0, b == 0 ? gap : 0);
+      end
+      // tuser rising inside an estimate
+      4: begin
+        marked = random_range(1, 6);
+        /*verilator unroll_disable*/ for (int b = 0; b < 8; b++)
+          push_beat({$urandom, $urandom}, b == 7, b == marked, b == 0 ? gap : 0);
+      end
+      // configuration-like last beat after a tuser-low start
+      default: begin
+        length = random_range(2, 8);
+        /*verilator unroll_disable*/ for (int b = 0; b < length; b++) begin
+          data = {$urandom, $urandom};
+          if (b == length - 1) data[31:0] = {16'd1, 16'h0123};
+          push_beat(data, b == length - 1, b == length - 1, b == 0 ? gap : 0);
+        end
+      end
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // expected results
+
+  function automatic real row_norm(input int h_re[4][4], input int h_im[4][4], input int r);
+    real sum;
+    sum = 0.0;
+    for (int c = 0; c < 4; c++) sum += (h_re[r][c] * 1.0) ** 2 + (h_im[r][c] * 1.0) ** 2;
+    return $sqrt(sum) / ONE_Q12;
+  endfunction
+
+  // Accuracy of one fixed-point result against the double reference
+  task automatic check_accuracy(input int h_re[4][4], input int h_im[4][4], input int sqrt_alpha,
+                                input int f_re[4][4], input int f_im[4][4],
+                                input int qa_re[4][4], input int qa_im[4][4], input int order[4]);
+    real rf_re[4][4], rf_im[4][4], rq_re[4][4], rq_im[4][4], rnorm[4][4];
+    real w_direct_re[4][4], w_direct_im[4][4], w_fixed_re[4][4], w_fixed_im[4][4];
+    real error_f, error_qa, bound_f, bound_qa, gap, dre, dim, distance, tolerance;
+    int best;
+
+    /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+      if (row_norm(h_re, h_im, r) >= 8.0) return;
+    end
+    qrd_bounds(sqrt_alpha, bound_f, bound_qa);
+    if (bound_f == 0.0) return;
+    accuracy_count++;
+
+    // entries of F and Qa
+    qrd_reference_run(h_re, h_im, sqrt_alpha, order, rf_re, rf_im, rq_re, rq_im, rnorm);
+    error_f = qrd_error(f_re, f_im, rf_re, rf_im);
+    error_qa = qrd_error(qa_re, qa_im, rq_re, rq_im);
+    if (error_f / bound_f > worst_f_ratio) worst_f_ratio = error_f / bound_f;
+    if (error_f > bound_f)
+      fail($sformatf("F error %0.1f exceeds %0.0f at sqrt_alpha %0d (estimate %0d)", error_f, bound_f, sqrt_alpha,
+                     estimates_accepted));
+    if (bound_qa > 0.0) begin
+      if (error_qa / bound_qa > worst_qa_ratio) worst_qa_ratio = error_qa / bound_qa;
+      if (error_qa > bound_qa)
+        fail($sformatf("Qa error %0.1f exceeds %0.0f at sqrt_alpha %0d (estimate %0d)", error_qa, bound_qa,
+                       sqrt_alpha, estimates_accepted));
+    end
+
+    // order against the double norms of the same state
+    /*verilator unroll_disable*/ for (int s = 0; s < 3; s++) begin
+      best = order[s];
+      /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+        if (rnorm[s][r] >= 0.0 && rnorm[s][r] < rnorm[s][best]) best = r;
+      end
+      gap = rnorm[s][order[s]] - rnorm[s][best];
+      if (gap > worst_order_gap) worst_order_gap = gap;
+      if (gap > ORDER_MARGIN)
+        fail($sformatf("step %0d picked layer %0d, whose norm exceeds layer %0d's by %g", s + 1, order[s], best, gap));
+    end
+
+    // nulling vectors against the direct MMSE solution
+    if (nulling_on) begin
+      tolerance = 2.0 * bound_f;
+      qrd_nulling_direct(h_re, h_im, sqrt_alpha, order, w_direct_re, w_direct_im);
+      qrd_nulling_fixed(f_re, qa_re, qa_im, order, w_fixed_re, w_fixed_im);
+      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/ for (int a = 0; a < 4; a++) begin
+          dre = (w_direct_re[k][a] - w_fixed_re[k][a]) * ONE_Q12;
+          dim = (w_direct_im[k][a] - w_fixed_im[k][a]) * ONE_Q12;
+          distance = $sqrt(dre * dre + dim * dim);
+          if (distance / bound_f > worst_nulling) worst_nulling = distance / bound_f;
+          if (distance > tolerance)
+            fail($sformatf("nulling vector of layer %0d (antenna %0d) is %0.1f from the MMSE solution", order[k], a,
+                           distance));
+        end
+      end
+    end
+  endtask
+
+  // Expected packet of one accepted estimate
+  task automatic expect_estimate(input int h_re[4][4], input int h_im[4][4], input bit end_of_burst,
+                                 input int sequence_number, input bit isolated);
+    int f_re[4][4], f_im[4][4], qa_re[4][4], qa_im[4][4], order[4], ties, key;
+    longint norm[4][4];
+    logic [63:0] beats[14];
+
+    qrd_model_run(h_re, h_im, config_sqrt_alpha, f_re, f_im, qa_re, qa_im, order, norm, ties);
+    qrd_model_beats(f_re, f_im, qa_re, qa_im, order, beats);
+    beats[13][8] = end_of_burst;
+    beats[13][31:16] = sequence_number[15:0];
+    /*verilator unroll_disable*/ for (int b = 0; b < 14; b++) expected_beats.push_back(beats[b]);
+    expected_sequence.push_back(sequence_number);
+    expected_since.push_back(cycle);
+    expected_isolated.push_back(isolated);
+
+    // order statistics
+    tie_steps += ties;
+    key = order[0] * 64 + order[1] * 16 + order[2] * 4 + order[3];
+    if (orders_seen.exists(key)) orders_seen[key]++;
+    else orders_seen[key] = 1;
+    first_layers_seen[order[0]] = 1;
+    if (key == 3 * 64 + 2 * 16 + 1 * 4) natural_orders++;
+
+    // F below the emitted triangle is zero
+    /*verilator unroll_disable*/ for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/ for (int c = 0; c < 3 - t; c++) begin
+        if (f_re[order[t]][c] != 0 || f_im[order[t]][c] != 0)
+          fail($sformatf("model F is not triangular at layer %0d column %0d", order[t], c + 1));
+      end
+    end
+
+    if (accuracy_on) check_accuracy(h_re, h_im, config_sqrt_alpha, f_re, f_im, qa_re, qa_im, order);
+  endtask
+
+  // ------------------------------------------------------------------
+  // input packet parser
+
+  task automatic clear_packet();
+    packet_data.delete();
+    packet_user.delete();
+    packet_flagged = 1'b0;
+  endtask
+
+  task automatic flag_malformed();
+    if (!packet_flagged) begin
+      packet_flagged = 1'b1;
+      malformed_known++;
+    end
+  endtask
+
+  task automatic accept_beat(beat_t beat);
+    int h_re[4][4];
+    int h_im[4][4];
+    bit end_of_burst;
+    int n;
+
+    if (trace) $display("[cycle %0d] in  %h last %b user %b", cycle, beat.data, beat.last, beat.user);
+    packet_data.push_back(beat.data);
+    packet_user.push_back(beat.user);
+    beat_accept_cycle.push_back(cycle);
+    n = packet_data.size();
+
+    // earliest point at which the packet is known to be malformed
+    if (n == 1 && beat.user && !beat.last) flag_malformed();
+    if (n > 1 && !packet_user[0] && beat.user) flag_malformed();
+    if (n > 8) flag_malformed();
+    if (!beat.last) return;
+
+    if (n == 1 && beat.user) begin
+      // configuration beat
+      config_sqrt_alpha = int'(beat.data[15:0]);
+      config_tone_count = int'(beat.data[31:16]);
+      burst_count = 0;
+      config_first_estimate.push_back(estimates_accepted);
+    end else if (n == 8 && !packet_flagged && !packet_user[0]) begin
+      // channel estimate
+      for (int b = 0; b < 8; b++) begin
+        h_re[b / 2][2 * (b % 2)]     = int'($signed(packet_data[b][15:0]));
+        h_im[b / 2][2 * (b % 2)]     = int'($signed(packet_data[b][31:16]));
+        h_re[b / 2][2 * (b % 2) + 1] = int'($signed(packet_data[b][47:32]));
+        h_im[b / 2][2 * (b % 2) + 1] = int'($signed(packet_data[b][63:48]));
+      end
+      burst_count++;
+      end_of_burst = (config_tone_count != 0 && burst_count == config_tone_count);
+      expect_estimate(h_re, h_im, end_of_burst, sequence_next,
+                      expected_sequence.size() == 0 && ready_mode == READY_HIGH);
+      if (verbose) $display("[cycle %0d] estimate %0d in, sqrt_alpha %0d, %0d queued", cycle, sequence_next,
+                            config_sqrt_alpha, expected_sequence.size());
+      sequence_next = (sequence_next + 1) % 65536;
+      estimates_accepted++;
+      estimate_done_cycle.push_back(cycle);
+    end else begin
+      flag_malformed();
+      malformed_total++;
+    end
+    clear_packet();
+  endtask
+
+  // ------------------------------------------------------------------
+  // output monitor
+
+  task automatic receive_beat(logic [63:0] data, logic last, logic user);
+    logic [63:0] expected;
+    int dropped;
+
+    if (expected_beats.size() == 0) begin
+      fail($sformatf("unexpected output beat %h", data));
+      return;
+    end
+    expected = expected_beats.pop_front();
+    if (user !== (out_index == 0) || last !== (out_index == 13))
+      fail($sformatf("packet %0d beat %0d: tuser %b tlast %b", expected_sequence[0], out_index, user, last));
+
+    if (out_index < 13) begin
+      if (data !== expected)
+        fail($sformatf("packet %0d beat %0d: got %h, model %h", expected_sequence[0], out_index, data, expected));
+    end else begin
+      dropped = int'(data[47:32]);
+      if (data[31:0] !== expected[31:0] || data[63:48] !== 16'h0)
+        fail($sformatf("packet %0d trailer: got %h, model %h (dropped field aside)", expected_sequence[0], data,
+                       expected));
+      dropped_reported += dropped;
+      if (dropped_reported > malformed_known)
+        fail($sformatf("trailers report %0d dropped packets, only %0d malformed so far", dropped_reported,
+                       malformed_known));
+      trailer_cycle.push_back(cycle);
+      if (verbose) $display("[cycle %0d] packet %0d out, dropped %0d", cycle, expected_sequence[0], dropped);
+      if (expected_isolated[0]) begin
+        if (cycle - expected_since[0] > latency_worst) latency_worst = cycle - expected_since[0];
+        if (cycle - expected_since[0] > 600)
+          fail($sformatf("packet %0d left %0d cycles after its estimate", expected_sequence[0],
+                         cycle - expected_since[0]));
+      end
+      void'(expected_sequence.pop_front());
+      void'(expected_since.pop_front());
+      void'(expected_isolated.pop_front());
+      packets_done++;
+    end
+
+    // diagonal entries of F are real and not negative
+    case (out_index)
+      0, 2: if (data[31:16] !== 16'h0 || data[15])
+        fail($sformatf("beat %0d: diagonal entry %h", out_index, data[31:0]));
+      3, 4: if (data[63:48] !== 16'h0 || data[47])
+        fail($sformatf("beat %0d: diagonal entry %h", out_index, data[63:32]));
+      default: ;
+    endcase
+
+    out_index = (out_index + 1) % 14;
+  endtask
+
+  // Reset discards everything in flight
+  task automatic clear_state();
+    clear_packet();
+    expected_beats.delete();
+    expected_sequence.delete();
+    expected_since.delete();
+    expected_isolated.delete();
+    config_first_estimate.delete();
+    out_index = 0;
+    config_sqrt_alpha = ONE_Q12;
+    config_tone_count = 0;
+    burst_count = 0;
+    sequence_next = 0;
+    malformed_known = 0;
+    malformed_total = 0;
+    dropped_reported = 0;
+    estimates_accepted = 0;
+    packets_done = 0;
+    in_valid = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // cycle loop
+
+  function automatic int configs_pending();
+    int count;
+    count = 0;
+    foreach (config_first_estimate[k]) begin
+      if (config_first_estimate[k] >= packets_done) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic edge_update();
+    out_transfer = 1'b0;
+    edge_in_reset = (core_rst_n !== 1'b1);
+    if (edge_in_reset) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_seen = 1'b1;
+        reset_count++;
+        clear_state();
+        $display("[cycle %0d] reset asserted", cycle);
+      end
+      return;
+    end
+
+    if (in_reset) begin
+      in_reset = 1'b0;
+      release_cycle = cycle;
+      ready_seen_after_release = 1'b0;
+    end
+    if (!reset_seen) return;
+
+    // transfers at this edge
+    if (in_valid && late_s_tready === 1'b1) begin
+      accept_beat(in_beat);
+      in_valid = 1'b0;
+    end
+    if (late_m_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      out_transfer = 1'b1;
+      receive_beat(late_m_tdata, late_m_tlast, late_m_tuser);
+    end
+  endtask
+
+  task automatic drive();
+    // reset
+    if (reset_cycles > 0) begin
+      core_rst_n = 1'b0;
+      reset_cycles--;
+      in_valid = 1'b0;
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = {$urandom, $urandom};
+      s_axis_tlast = 1'b1;
+      s_axis_tuser = 1'b1;
+      m_axis_tready = 1'b1;
+      scan_in = 8'($urandom);
+      return;
+    end
+    if (core_rst_n !== 1'b1) begin
+      core_rst_n = 1'b1;
+      s_axis_tvalid = 1'b0;
+      m_axis_tready = 1'b1;
+      return;
+    end
+
+    // input stream
+    if (!in_valid && in_queue.size() > 0) begin
+      if (in_queue[0].gap > 0) begin
+        in_queue[0].gap--;
+      end else begin
+        in_beat = in_queue.pop_front();
+        in_valid = 1'b1;
+      end
+    end
+    if (in_valid) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = in_beat.data;
+      s_axis_tlast = in_beat.last;
+      s_axis_tuser = in_beat.user;
+    end else begin
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = {$urandom, $urandom};
+      s_axis_tlast = 1'($urandom);
+      s_axis_tuser = 1'($urandom);
+    end
+
+    // output ready
+    case (ready_mode)
+      READY_HIGH:         m_axis_tready = 1'b1;
+      READY_RANDOM:       m_axis_tready = ($urandom_range(0, 99) < ready_percent);
+      READY_SINGLE_DROPS: m_axis_tready = !(m_axis_tready && $urandom_range(0, 99) < ready_percent);
+      default:            m_axis_tready = 1'b0;
+    endcase
+    if (!m_axis_tready) begin
+      foreach (expected_isolated[k]) expected_isolated[k] = 1'b0;
+    end
+
+    scan_in = 8'($urandom);
+  endtask
+
+  task automatic sample_early();
+    early_s_tready = s_axis_tready;
+    early_m_tvalid = m_axis_tvalid;
+    early_m_tdata = m_axis_tdata;
+    early_m_tlast = m_axis_tlast;
+    early_m_tuser = m_axis_tuser;
+  endtask
+
+  task automatic sample_late();
+    late_s_tready = s_axis_tready;
+    late_m_tvalid = m_axis_tvalid;
+    late_m_tdata = m_axis_tdata;
+    late_m_tlast = m_axis_tlast;
+    late_m_tuser = m_axis_tuser;
+    if (!reset_seen) return;
+
+    // every stream output known
+    if ($isunknown({late_s_tready, late_m_tvalid, late_m_tdata, late_m_tlast, late_m_tuser}))
+      fail("unknown value on an output");
+
+    // no output follows an input within the cycle
+    if (early_s_tready !== late_s_tready || early_m_tvalid !== late_m_tvalid || early_m_tdata !== late_m_tdata ||
+        early_m_tlast !== late_m_tlast || early_m_tuser !== late_m_tuser)
+      fail("an output changed between clock edges when the inputs changed");
+
+    // nothing can transfer during reset
+    if (in_reset && (late_s_tready !== 1'b0 || late_m_tvalid !== 1'b0))
+      fail($sformatf("during reset: s_axis_tready %b m_axis_tvalid %b", late_s_tready, late_m_tvalid));
+
+    // output stream rules
+    if (late_m_tvalid !== 1'b1 && (late_m_tdata !== 64'h0 || late_m_tlast !== 1'b0 || late_m_tuser !== 1'b0))
+      fail($sformatf("m_axis_tvalid low with tdata %h tlast %b tuser %b", late_m_tdata, late_m_tlast, late_m_tuser));
+    if (held_m_tvalid === 1'b1 && !out_transfer && !edge_in_reset) begin
+      if (late_m_tvalid !== 1'b1 || late_m_tdata !== held_m_tdata || late_m_tlast !== held_m_tlast ||
+          late_m_tuser !== held_m_tuser)
+        fail("output beat changed or withdrawn before it transferred");
+    end
+    if (late_m_tvalid === 1'b1 && expected_beats.size() == 0)
+      fail("m_axis_tvalid high with no packet due");
+    if (trace) $display("[cycle %0d] s_tready %b s_tvalid %b m_tvalid %b m_tready %b", cycle, late_s_tready,
+                        s_axis_tvalid, late_m_tvalid, m_axis_tready);
+    held_m_tvalid = late_m_tvalid;
+    held_m_tdata = late_m_tdata;
+    held_m_tlast = late_m_tlast;
+    held_m_tuser = late_m_tuser;
+
+    // input ready after reset and while the input memories have room
+    if (in_reset) begin
+      ready_low_streak = 0;
+      stall_streak = 0;
+      return;
+    end
+    if (late_s_tready === 1'b1) ready_seen_after_release = 1'b1;
+    if (!ready_seen_after_release && cycle >= release_cycle + 2)
+      fail("s_axis_tready did not rise within two cycles after reset");
+    if (late_s_tready !== 1'b1 && cycle > release_cycle + 2 && expected_sequence.size() <= 8 &&
+        configs_pending() == 0 && !(in_valid && in_beat.user))
+      ready_low_streak++;
+    else
+      ready_low_streak = 0;
+    if (ready_low_streak > 2)
+      fail($sformatf("s_axis_tready low for %0d cycles with %0d estimates queued", ready_low_streak,
+                     expected_sequence.size()));
+
+    // a long input stall starts within the first two beats of a packet, which the input buffer holds
+    if (late_s_tready !== 1'b1 && in_valid) stall_streak++;
+    else stall_streak = 0;
+    if (stall_streak > 2 && packet_data.size() > 2 && packet_data.size() < 8 && !packet_user[0])
+      fail($sformatf("s_axis_tready low for %0d cycles after beat %0d of an estimate", stall_streak,
+                     packet_data.size() - 1));
+  endtask
+
+  // One process runs every clock cycle; tests wait on cycle_end
+  event cycle_end;
+
+  always begin
+    @(posedge core_clk);
+    cycle++;
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+      finish_run();
+    end
+    edge_update();
+    #(period_ns * 0.1);
+    sample_early();
+    #(period_ns * 0.15);
+    drive();
+    #(period_ns * 0.5);
+    sample_late();
+    -> cycle_end;
+  end
+
+  task automatic step();
+    @(cycle_end);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) step();
+  endtask
+
+  task automatic apply_reset(int length);
+    reset_cycles = length;
+    cycles(length + 1);
+  endtask
+
+  // Run until every queued beat is in and every packet is out, then watch for strays
+  task automatic drain(string phase, int quiet = 700);
+    longint start;
+    start = cycle;
+    while (in_queue.size() > 0 || in_valid || expected_beats.size() > 0) step();
+    cycles(quiet);
+    if (expected_beats.size() != 0) fail($sformatf("%s: %0d beats still due", phase, expected_beats.size()));
+    if (dropped_reported != malformed_total)
+      fail($sformatf("%s: trailers report %0d dropped packets, %0d were malformed", phase, dropped_reported,
+                     malformed_total));
+    $display("[cycle %0d] %s done: %0d packets, %0d dropped, %0d cycles", cycle, phase, packets_done, malformed_total,
+             cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
+  // tests
+
+  task automatic test_random();
+    int count;
+    count = 0;
+    accuracy_on = 1'b1;
+    ready_mode = READY_SINGLE_DROPS;
+    ready_percent = 5;
+    push_config(random_sqrt_alpha(), random_range(0, 12), 0);
+    while (count < 150) begin
+      if ($urandom_range(0, 9) == 0) push_config(random_sqrt_alpha(), random_range(0, 12), random_range(0, 40));
+      push_random_estimate($urandom_range(0, 3) == 0 ? 0 : random_range(0, 180));
+      count++;
+    end
+    drain("random channels");
+  endtask
+
+  task automatic test_order();
+    int h_re[4][4], h_im[4][4], f_re[4][4], f_im[4][4], qa_re[4][4], qa_im[4][4], order[4], ties;
+    longint norm[4][4];
+    int hadamard[4][4] = '{'{1, 1, 1, 1}, '{1, -1, 1, -1}, '{1, 1, -1, -1}, '{1, -1, -1, 1}};
+    int layer, turn, scale, sqrt_alpha, found;
+    int permutation[$];
+    real boost;
+
+    // strong layers detected first
+    accuracy_on = 1'b1;
+    nulling_on = 1'b1;
+    ready_mode = READY_HIGH;
+    $display("[cycle %0d] ordered channels", cycle);
+    /*verilator unroll_disable*/ for (int n = 0; n < 48; n++) begin
+      if (n % 12 == 0) push_config(random_range(1024, 12000), 0, 0);
+      gaussian_channel(h_re, h_im);
+      layer = $urandom_range(0, 3);
+      boost = 1.5 + $urandom_range(0, 100) / 100.0;
+      /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+        h_re[r][layer] = saturate16(h_re[r][layer] * boost);
+        h_im[r][layer] = saturate16(h_im[r][layer] * boost);
+      end
+      push_estimate(h_re, h_im, random_range(0, 60));
+    end
+    drain("ordered channels");
+    if (first_layers_seen.num() < 4) fail($sformatf("only %0d layers were detected first", first_layers_seen.num()));
+    if (natural_orders > 12) fail($sformatf("%0d of 48 orders were 4,3,2,1", natural_orders));
+    $display("[cycle %0d] %0d distinct orders, %0d in order 4,3,2,1", cycle, orders_seen.num(), natural_orders);
+    accuracy_on = 1'b0;
+    nulling_on = 1'b0;
+
+    // scaled Hadamard channels, all norms nearly equal
+    /*verilator unroll_disable*/ for (int n = 0; n < 12; n++) begin
+      scale = random_range(1024, 10000);
+      permutation = '{0, 1, 2, 3};
+      permutation.shuffle();
+      /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+        turn = $urandom_range(0, 3);
+        /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+          h_re[r][c] = (turn == 0) ? hadamard[r][permutation[c]] * scale :
+                       (turn == 2) ? -hadamard[r][permutation[c]] * scale : 0;
+          h_im[r][c] = (turn == 1) ? hadamard[r][permutation[c]] * scale :
+                       (turn == 3) ? -hadamard[r][permutation[c]] * scale : 0;
+        end
+      end
+      if (n % 4 == 0) push_config(random_range(64, 8192), 0, 20);
+      push_estimate(h_re, h_im, random_range(0, 30));
+    end
+
+    // tiny norms at very high SNR
+    /*verilator unroll_disable*/ for (int n = 0; n < 12; n++) begin
+      if (n % 3 == 0) push_config(1 << (n / 3 * 2), 0, 10);
+      /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+        /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+          h_re[r][c] = random_range(-14000, 14000);
+          h_im[r][c] = random_range(-14000, 14000);
+        end
+      end
+      push_estimate(h_re, h_im, 0);
+    end
+
+    // exact ties, found with the model
+    found = 0;
+    /*verilator unroll_disable*/ for (int n = 0; n < 600 && found < 6; n++) begin
+      sqrt_alpha = 1 << $urandom_range(0, 5);
+      /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+        /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+          h_re[r][c] = random_range(-12000, 12000);
+          h_im[r][c] = random_range(-12000, 12000);
+        end
+      end
+      qrd_model_run(h_re, h_im, sqrt_alpha, f_re, f_im, qa_re, qa_im, order, norm, ties);
+      if (ties > 0) begin
+        push_config(sqrt_alpha, 0, 5);
+        push_estimate(h_re, h_im, 0);
+        found++;
+      end
+    end
+    tie_steps = 0;
+    drain("near-equal and tiny norms");
+    if (tie_steps < 4) fail($sformatf("only %0d steps with tied norms reached the design", tie_steps));
+    $display("[cycle %0d] %0d steps had tied norms", cycle, tie_steps);
+  endtask
+
+  task automatic test_config();
+    int sizes[4] = '{7, 6, 9, 5};
+    int tones[4] = '{7, 3, 0, 9};
+    int alphas[4] = '{4096, 600, 2500, 90};
+    int estimate_base, beat_base, trailer_base, reached, next_beat;
+    longint lower_bound, entered, reached_trailer;
+
+    ready_mode = READY_HIGH;
+
+    // replaced entries and an idle end-of-burst count
+    push_config(300, 2, 0);
+    push_config(5000, 3, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 4; n++) push_random_estimate(0);
+    push_config(2000, 1, 0);
+    push_malformed(2, 0);
+    push_config(700, 1, 0);
+    push_random_estimate(0);
+    push_random_estimate(0);
+    drain("replaced configuration");
+
+    // four configurations back to back with their estimates
+    estimate_base = estimate_done_cycle.size();
+    beat_base = beat_accept_cycle.size();
+    trailer_base = trailer_cycle.size();
+    /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
+      push_config(alphas[k], tones[k], 0);
+      /*verilator unroll_disable*/ for (int n = 0; n < sizes[k]; n++) push_random_estimate(0);
+    end
+    drain("configuration queue");
+
+    // the fourth waits until a decomposition reaches the second one's first estimate; the input buffer may
+    // hold it and one beat behind it, so the second beat after it is the first that must wait
+    reached = sizes[0];
+    next_beat = beat_base + 5 + 8 * (sizes[0] + sizes[1] + sizes[2]);
+    if (beat_accept_cycle.size() <= next_beat || trailer_cycle.size() <= trailer_base + reached) begin
+      fail("configuration queue sequence did not complete");
+      return;
+    end
+    lower_bound = estimate_done_cycle[estimate_base] + (longint'(reached) - 1) * longint'(FRAME);
+    entered = beat_accept_cycle[next_beat];
+    reached_trailer = trailer_cycle[trailer_base + sizes[0] + sizes[1]];
+    $display("[cycle %0d] second beat after the fourth configuration entered at cycle %0d (bounds %0d to %0d)", cycle,
+             entered, lower_bound, reached_trailer);
+    if (entered < lower_bound)
+      fail($sformatf("second beat after the fourth configuration entered at cycle %0d, before cycle %0d", entered,
+                     lower_bound));
+    if (entered > reached_trailer)
+      fail($sformatf("fourth configuration still waiting at cycle %0d, after the third one's first packet left",
+                     entered));
+  endtask
+
+  task automatic test_highsnr();
+    int h_re[4][4], h_im[4][4];
+    int alphas[8] = '{32, 40, 48, 64, 96, 127, 128, 200};
+
+    accuracy_on = 1'b1;
+    ready_mode = READY_HIGH;
+    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) begin
+      push_config(alphas[k], 0, 0);
+      /*verilator unroll_disable*/ for (int n = 0; n < 10; n++) push_random_estimate(random_range(0, 100));
+    end
+    drain("high SNR");
+
+    // rows at or past |H_i| = 8
+    accuracy_on = 1'b0;
+    push_config(4096, 0, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 10; n++) begin
+      gaussian_channel(h_re, h_im);
+      /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+        case (n % 5)
+          0: begin h_re[n % 4][c] = 32767; h_im[n % 4][c] = 32767; end
+          1: begin h_re[n % 4][c] = -32768; h_im[n % 4][c] = -32768; end
+          2: begin h_re[n % 4][c] = 11600; h_im[n % 4][c] = -11600; end
+          3: begin h_re[n % 4][c] = (c == 0) ? -32768 : 0; h_im[n % 4][c] = 0; end
+          default: begin h_re[n % 4][c] = random_range(-32768, 32767); h_im[n % 4][c] = random_range(-32768, 32767); end
+        endcase
+      end
+      if (n == 5) push_config(32, 0, 0);
+      push_estimate(h_re, h_im, random_range(0, 20));
+    end
+    drain("out-of-range rows");
+  endtask
+
+  task automatic test_backtoback();
+    int h_re[4][4], h_im[4][4];
+
+    ready_mode = READY_HIGH;
+    /*verilator unroll_disable*/ for (int n = 0; n < 40; n++) begin
+      special_channel(n % 6, h_re, h_im);
+      if (n % 8 == 3) push_config(random_range(1, 32767), random_range(0, 3), 0);
+      push_estimate(h_re, h_im, 0);
+    end
+    drain("back-to-back");
+  endtask
+
+  // Everything at once: estimates, configurations, malformed packets, ready patterns and resets
+  task automatic test_mixed();
+    int h_re[4][4], h_im[4][4];
+    int choice, gap;
+
+    /*verilator unroll_disable*/ for (int round = 0; round < 8; round++) begin
+      /*verilator unroll_disable*/ for (int n = 0; n < 30; n++) begin
+        choice = $urandom_range(0, 99);
+        gap = ($urandom_range(0, 2) == 0) ? 0 : random_range(0, 200);
+        if (choice < 65) begin
+          push_random_estimate(gap);
+        end else if (choice < 75) begin
+          special_channel($urandom_range(0, 3), h_re, h_im);
+          push_estimate(h_re, h_im, gap);
+        end else if (choice < 85) begin
+          push_config(random_sqrt_alpha(), random_range(0, 8), gap);
+        end else begin
+          push_malformed($urandom_range(0, 5), gap);
+        end
+      end
+      ready_mode = ready_mode_t'($urandom_range(0, 3));
+      ready_percent = (ready_mode == READY_SINGLE_DROPS) ? random_range(5, 25) : random_range(30, 95);
+      cycles(random_range(1500, 3000));
+      if (round % 3 == 2 && $urandom_range(0, 1) == 0) apply_reset(random_range(1, 4));
+      $display("[cycle %0d] round %0d: %0d packets out, %0d beats waiting", cycle, round, packets_done,
+               in_queue.size());
+    end
+    push_random_estimate(10);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    drain("mixed traffic");
+  endtask
+
+  task automatic test_backpressure();
+    // random ready
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    push_config(2048, 10, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 30; n++) push_random_estimate(random_range(0, 60));
+    drain("random ready");
+
+    // single-cycle drops
+    ready_mode = READY_SINGLE_DROPS;
+    ready_percent = 15;
+    /*verilator unroll_disable*/ for (int n = 0; n < 25; n++) push_random_estimate(random_range(0, 40));
+    drain("single-cycle ready drops");
+
+    // output held off until both memories fill
+    ready_mode = READY_LOW;
+    /*verilator unroll_disable*/ for (int n = 0; n < 90; n++) push_random_estimate(0);
+    cycles(6000);
+    if (in_queue.size() == 0) fail("input never stalled with the output held off");
+    $display("[cycle %0d] output held off: %0d estimates in, %0d beats waiting", cycle, estimates_accepted,
+             in_queue.size());
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    drain("full memories");
+  endtask
+
+  task automatic test_reset();
+    longint give_up;
+
+    // a beat in the first cycle after reset, under the default configuration
+    ready_mode = READY_HIGH;
+    push_random_estimate(0);
+    push_random_estimate(3);
+    drain("estimate at reset release");
+
+    // reset while both streams are inside a packet
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    push_config(1500, 4, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 40; n++) push_estimate_slow();
+    give_up = cycle + 4000;
+    while (!(out_index > 0 && out_index < 12 && packet_data.size() > 0 && packet_data.size() < 7) && cycle < give_up)
+      step();
+    if (cycle >= give_up) fail("never reached a cycle with both streams inside a packet");
+    $display("[cycle %0d] reset at output beat %0d, input beat %0d", cycle, out_index, packet_data.size());
+    in_queue.delete();
+    apply_reset(3);
+    push_random_estimate(0);
+    push_random_estimate(random_range(0, 30));
+    push_config(3000, 2, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 3; n++) push_random_estimate(random_range(0, 30));
+    drain("after reset in mid-packet");
+
+    // reset with output waiting and a one-cycle pulse
+    ready_mode = READY_LOW;
+    /*verilator unroll_disable*/ for (int n = 0; n < 6; n++) push_random_estimate(0);
+    cycles(1200);
+    apply_reset(1);
+    ready_mode = READY_HIGH;
+    push_malformed(2, 0);
+    push_random_estimate(0);
+    drain("after one-cycle reset");
+  endtask
+
+  task automatic push_estimate_slow();
+    int h_re[4][4];
+    int h_im[4][4];
+    gaussian_channel(h_re, h_im);
+    push_estimate(h_re, h_im, random_range(20, 60), 3);
+  endtask
+
+  task automatic test_negative();
+    int h_re[4][4], h_im[4][4];
+
+    ready_mode = READY_HIGH;
+    /*verilator unroll_disable*/ for (int n = 0; n < 40; n++) begin
+      if (n % 10 == 0) push_config(random_range(256, 8192), 0, 0);
+      gaussian_channel(h_re, h_im);
+      /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+        /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+          if (h_re[r][c] > 0) h_re[r][c] = -h_re[r][c];
+          if (h_re[r][c] == 0) h_re[r][c] = -1;
+          case (n % 4)
+            1: h_im[r][c] = 0;
+            2: if (h_im[r][c] > 0) h_im[r][c] = -h_im[r][c];
+            3: if ((r + c) % 3 == 0) begin h_re[r][c] = -32768; h_im[r][c] = (c == 1) ? -32768 : 0; end
+            default: ;
+          endcase
+        end
+      end
+      push_estimate(h_re, h_im, random_range(0, 50));
+    end
+    drain("negative real parts");
+  endtask
+
+  task automatic test_malformed();
+    ready_mode = READY_SINGLE_DROPS;
+    ready_percent = 10;
+    push_config(3000, 5, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 36; n++) begin
+      push_malformed(n % 6, random_range(0, 30));
+      if (n % 3 != 2) push_random_estimate(random_range(0, 30));
+      if (n % 9 == 4) push_config(random_range(500, 9000), random_range(1, 6), 0);
+    end
+    push_malformed(4, 0);
+    push_malformed(0, 0);
+    push_random_estimate(5);
+    drain("malformed packets");
+    if (malformed_total != 38) fail($sformatf("%0d malformed packets counted, 38 sent", malformed_total));
+  endtask
+
+  task automatic test_workload();
+    real figure;
+    longint widest;
+    ready_mode = READY_HIGH;
+    push_config(2048, 546, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 546; n++) push_random_estimate(0);
+    drain("workload", 200);
+    if (trailer_cycle.size() != 546) begin
+      fail($sformatf("workload gave %0d packets", trailer_cycle.size()));
+    end else begin
+      figure = real'(trailer_cycle[545] - trailer_cycle[0]) / 545.0;
+      widest = 0;
+      /*verilator unroll_disable*/ for (int k = 1; k < 546; k++) begin
+        if (trailer_cycle[k] - trailer_cycle[k - 1] > widest) widest = trailer_cycle[k] - trailer_cycle[k - 1];
+      end
+      $display("FIGURE cycles_per_decomposition %0.1f", figure);
+      if (widest > longint'(FRAME)) fail($sformatf("%0d cycles between two packets of the workload", widest));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
+    verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("qrd_tb: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    // start in reset
+    errors = 0;
+    cycle = 0;
+    max_cycles = (test_name == "workload") ? 60000 : 40000;
+    core_rst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = 1'b0;
+    m_axis_tready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    in_valid = 1'b0;
+    in_reset = 1'b0;
+    reset_seen = 1'b0;
+    reset_count = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    accuracy_on = 1'b0;
+    nulling_on = 1'b0;
+    held_m_tvalid = 1'b0;
+    late_s_tready = 1'b0;
+    late_m_tvalid = 1'b0;
+    ready_low_streak = 0;
+    stall_streak = 0;
+    worst_f_ratio = 0.0;
+    worst_qa_ratio = 0.0;
+    worst_nulling = 0.0;
+    worst_order_gap = 0.0;
+    accuracy_count = 0;
+    tie_steps = 0;
+    natural_orders = 0;
+    latency_worst = 0;
+    apply_reset(4);
+
+    case (test_name)
+      "random":       test_random();
+      "order":        test_order();
+      "config":       test_config();
+      "highsnr":      test_highsnr();
+      "backtoback":   test_backtoback();
+      "backpressure": test_backpressure();
+      "reset":        test_reset();
+      "negative":     test_negative();
+      "malformed":    test_malformed();
+      "workload":     test_workload();
+      "mixed":        test_mixed();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (accuracy_count > 0)
+      $display("accuracy: %0d estimates, worst F %0.2f and Qa %0.2f of their bounds, order gap %g, nulling %0.2f",
+               accuracy_count, worst_f_ratio, worst_qa_ratio, worst_order_gap, worst_nulling);
+    if (latency_worst > 0)
+      $display("latency: worst %0d cycles for an estimate arriving at an idle block", latency_worst);
+    $display("qrd_tb: %0d cycles, %0d resets", cycle, reset_count);
+    finish_run();
+  end
+
+endmodule
