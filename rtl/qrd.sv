@@ -337,7 +337,6 @@ module qrd
   logic [31:0] mac_a;
   logic [31:0] mac_c;
   logic [31:0] mac_result;
-  logic [33:0] mac_norm;
 
   qrd_mac u_mac (
     .clk       (core_clk),
@@ -347,11 +346,9 @@ module qrd
     .valid     (mac_valid),
     .first     (mac_first),
     .last      (mac_last),
-    .norm_mode (1'b0),
     .a_in      (mac_a),
     .c_in      (mac_c),
-    .result    (mac_result),
-    .norm      (mac_norm)
+    .result    (mac_result)
   );
 
   // angle unit

@@ -8,11 +8,9 @@ module qrd_mac (
   input  logic        valid,
   input  logic        first,
   input  logic        last,
-  input  logic        norm_mode,
   input  logic [31:0] a_in,
   input  logic [31:0] c_in,
-  output logic [31:0] result,
-  output logic [33:0] norm
+  output logic [31:0] result
 );
 
   localparam int LATENCY = 7;
@@ -27,10 +25,7 @@ module qrd_mac (
   logic signed [15:0] b_q;
   logic signed [15:0] c_q;
   logic signed [15:0] d_q;
-  logic               norm_q;
 
-  logic signed [15:0] c_value;
-  logic signed [16:0] d_value;
   logic signed [15:0] a_pre_q;
   logic signed [15:0] b_pre_q;
   logic signed [15:0] c_pre_q;
@@ -114,21 +109,16 @@ module qrd_mac (
     b_q <= a_in[31:16];
     c_q <= c_in[15:0];
     d_q <= c_in[31:16];
-    norm_q <= norm_mode;
   end
-
-  // Substitute the conjugate in norm mode
-  assign c_value = norm_q ? a_q : c_q;
-  assign d_value = norm_q ? -17'(b_q) : 17'(d_q);
 
   // Pre-add
   always_ff @(posedge gated_clk) begin
     a_pre_q <= a_q;
     b_pre_q <= b_q;
-    c_pre_q <= c_value;
+    c_pre_q <= c_q;
     a_plus_b_q <= 18'(a_q) + 18'(b_q);
-    d_minus_c_q <= 18'(d_value) - 18'(c_value);
-    c_plus_d_q <= 18'(c_value) + 18'(d_value);
+    d_minus_c_q <= 18'(d_q) - 18'(c_q);
+    c_plus_d_q <= 18'(c_q) + 18'(d_q);
   end
 
   // Multiply, first half
@@ -171,7 +161,6 @@ module qrd_mac (
   always_ff @(posedge gated_clk) begin
     if (valid_q[6] && last_q[6]) begin
       result <= {round_q12(acc_imag_q), round_q12(acc_real_q)};
-      norm <= acc_real_q[33:0];
     end
   end
 
