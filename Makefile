@@ -6,7 +6,7 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function ci ci-steps clean
+.PHONY: all program check-program check-schedule bench function xcheck ci ci-steps clean
 
 all: place
 
@@ -46,8 +46,23 @@ bench:
 function:
 	signoff run signoff/qrd.toml --only lock,design,bench,mutants --out build/signoff/function
 
+# four-state runs: no output is unknown once reset has acted
+XCHECK_RUNS := test=reset,seed=7 test=random,seed=1
+
+xcheck:
+	@mkdir -p build/xcheck
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > build/xcheck/files.f
+	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+	  model/qrd_model_pkg.sv model/qrd_reference_pkg.sv tb/qrd_tb.sv >> build/xcheck/files.f
+	@for run in $(XCHECK_RUNS); do \
+	  log=build/xcheck/$$run.log; \
+	  $(SIM_RUN) -f build/xcheck/files.f --top qrd_tb --seed 1 $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.94 > $$log 2>&1; \
+	  grep -q '^BENCH PASS' $$log || { tail -n 5 $$log; echo "xcheck: $$run FAILED"; exit 1; }; \
+	  echo "xcheck: $$run passed in four states"; \
+	done
+
 # what CI runs on every landing, one target a step
-CI_STEPS := check-program check-schedule function place check-floorplan check-slvt check-regfile equiv equiv-placed early
+CI_STEPS := check-program check-schedule xcheck function place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
 ci-steps:
 	@echo $(CI_STEPS)
