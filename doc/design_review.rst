@@ -29,7 +29,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - p0 = 4, H_1 = [1.5 1.5 1.5 1.5]: the leader 12 saturates to 8 and the (0,4) angle is 82.9 degrees instead of 85.2
      - high
      - Work on F = sqrt(alpha) P with F_0 = I; the configuration carries sqrt(alpha)
-     - bench ``snr``, ``random``
+     - bench ``highsnr``, ``random``
    * - DR-4
      - Update 1 read F[1][2], never written by this decomposition
      - high
@@ -59,7 +59,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - Stage 1 did not forward the quadrant bits
      - low
      - Quadrant bits forwarded with stage 0
-     - bench ``random`` (negative real leaders), ``order``
+     - bench ``negative``, ``random``
    * - DR-10
      - 302 ps output budget against insertion delay
      - none as limited
@@ -109,4 +109,4 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - sqrt(alpha) = 2^-7: Qa's error against the double-precision result reaches the size of its entries
      - medium
      - None in the number format: Q4.12 leaves F few bits at high SNR. The bound table in the specification states the limit
-     - bench ``snr`` (bounds table in ``specification.rst``)
+     - bench ``highsnr`` (bounds table in ``specification.rst``)
