@@ -44,7 +44,7 @@ bench:
 	signoff run signoff/qrd.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/qrd.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/qrd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # four-state runs: no output is unknown once reset has acted
 XCHECK_RUNS := test=reset,seed=7 test=random,seed=1

@@ -125,7 +125,7 @@ Accuracy measure
 The error of a result is the largest modulus of the difference between a fixed-point
 entry and the reference entry, in units of 2^-12, taken over all entries of F and of
 Qa separately. A range of the bounds table includes its lower end, so
-``sqrt_alpha`` = 1 is held to 64 and 96. Estimates with a row of norm 8 or more, and
+``sqrt_alpha`` = 1 is held to 96 and 128. Estimates with a row of norm 8 or more, and
 ``sqrt_alpha`` below 1/128, are not held to the bounds.
 
 The order is checked in the reference's own state. In each step, the double-precision
@@ -134,10 +134,32 @@ at most 2^-6. The nulling vector of layer s(k) is F[s(k)][5-k] times the conjuga
 of column 5-k of Qa. It must lie within twice the F bound of sqrt(alpha) times the
 MMSE filter of the channel reduced to the layers not yet detected.
 
-Note that the bounds are not hard limits for Gaussian channels. The bit-exact model
-itself exceeds them for about one estimate in a thousand near the lower end of a
-range (at ``sqrt_alpha`` = 1/4, 1/32 and 1/128), so a new seed can fail a run that
-checks accuracy although the design matches the model.
+Note that the bounds are not proven limits for Gaussian channels. The first bounds
+were exceeded by the bit-exact model itself for about one estimate in a thousand
+near the lower end of a range, and were widened to the present table. A new seed can
+still fail a run that checks accuracy although the design matches the model.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The bench
+caught all but three (``make function``, 196 s). None of the three can change an
+output, though the proof gave up on them:
+
+- ``qrd_angle.sv`` line 154, bit 11 of ``y_middle`` stuck at 1 in the ninth
+  micro-rotation: that branch runs only for negative y, whose magnitude after nine
+  micro-rotations is below 2^-8 of the leader's, so bit 11 always equals the sign.
+- ``qrd_clock_gate.sv`` line 14, ``force_on`` stuck at 0 for a register file word: it
+  only stops the word being cleared during reset, and no operand is read from a word
+  that the program has not written since.
+- ``qrd_seq.sv`` line 300, the column memory write enable stuck at 1: rows without a
+  write carry an empty mask, and rows of an idle context write into its own slot,
+  which the next decomposition there writes before it reads.
+
+Line and branch coverage over all twelve runs is above 90% (``signoff run --only
+coverage``, 51 s). The branches not reached are the CORDIC outputs' negative
+saturation, the output unit's zero operand and a read of a register file address
+above 47, which the program never uses.
 
 Not checked
 -----------
