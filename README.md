@@ -22,7 +22,11 @@ and the check targets) and from the runs named in `runs/`.
 | Clock `core_clk` | 940 ps, one clock | 940 ps | `constraints/func.sdc` |
 | Setup at SS, placed, scan flops, gates, 5% derate | WNS >= -47 ps (5% of the period) | +14.0 ps after detailed placement, -35.8 ps at global placement | `runs/2026-12-19-first-placement.rst` |
 | Hold, placed, ideal clocks | >= 0 | +35.1 ps | same |
-| Cycles per decomposition (sustained) | <= 96 | 96 in the RTL smoke run of 546 estimates; the bench's figure is open | `runs/2026-12-19-first-placement.rst` |
+| Cycles per decomposition (sustained) | <= 96 | 96.0 (`workload` run, 546 estimates) | `signoff run --only bench` |
+| Testbench on the RTL | every run passes | 12 of 12 runs pass, 55 s in sign-off | `make bench` |
+| Mutants | 26 of 30 and 14 of 20 caught | 47 of 50 caught; the 3 others cannot change an output (`doc/verification.rst`) | `make function` |
+| Line and branch coverage | >= 90% | passes | `signoff run --only coverage` |
+| Four-state reset check | no unknown output after reset | passes | `make xcheck` |
 | Register file, read and write groups, SS and FF | no violation, no exception | worst +69.5 ps (read, SS), 0 exceptions | `make check-regfile` |
 | SLVT share | <= 32% of cells | 13.7% | `make check-slvt` |
 | Outline | rectangle 3:2, 52% starting utilization | 176.985 x 117.990 um, 52.0% | `make check-floorplan` |
@@ -36,12 +40,14 @@ and the check targets) and from the runs named in `runs/`.
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the RTL of every unit, the static program with its
-proof, constraints for both modes, synthesis, floorplan, power grid, scan flop swap
-and placement, and the own checks of floorplan, SLVT share and register-file timing.
+table (`doc/design_review.rst`), the RTL of every unit, the bit-exact model and the
+testbench with its twelve runs (`doc/verification.rst`), mutants and coverage, the
+static program with its proof, constraints for both modes, synthesis, floorplan,
+power grid, scan flop swap and placement, and the own checks of floorplan, SLVT
+share and register-file timing.
 
-Open: the testbench's sign-off runs and mutants, scan stitching, clock tree,
-routing, GDS, power and IR drop, and the full sign-off run. `signoff/pending` lists
+Open: scan stitching and the scan shift simulation, clock tree, routing, GDS,
+power and IR drop, gate-level simulation, and the full sign-off run. `signoff/pending` lists
 each item that a sign-off run shows failing.
 
 ## Using the repository
@@ -55,6 +61,8 @@ names; `tools/README.rst` gives their versions and which tool runs each step.
 | `make program` | the sequencer's program from `scripts/schedule.py` |
 | `make check-program check-schedule` | the committed program matches its generator and passes its proof |
 | `make bench` | the testbench on the RTL, as sign-off runs it |
+| `make function` | bench, coverage and mutants through sign-off |
+| `make xcheck` | four-state runs of the bench |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement |
 | `make check-floorplan check-slvt check-regfile` | own checks of the placed design |
 | `make equiv equiv-placed` | equivalence of both netlists with the RTL |
