@@ -43,6 +43,14 @@ proved equal to the RTL, the placed one with ``scan_en`` held at 0. The equivale
 job still lets an x of the RTL take any value, because synthesis reports two
 constant-index findings in the reference.
 
+Each own check was seen failing once on a bad input before this run: the floorplan
+check on a turned macro and a moved pin, the SLVT check on a DEF with most cells
+swapped to SLVT, the register file report on a false path to a storage flop and on
+a 350 ps clock, equivalence on a netlist with one gate swapped, the schedule check
+on ``tests/cases/bad_schedule.lst``, the lanes' loop assertion with its limit set to
+one cycle, and the four-state check with the output buffer's read count left
+unreset.
+
 Not run
 -------
 
