@@ -11,9 +11,10 @@ SYNTH_RUN = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
-# simulation
+# simulation, and gate-level simulation of a netlist on cell models without their timing
 SIM := poppy
 SIM_RUN = $(SIM) sim
+SIM_GATES_RUN = $(SIM) sim -nospecify --threads $(THREADS)
 
 # equivalence: WORK REFERENCE NETLIST STAGES TOP [INPUT=VALUE ...]
 EQUIV := eqcheck
