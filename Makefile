@@ -6,7 +6,7 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function xcheck ci ci-steps clean
+.PHONY: all program check-program check-schedule bench function xcheck signoff ci ci-steps clean
 
 all: place
 
@@ -60,6 +60,12 @@ xcheck:
 	  grep -q '^BENCH PASS' $$log || { tail -n 5 $$log; echo "xcheck: $$run FAILED"; exit 1; }; \
 	  echo "xcheck: $$run passed in four states"; \
 	done
+
+# the whole sign-off of the final layout, with the own checks beside it
+SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-scan-shift check-clock
+
+signoff: gds $(SIGNOFF_CHECKS)
+	signoff run signoff/qrd.toml --out build/signoff/full
 
 # what CI runs on every landing, one target a step
 CI_STEPS := check-program check-schedule xcheck function place check-floorplan check-slvt check-regfile equiv equiv-placed early

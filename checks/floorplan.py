@@ -12,6 +12,8 @@ ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 0.02
 CHAIN_COUNT = 8
 CHAIN_BALANCE = 0.10
+CHAIN_HOP_LIMIT = 5.0
+SCAN_ENABLE_FANOUT = 48
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -418,12 +420,12 @@ def check_scan(design, masters):
     flops = [name for name, component in design["components"].items() if component["master"].startswith("SDFH")]
     if not flops:
         fail("no scan flops")
-        return
+        return None
     # Before stitching, each scan input reads the same signal as its data input.
     links = {flop: origin(nets_of.get((flop, "SI"))) for flop in flops}
     if all(link == origin(nets_of.get((flop, "D"))) for flop, link in links.items()):
         note(f"{len(flops)} scan flops, chains not stitched yet")
-        return
+        return None
     flop_set = set(flops)
     stitched = {flop: link for flop, link in links.items()
                 if link is not None and (link[0] in flop_set or (link[0] == "PIN" and link[1].startswith("scan_in")))}
@@ -443,13 +445,16 @@ def check_scan(design, masters):
         ends[chain] = origin(net) if net else None
 
     lengths = []
+    orders = {}
     seen = set()
     for chain in range(CHAIN_COUNT):
         flop = heads.get(f"scan_in[{chain}]")
         length = 0
         last = None
+        orders[chain] = []
         while flop is not None and flop not in seen:
             seen.add(flop)
+            orders[chain].append(flop)
             length += 1
             last = flop
             flop = next_flop.get(flop)
@@ -468,6 +473,78 @@ def check_scan(design, masters):
             fail(f"{len(lengths)} chains, not {CHAIN_COUNT}")
         if max(lengths) > (1 + CHAIN_BALANCE) * min(lengths):
             fail(f"chains differ by more than {100 * CHAIN_BALANCE:.0f}%")
+    return orders
+
+
+def check_chain_order(design, orders, path):
+    """The chains as traced must be those of the file, with short hops between flops."""
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+                raise SystemExit(f"floorplan: {path}:{number} is not 'chain position instance'")
+            chain, position = int(words[0]), int(words[1])
+            if len(listed.setdefault(chain, [])) != position:
+                raise SystemExit(f"floorplan: {path}:{number} is out of order")
+            listed[chain].append(words[2])
+    if sorted(listed) != sorted(orders):
+        fail(f"{path} lists chains {sorted(listed)}, the layout has {sorted(orders)}")
+    for chain, order in sorted(orders.items()):
+        if listed.get(chain) != order:
+            fail(f"chain {chain} in the layout differs from {path}")
+        places = [(design["components"][flop]["x"], design["components"][flop]["y"]) for flop in order]
+        hops = [abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(places, places[1:])]
+        if not hops:
+            continue
+        mean = sum(hops) / len(hops)
+        print(f"floorplan: chain {chain} has {len(order)} flops, hops of {mean:.2f} um on average, {max(hops):.1f} at most")
+        if mean > CHAIN_HOP_LIMIT:
+            fail(f"chain {chain} hops {mean:.2f} um on average, over {CHAIN_HOP_LIMIT} um")
+
+
+def check_scan_enable(design, masters):
+    """scan_en must reach every scan flop through a tree of buffers, no net of it loaded too much."""
+    pins_of = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pins_of.setdefault(instance, {})[pin] = net
+    start = next((net for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins), None)
+    if start is None:
+        fail("scan_en drives no net")
+        return
+    flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDFH"))
+    reached = 0
+    widest = 0
+    levels = 0
+    frontier = [start]
+    visited = set()
+    while frontier:
+        levels += 1
+        following = []
+        for net in frontier:
+            if net in visited:
+                continue
+            visited.add(net)
+            loads = [(instance, pin) for instance, pin in design["nets"][net] if instance != "PIN"
+                     and masters[design["components"][instance]["master"]]["pins"].get(pin, {}).get("direction") == "INPUT"]
+            widest = max(widest, len(loads))
+            for instance, pin in loads:
+                master = design["components"][instance]["master"]
+                if master.startswith("SDFH") and pin == "SE":
+                    reached += 1
+                elif re.match(r"^(BUF|INV|HB)", master):
+                    output = pins_of[instance].get("Y")
+                    if output:
+                        following.append(output)
+        frontier = following
+    print(f"floorplan: scan_en reaches {reached} of {flops} scan flops over {levels} levels, at most {widest} loads a net")
+    if reached != flops:
+        fail(f"scan_en reaches {reached} of {flops} scan flops")
+    if widest > SCAN_ENABLE_FANOUT:
+        fail(f"a scan_en net drives {widest} loads, over {SCAN_ENABLE_FANOUT}")
 
 
 def main():
@@ -475,6 +552,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", help="chain order as the stitching wrote it; the chains must then be stitched")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -491,7 +569,13 @@ def main():
     check_macros(design, core, masters, settings)
     check_pins(design)
     check_layers(settings, args.def_file)
-    check_scan(design, masters)
+    orders = check_scan(design, masters)
+    if args.chains:
+        if orders is None:
+            fail("the chains are not stitched")
+        else:
+            check_chain_order(design, orders, args.chains)
+        check_scan_enable(design, masters)
 
     if failures:
         print(f"floorplan: FAIL, {len(failures)} faults")

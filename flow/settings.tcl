@@ -39,6 +39,7 @@ set tap_distance 25
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustments {M2-M5 0.25 M6-M7 0}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
@@ -47,6 +48,24 @@ set placement_seed 1
 set port_buffer BUFx4_ASAP7_75t_R
 set tie_separation 1.08
 set setup_margin 0
+
+# scan chains
+set scan_chains 8
+set scan_band 2.16
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 50
+set hold_margin 5
+set clock_port_spread 30
+
+# detailed routing and fill
+set route_time_limit 2400
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # checks
 set regfile_storage {^u_regfile\..*storage_q}

@@ -1,0 +1,180 @@
+# qrd scan stitching
+
+source flow/settings.tcl
+source flow/kit.tcl
+set out $::env(FLOW_DIR)
+
+read_db $out/4_detail_place.odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+
+# collect the scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend flops [list $inst $x $y]
+}
+set count [llength $flops]
+if {$count < $scan_chains} {
+  error "scan: only $count scan flops"
+}
+
+# Order a column of flops in bands along y, each band crossed the other way from the last.
+proc snake {flops band upward} {
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [expr {int(floor(([lindex $flop 2] - $::core_ly) / $band))}] $flop
+  }
+  set order [lsort -integer [dict keys $bands]]
+  if {!$upward} {
+    set order [lreverse $order]
+  }
+  set result {}
+  set eastward 1
+  foreach key $order {
+    set row [lsort -real -index 1 [dict get $bands $key]]
+    lappend result {*}[expr {$eastward ? $row : [lreverse $row]}]
+    set eastward [expr {!$eastward}]
+  }
+  return $result
+}
+
+# Cut the core into strips of equal flop count, west to east, one chain a strip. Each chain runs up the west half of
+# its strip and back down the east half, so both of its ends lie on the south side near the scan pins.
+set by_x [lsort -real -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set strip [lrange $by_x $first $last]
+  set half [expr {[llength $strip] / 2}]
+  lappend chains [concat \
+    [snake [lrange $strip 0 [expr {$half - 1}]] $scan_band 1] \
+    [snake [lrange $strip $half end] $scan_band 0]]
+}
+
+# Find the output signal pin of a net.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Give a flop output a net if it has none.
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] scan_[$inst getName]_qn]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set buffer_master [$db findMaster $port_buffer]
+set hops 0.0
+set removed 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops [lindex $chains $chain]
+
+  # link each scan input to the flop before it
+  set previous {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {$previous ne ""} {
+      lassign $previous previous_inst previous_x previous_y
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect [output_net $previous_inst]
+      set hops [expr {$hops + abs($x - $previous_x) + abs($y - $previous_y)}]
+    }
+    set previous $flop
+  }
+
+  # Feed the head from scan_in through a new port buffer beside the pin.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $port_net
+  }
+  set pin_box [$port getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $port_net
+  set head_net [odb::dbNet_create $block scan_head_$chain]
+  [$buffer findITerm Y] connect $head_net
+  $buffer setLocation [$pin_box xMin] [expr {[$core yMin] + 2 * round($row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set si [[lindex $flops 0 0] findITerm SI]
+  $si disconnect
+  $si connect $head_net
+
+  # Walk back from scan_out through its buffers to the tie cell, and hang the tail on the buffer that the tie drives.
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tail_net [output_net [lindex $flops end 0]]
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan: scan_out\[$chain\] is not driven through a buffer"
+    }
+    set input [[$driver getInst] findITerm A]
+    set input_net [$input getNet]
+    set source [net_driver $input_net]
+    if {$source ne "NULL" && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+      $input disconnect
+      $input connect $tail_net
+      break
+    }
+    set net $input_net
+  }
+
+  # Take out a tie cell that no longer drives anything.
+  if {[llength [$input_net getITerms]] == 1} {
+    odb::dbInst_destroy [$source getInst]
+    odb::dbNet_destroy $input_net
+    incr removed
+  }
+  puts "scan: chain $chain of [llength $flops] flops, from [[lindex $flops 0 0] getName] to [[lindex $flops end 0] getName]"
+}
+puts [format "scan: %d flops in %d chains, %.0f um of flop-to-flop distance, %d tie cells removed" \
+  $count $scan_chains $hops $removed]
+
+# Write the order of each chain for the shift simulation.
+set channel [open $out/scan_chains.txt w]
+puts $channel "# generated by flow/scan_stitch.tcl"
+puts $channel "# chain position instance"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set position 0
+  foreach flop [lindex $chains $chain] {
+    puts $channel "$chain $position [[lindex $flop 0] getName]"
+    incr position
+  }
+}
+close $channel
+
+# repair the new long nets and legalize the port buffers
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_timing_summary $out/reports/4_scan_stitch
+
+write_db $out/4_scan_stitch.odb
+write_def $out/stitched.def
