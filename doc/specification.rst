@@ -358,3 +358,24 @@ ps. The output stream leaves 330 ps inside the block and the input stream and re
 about 500 ps, so every input drives a flip-flop through at most one gate and every
 output comes from a flip-flop. SLVT cells are kept for the paths that need them and
 stay below 32% of all cells.
+
+Scan, clock tree and routing
+----------------------------
+
+Every flip-flop is an ``SDFH`` scan flip-flop, swapped in after the floorplan. Eight
+chains of 865 or 866 flip-flops are stitched after placement, each through one
+strip of the core, up its west half and back down its east half, so that both ends
+lie near ``scan_in[k]`` and ``scan_out[k]`` in the middle of the south edge. The
+cells have only an inverted output, so a chain may invert what it shifts.
+``scan_en`` reaches every flip-flop through a buffer tree. Clock gates take
+``scan_en`` on their test enable, so every gated flip-flop shifts.
+
+The clock tree is built with M5 wire estimates and a skew bound. The SRAMs' clock
+pins are taken off the net before the tree is built and each gets its own buffer
+one level above the leaves, so that the SRAMs are clocked with the flip-flops rather
+than by a separate, earlier macro tree. After the tree the constraints are read
+again, so port budgets count from the mean arrival at the registers, and setup is
+repaired at SS and hold at SS and FF together.
+
+Signals route on M2 to M7 over the cells' M1 pins. Global routing keeps a quarter of
+M2 to M5 for pin access and nothing on M6 and M7, which reach no cell pin.

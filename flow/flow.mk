@@ -186,8 +186,14 @@ early: $(FLOW_DIR)/placed.def
 
 flow-ci: place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
-# small picture of the placed design, drawn by OpenROAD without a display
-picture: runs/placed.png
+# small pictures of the placed and the routed design, drawn by OpenROAD without a display
+picture: runs/placed.png runs/routed.png
+
+runs/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	@mkdir -p runs
+	DEF=$< PNG=$@ RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+	@echo "picture: $@"
 
 runs/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	@mkdir -p runs

@@ -10,6 +10,10 @@ Date        Run                     Stage reached     WNS     TNS     Hold    Ov
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 2026-12-19  first placement         global place      -35.8   -84.8   +20.1   n/a       n/a    11,057   ``2026-12-19-first-placement.rst``
 2026-12-19  first placement         detailed place    +14.0   0.0     +35.1   n/a       n/a    11,052   ``2026-12-19-first-placement.rst``
+2026-12-20  first route             clock tree        +18.2   0.0     +5.6    n/a       n/a    11,190   ``2026-12-20-first-route.rst``
+2026-12-20  first route             global route      +16.4   0.0     +6.9    0         n/a    11,291   ``2026-12-20-first-route.rst``
+2026-12-20  first route             detailed route    +22.3   0.0     +6.7    0         0      11,291   ``2026-12-20-first-route.rst``
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 
-Overflow and DRC have no figure before global and detailed routing.
+Hold is the worst of SS and FF once the clock tree exists. Overflow and DRC have no
+figure before global and detailed routing; the DRC count is the router's.
