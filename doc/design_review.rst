@@ -64,12 +64,12 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - 302 ps output budget against insertion delay
      - none as limited
      - Port budgets count from the mean clock arrival; port registers on the balanced tree
-     - sign-off ``clocks`` and ``slack`` (first full pass)
+     - sign-off ``clocks`` and ``slack`` of the first routed layout (port-register skew 15.3 ps, ``runs/2026-12-20-first-route.rst``)
    * - DR-11
      - All 1,536 read-select bits sent to five units take 1,536 of 1,640 lane-column tracks
      - high
      - The eight 48:1 selects sit with the register file; only 8 x 32 bits leave it
-     - placement congestion and the register file timing report
+     - global route (no overflow) and ``make check-regfile`` (``runs/2026-12-20-first-route.rst``)
    * - DR-12
      - Vectoring stage with the quadrant turn needs 770 ps; an extra stage pushes the frame hold past 192
      - high
@@ -79,7 +79,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - 43,500 cells before tree, hold buffers and repair; outline too small
      - medium
      - Budget 51,000 to 55,000 placed cells; the first synthesis fixes the outline
-     - first synthesis and placed utilization (``runs/``)
+     - first synthesis (61,653 cells) and routed utilization of 58% (``runs/2026-12-20-first-route.rst``)
    * - DR-14
      - Four lanes: 144 cycles of frame against a 175-cycle hold
      - medium

@@ -1,0 +1,53 @@
+First full sign-off run
+=======================
+
+``signoff run signoff/qrd.toml --record`` on the routed layout of
+``2026-12-20-first-route.rst`` (scripts of commit ``f107096``), in 25 minutes. The
+verdict was SIGNOFF FAIL: 26 checks passed, ``ir`` and ``sdc`` failed, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge.
+
+Results
+-------
+
+=============  =========================================================================
+Check          Result
+=============  =========================================================================
+function       bench 12 of 12, coverage passes, mutants 47 of 50 caught, gatesim 24 of 24
+logic          size, equiv, rtl, structure and crossings pass; 431 of 21,994 rtl compare
+               points rest on random cycles (rotator outputs)
+timing         slack passes in both modes at SS, TT and FF (setup +28.0 ps, hold +6.7 ps);
+               clocks, electrical, parasitics, corners, constrained, exceptions pass
+layout         placement, macros, grid, routing and power pass (91.7 mW on the workload)
+decks          DRC (44 of 216 windows drawn) and LVS pass
+goals          ``bench_cycles_per_decomposition`` = 96 (at most 96)
+=============  =========================================================================
+
+Failures
+--------
+
+``sdc`` failed on four items, for example::
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]]
+   gives input_ns (the SDC has [0, 0.47] ns against the mean clock arrival at SS)
+
+The scan ports had delays in both SDCs but no budget in the configuration. The
+configuration now gives them the budgets of the SDCs (0.47 ns in functional mode,
+2 ns of the 10 ns shift clock), and ``signoff run --only sdc`` passes on the layout
+rebuilt from the same scripts.
+
+``ir`` failed on both rails::
+
+   fail drop/VDD: 4.4803 % (at most 3), 31.4 mV at u_in_mem0.macro.u_macro (6.34, 98.784)
+   fail drop/VSS: 5.4004 % (at most 3), 37.8 mV at u_out_mem0.macro.u_macro (170.23, 98.4)
+
+In the middle of the die the drop is 3 to 5 mV; it gathers in the top and bottom
+rows and at the corner SRAMs, up to 18 mV in the rows and 31 mV at ``u_in_mem0``.
+Those regions are fed from the M8 straps through M7 straps 21.6 um apart. A first
+attempt halved the M7 and M8 pitch, and a second halved the M8 pitch alone; in both
+global routing left one overflow, because the extra straps and their M7 to M8 vias
+take M7 tracks, and the flow stopped before detailed routing. The grid was put
+back, and the failure stands in ``signoff/pending`` with its figures. A grid that
+adds straps only over the top and bottom rows and the corner SRAMs, where the drop
+gathers, is the next attempt.
+
+The run wrote the first ``runs/signoff.csv``, against which later runs are compared.

@@ -7,48 +7,51 @@ that the successive-cancellation detector applies, and the layer detection order
 takes one estimate every 96 cycles at 1.064 GHz (940 ps) in ASAP7, with three
 rotation lanes, a 48-word standard-cell register file and eight SRAM macros.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The block is not signed off. It is placed on its designed floorplan at full size;
-clock tree, routing, GDS and the full sign-off run are still to come.
+The block is not signed off. It is routed to a GDS, and its first full sign-off run
+failed only on static IR drop (4.5% and 5.4% against 3%) and on scan-port budgets
+that the configuration has since been given. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from commit `03220f5` (synthesis, placement and checks, `make place`
-and the check targets) and from the runs named in `runs/`.
+The layout figures come from the scripts of commit `f107096` and the sign-off run
+recorded in `runs/2026-12-20-first-signoff.rst`; the RTL is that of commit
+`798f401`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `core_clk` | 940 ps, one clock | 940 ps | `constraints/func.sdc` |
-| Setup at SS, placed, scan flops, gates, 5% derate | WNS >= -47 ps (5% of the period) | +14.0 ps after detailed placement, -35.8 ps at global placement | `runs/2026-12-19-first-placement.rst` |
-| Hold, placed, ideal clocks | >= 0 | +35.1 ps | same |
-| Cycles per decomposition (sustained) | <= 96 | 96.0 (`workload` run, 546 estimates) | `signoff run --only bench` |
-| Testbench on the RTL | every run passes | 12 of 12 runs pass, 55 s in sign-off | `make bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | 47 of 50 caught; the 3 others cannot change an output (`doc/verification.rst`) | `make function` |
-| Line and branch coverage | >= 90% | passes | `signoff run --only coverage` |
-| Four-state reset check | no unknown output after reset | passes | `make xcheck` |
+| Clock `core_clk` | 940 ps, the only clock | 940 ps in `func`, 10 ns in `shift` | `constraints/` |
+| Setup, SS, both modes, extracted | >= 0 | +28.0 ps (`func`), +7.75 ns (`shift`) | sign-off `slack` |
+| Hold, SS, TT and FF | >= 0 | +6.7 ps (FF) | sign-off `slack` |
+| Port registers against the mean clock arrival | within the sign-off bound | 15.3 ps of port skew, 23.5 ps of skew | sign-off `clocks` |
+| Cycles per decomposition, sustained | <= 96 | 96 (`workload`, 546 estimates) | sign-off `goals` |
 | Register file, read and write groups, SS and FF | no violation, no exception | worst +69.5 ps (read, SS), 0 exceptions | `make check-regfile` |
-| SLVT share | <= 32% of cells | 13.7% | `make check-slvt` |
-| Outline | rectangle 3:2, 52% starting utilization | 176.985 x 117.990 um, 52.0% | `make check-floorplan` |
-| Synthesized cells | about 50,000 planned | 62,394 (planned size corrected, `runs/trial_synthesis.rst`) | `make synth` |
-| Static program | no collision modulo 96, factor frame <= 192 cycles | no collision, frame held 187 cycles | `make check-schedule` |
-| Leader-to-lane loop | <= 40 cycles | 18 cycles | `make check-schedule` |
-| Equivalence, synthesized and placed netlists | equal to the RTL | equal | `make equiv`, `make equiv-placed` |
-| Static IR drop | 3% per rail with 2 mW an SRAM | not run yet | |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| SLVT share | <= 32% of cells | 8.4% (routed), 13.7% (placed) | `make check-slvt` |
+| Outline | rectangle 3:2, 52% at the start | 176.58 x 117.72 um (20,787 um2), 58% routed | sign-off `placement` |
+| Scan | 8 chains within 10% | 8 chains of 865 or 866 flops, shift simulation passes | `make check-scan-shift` |
+| Layers | signals M1 to M7, M8 and M9 power | as specified | sign-off `routing` |
+| Static IR drop | 3% per rail, 2 mW an SRAM | 4.48% VDD, 5.40% VSS (open) | sign-off `ir` |
+| DRC, LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs` |
+| Testbench, gate-level runs | every run passes | 12 of 12 on the RTL, 24 of 24 gate-level | sign-off `bench`, `gatesim` |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 47 of 50 caught; passes | sign-off `mutants`, `coverage` |
+| Equivalence | netlists equal to the RTL | pass | sign-off `equiv`, `rtl` |
+| Power on the workload | | 91.7 mW (SRAMs at 2 mW each, an estimate) | sign-off `power` |
+| Static program | no collision modulo 96, factor frame <= 192 cycles, loop <= 40 | frame held 187 cycles, loop 18 | `make check-schedule` |
+| Synthesized cells | about 50,000 planned | 61,653 (planned size corrected) | `runs/trial_synthesis.rst` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the RTL of every unit, the bit-exact model and the
-testbench with its twelve runs (`doc/verification.rst`), mutants and coverage, the
-static program with its proof, constraints for both modes, synthesis, floorplan,
-power grid, scan flop swap and placement, and the own checks of floorplan, SLVT
-share and register-file timing.
+Closed: the specification, interface and review table (`doc/`), the RTL of every
+unit and its freeze, the bit-exact model and the testbench with twelve runs
+(`doc/verification.rst`), the static program with its proof, constraints for both
+modes, synthesis, floorplan, power grid, placement, scan stitching, clock tree,
+routing and GDS, and a full sign-off run with every check passing but `ir`.
 
-Open: scan stitching and the scan shift simulation, clock tree, routing, GDS,
-power and IR drop, gate-level simulation, and the full sign-off run. `signoff/pending` lists
-each item that a sign-off run shows failing.
+Open (`signoff/pending`): the static IR drop, 4.48% on VDD and 5.40% on VSS against
+3%, at the top and bottom rows and the corner SRAMs. Two denser upper grids left a
+global-route overflow. Also open: the hand-off views other than the GDS and the
+netlist (LEF, Liberty, SPEF), and an ECO stage, which no violation has needed yet.
 
 ## Using the repository
 
@@ -63,12 +66,13 @@ names; `tools/README.rst` gives their versions and which tool runs each step.
 | `make bench` | the testbench on the RTL, as sign-off runs it |
 | `make function` | bench, coverage and mutants through sign-off |
 | `make xcheck` | four-state runs of the bench |
-| `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement |
+| `make synth`, `make place`, `make gds` | synthesis, placement, and the routed layout with its GDS |
 | `make check-floorplan check-slvt check-regfile` | own checks of the placed design |
-| `make equiv equiv-placed` | equivalence of both netlists with the RTL |
+| `make check-scan-shift check-clock` | scan shift simulation and clock report of the final layout |
+| `make equiv equiv-placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | sign-off's early checks on the placed design |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
 | `make trial-synthesis` | cell counts at two, three and four lanes |
-| `make picture` | `runs/placed.png` |
-| `.ci/run` | what CI runs on every landing (`make ci`) |
+| `make picture` | `runs/placed.png` and `runs/routed.png` |
 
-The test command is `.ci/run`.
+The test command is `.ci/run`, which runs `make ci`.
