@@ -219,12 +219,12 @@ Lanes and angle unit
 The angle unit vectors one leader a cycle. Its operands come from read port 7, a
 column memory, its own magnitude in the cycle that it appears, the MAC's result in
 the cycle that it appears, or ``sqrt_alpha``. A tree vectoring takes one leader
-from a hold register that is loaded up to four cycles before it issues. Stage k of
+from a hold register that is loaded up to four cycles before it starts. Stage k of
 the angle unit sends its two direction bits (stage 0 the two quadrant bits) to
 every lane through one forwarding register.
 
 A pass of a lane is the set of follower rows that one vectoring steers. Two cycles
-after the vectoring issues, the lanes that carry its rows load its directions into
+after the vectoring starts, the lanes that carry its rows load its directions into
 one of four tagged register sets, stage by stage. Every row carries a tag, so the
 rows of up to four passes can interleave on a lane. A lane operand is a register
 file port, a column memory half, a constant (0, 1 or -1), or the upper half of the
@@ -285,7 +285,7 @@ Resources used by one decomposition, which is what every 96 cycles carry:
 Resource                       Used     Capacity
 =============================  =======  ==========
 Lane row slots                 196      288
-Angle unit issues              48       96
+Angle unit vectorings          48       96
 MAC terms                      48       96
 Norm terms                     29       96
 Register file writes           180      384

@@ -2,7 +2,7 @@
 
 define_corners SS FF
 
-# Read the kit's views and helpers as kit.tcl gives them, with each slow-corner library read again for the fast corner.
+# Read the kit's views and procedures as kit.tcl gives them, with each slow-corner library read again for the fast corner.
 # The macros have one view, which serves both corners.
 rename read_liberty read_liberty_once
 proc read_liberty {file} {

@@ -262,7 +262,7 @@ package qrd_reference_pkg;
     end
   endfunction
 
-  // Complex helpers for the direct MMSE solution
+  // Complex arithmetic for the direct MMSE solution
   function automatic void complex_multiply(input real ar, input real ai, input real br, input real bi,
                                            output real cr, output real ci);
     cr = ar * br - ai * bi;

@@ -167,7 +167,7 @@ module qrd_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // stimulus helpers
+  // stimulus tasks
 
   function automatic int saturate16(real value);
     if (value > 32767.0) return 32767;
