@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
 # Schedule check
 
-"""Checks an unfolded program listing: no resource is used twice modulo the frame,
-every value is read after it was written and before it is overwritten, no operand
-comes from a word that the decomposition has not written, the factor frame is held
-at most two frames, and the leader-to-lane loop stays within its bound. With
---package it also checks that the folded program was generated from the listing."""
-
 import argparse
 import hashlib
 import re

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
 # Static program of one decomposition
 
-"""Schedules one decomposition on the units, modulo the 96-cycle frame, and writes
-the folded program as a SystemVerilog package and the unfolded program as a listing
-for scripts/check_schedule.py."""
-
 import argparse
 import hashlib
 import itertools
