@@ -43,11 +43,11 @@ rebuilt from the same scripts.
 In the middle of the die the drop is 3 to 5 mV; it gathers in the top and bottom
 rows and at the corner SRAMs, up to 18 mV in the rows and 31 mV at ``u_in_mem0``.
 Those regions are fed from the M8 straps through M7 straps 21.6 um apart. A first
-attempt halved the M7 and M8 pitch, and a second halved the M8 pitch alone; in both
-global routing left one overflow, because the extra straps and their M7 to M8 vias
-take M7 tracks, and the flow stopped before detailed routing. The grid was put
-back, and the failure stands in ``signoff/pending`` with its figures. A grid that
-adds straps only over the top and bottom rows and the corner SRAMs, where the drop
-gathers, is the next attempt.
+attempt halved the M7 and M8 pitch, and a second halved the M8 pitch alone. In both,
+global routing left one overflow (in the second, one track on one M2 gcell edge, so
+the placement moved rather than M7 filling), and the flow stopped before detailed
+routing, as it must. The grid was put back, and the failure stands in
+``signoff/pending`` with its figures. No IR result of either attempt exists, so
+neither is judged.
 
 The run wrote the first ``runs/signoff.csv``, against which later runs are compared.
