@@ -50,8 +50,8 @@ routing and GDS, and a full sign-off run with every check passing but `ir`.
 
 Open (`signoff/pending`): the static IR drop, 4.48% on VDD and 5.40% on VSS against
 3%, at the top and bottom rows and the corner SRAMs. Two denser upper grids left a
-global-route overflow. Also open: the hand-off views other than the GDS and the
-netlist (LEF, Liberty, SPEF), and an ECO stage, which no violation has needed yet.
+global-route overflow. An ECO stage has not been written, because no violation has
+needed one yet.
 
 ## Using the repository
 
@@ -72,6 +72,7 @@ names; `tools/README.rst` gives their versions and which tool runs each step.
 | `make equiv equiv-placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | sign-off's early checks on the placed design |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
+| `make handoff` | hand-off views in `build/flow/views`: GDS, LEF, netlist, SDC, and Liberty and SPEF at SS and FF |
 | `make trial-synthesis` | cell counts at two, three and four lanes |
 | `make picture` | `runs/placed.png` and `runs/routed.png` |
 
