@@ -51,3 +51,14 @@ routing, as it must. The grid was put back, and the failure stands in
 neither is judged.
 
 The run wrote the first ``runs/signoff.csv``, against which later runs are compared.
+
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` on a clean clone of commit ``68f699c``, with 7 threads, rebuilt
+everything from synthesis to GDS, ran the own checks (schedule, four-state,
+floorplan and chains, SLVT, register file at SS and FF, scan shift through all
+eight chains with the broken-chain case caught, clock report) and then the whole
+sign-off, in 29 minutes. The verdict was SIGNOFF OPEN: 28 checks passed, and the
+only failure, ``ir``, is the one on the pending list, with the same figures. The
+``record`` check found every main figure within 2% of ``runs/signoff.csv``.

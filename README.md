@@ -9,15 +9,16 @@ rotation lanes, a 48-word standard-cell register file and eight SRAM macros.
 
 ![Routed design](runs/routed.png)
 
-The block is not signed off. It is routed to a GDS, and its first full sign-off run
-failed only on static IR drop (4.5% and 5.4% against 3%) and on scan-port budgets
-that the configuration has since been given. The RTL is frozen.
+The block is not signed off. It is routed to a GDS, and `make signoff` from a clean
+checkout ends SIGNOFF OPEN: every check passes but static IR drop (4.5% and 5.4%
+against 3%), which stands on the pending list. The RTL is frozen.
 
 ## Targets and results
 
-The layout figures come from the scripts of commit `f107096` and the sign-off run
-recorded in `runs/2026-12-20-first-signoff.rst`; the RTL is that of commit
-`798f401`.
+The layout figures come from the sign-off runs recorded in
+`runs/2026-12-20-first-signoff.rst`: the first on the scripts of commit `f107096`,
+repeated with the same figures by `make signoff` on a clean clone of commit
+`68f699c`. The RTL is that of commit `798f401`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
