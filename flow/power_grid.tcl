@@ -29,12 +29,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_pitch_m8_m9
 
-# Lay M5 straps over each macro, down to its M4 supply pins and up to the M6 straps.
+# Lay M5 straps over each macro, down to its M4 supply pins and up to the M6 straps. M7 straps over the macro take
+# its current up to M8 where it is drawn, because the core's M7 straps stand up to 21.6 um away and the narrow M6
+# straps between gave the largest drop.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
 lassign $strap_macro_m5 width pitch offset
 add_pdn_stripe -grid macros -layer M5 -width $width -pitch $pitch -offset $offset
+lassign $strap_macro_m7 width pitch offset
+add_pdn_stripe -grid macros -layer M7 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $via_pitch_m6_m7
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

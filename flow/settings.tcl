@@ -30,6 +30,7 @@ set strap_m7 {0.544 21.6 2.0}
 set strap_m8 {1.6 21.6 4.0}
 set strap_m9 {1.6 21.6 4.0}
 set strap_macro_m5 {0.12 2.16 1.08}
+set strap_macro_m7 {0.544 2.7 0.68}
 set via_pitch_m6_m7 0.078
 set via_pitch_m8_m9 0.114
 
