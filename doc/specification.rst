@@ -343,7 +343,9 @@ derives it from each synthesis in the same way. Data flows from west to east:
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at
 21.6 um that join M6 to M8, and M8 and M9 straps at 21.6 um that are the block's
-supply pins. M5 straps at 2.16 um cover each SRAM. Signals use M2 to M7 over the
+supply pins. M5 straps at 2.16 um cover each SRAM, and M7 straps at 2.7 um over it
+take its current straight up to M8, because its 2 mW would otherwise cross up to
+21.6 um of narrow M6 to the nearest core M7 strap. Signals use M2 to M7 over the
 cells' M1 pins, and M8 and M9 carry power only.
 
 Timing budget

@@ -62,3 +62,29 @@ eight chains with the broken-chain case caught, clock report) and then the whole
 sign-off, in 29 minutes. The verdict was SIGNOFF OPEN: 28 checks passed, and the
 only failure, ``ir``, is the one on the pending list, with the same figures. The
 ``record`` check found every main figure within 2% of ``runs/signoff.csv``.
+
+Third attempt at the static drop
+--------------------------------
+
+The current maps of the first run (``ir/VDD.current.csv``) put the largest segment
+drops on M6, up to 20 mV across the 6.3 um from an SRAM's M5 straps to the nearest
+core M7 strap (2.4 mA on a 0.288 um strap), and up to 8.5 mV on M7; M1, M2 and M8
+stayed below 3 mV a segment. The grid of commit ``77c0938`` therefore lays 0.544 um
+M7 straps at a 2.7 um pitch over every SRAM, joined to the M6 straps below and the
+M8 straps above, so each SRAM's current goes up where it is drawn. Global and
+detailed routing stayed clean (0 overflow, 0 violations), and the flow's extracted
+timing was +12.5 ps setup at SS and +2.8 ps hold at FF.
+
+``signoff run --only power,ir`` on that layout:
+
+===========  ==========================  ==========================
+Rail         First run                   M7 straps over the SRAMs
+===========  ==========================  ==========================
+VDD          4.48%, 31.4 mV (u_in_mem0)  2.65%, 18.5 mV (u_in_mem1)
+VSS          5.40%, 37.8 mV (u_out_mem0) 2.29%, 16.0 mV (u_out_mem0)
+Power        91.7 mW                     91.8 mW
+===========  ==========================  ==========================
+
+Both rails now meet 3%, so the pending rows were removed. The whole sign-off has
+not yet been repeated on this grid, and its figures (setup slack above all) will
+move against ``runs/signoff.csv``, which the next whole run must record again.

@@ -13,6 +13,7 @@ Date        Run                     Stage reached     WNS     TNS     Hold    Ov
 2026-12-20  first route             clock tree        +18.2   0.0     +5.6    n/a       n/a    11,190   ``2026-12-20-first-route.rst``
 2026-12-20  first route             global route      +16.4   0.0     +6.9    0         n/a    11,291   ``2026-12-20-first-route.rst``
 2026-12-20  first route             detailed route    +22.3   0.0     +6.7    0         0      11,291   ``2026-12-20-first-route.rst``
+2026-12-20  M7 over SRAMs           detailed route    +12.5   0.0     +2.8    0         0      n/a      ``2026-12-20-first-signoff.rst``
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. Overflow and DRC have no

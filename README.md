@@ -10,8 +10,10 @@ rotation lanes, a 48-word standard-cell register file and eight SRAM macros.
 ![Routed design](runs/routed.png)
 
 The block is not signed off. It is routed to a GDS, and `make signoff` from a clean
-checkout ends SIGNOFF OPEN: every check passes but static IR drop (4.5% and 5.4%
-against 3%), which stands on the pending list. The RTL is frozen.
+checkout of commit `68f699c` ended SIGNOFF OPEN: every check passed but static IR
+drop (4.5% and 5.4% against 3%). M7 straps over the SRAMs (commit `77c0938`) brought
+the drop to 2.65% and 2.29% in sign-off's power and IR checks; the whole sign-off
+has not yet been repeated on that grid. The RTL is frozen.
 
 ## Targets and results
 
@@ -32,7 +34,7 @@ repeated with the same figures by `make signoff` on a clean clone of commit
 | Outline | rectangle 3:2, 52% at the start | 176.58 x 117.72 um (20,787 um2), 58% routed | sign-off `placement` |
 | Scan | 8 chains within 10% | 8 chains of 865 or 866 flops, shift simulation passes | `make check-scan-shift` |
 | Layers | signals M1 to M7, M8 and M9 power | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 2 mW an SRAM | 4.48% VDD, 5.40% VSS (open) | sign-off `ir` |
+| Static IR drop | 3% per rail, 2 mW an SRAM | 2.65% VDD, 2.29% VSS on the grid of `77c0938` (4.48% and 5.40% before) | sign-off `ir` |
 | DRC, LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs` |
 | Testbench, gate-level runs | every run passes | 12 of 12 on the RTL, 24 of 24 gate-level | sign-off `bench`, `gatesim` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 47 of 50 caught; passes | sign-off `mutants`, `coverage` |
@@ -47,12 +49,12 @@ Closed: the specification, interface and review table (`doc/`), the RTL of every
 unit and its freeze, the bit-exact model and the testbench with twelve runs
 (`doc/verification.rst`), the static program with its proof, constraints for both
 modes, synthesis, floorplan, power grid, placement, scan stitching, clock tree,
-routing and GDS, and a full sign-off run with every check passing but `ir`.
+routing, GDS and hand-off views, a full sign-off run with every check passing but
+`ir`, and an IR fix that passes sign-off's power and IR checks.
 
-Open (`signoff/pending`): the static IR drop, 4.48% on VDD and 5.40% on VSS against
-3%, at the top and bottom rows and the corner SRAMs. Two denser upper grids left a
-global-route overflow. An ECO stage has not been written, because no violation has
-needed one yet.
+Open: a whole sign-off run on the grid of commit `77c0938`, which must also record
+its figures again (`runs/signoff.csv`), since the grid moved the slack. No ECO stage
+has been written, because no violation has needed one yet.
 
 ## Using the repository
 
