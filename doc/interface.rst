@@ -49,14 +49,16 @@ Input stream
 
 A packet is the sequence of beats up to and including a beat with ``s_axis_tlast``
 high. The first beat after reset, or after a beat with ``tlast``, starts a new packet.
-Two kinds of packet are well formed.
+A packet whose first beat has ``s_axis_tuser`` low is a tone: it stands for one
+subcarrier of a burst and always gives exactly one output packet. A packet whose
+first beat has ``s_axis_tuser`` high is a configuration beat or is dropped.
 
 Channel estimate
-  Eight beats with ``s_axis_tuser`` low on every beat and ``s_axis_tlast`` high on the
-  eighth beat only. The estimate is the 4x4 complex channel matrix H, row-major, two
-  entries a beat. Beat b (0 to 7) carries H[b/2][2(b%2)] in bits [31:0] and
-  H[b/2][2(b%2)+1] in bits [63:32]. Rows are indexed by receive antenna and columns
-  by layer (transmit antenna), both from 0.
+  A well-formed tone: eight beats with ``s_axis_tuser`` low on every beat and
+  ``s_axis_tlast`` high on the eighth beat only. The estimate is the 4x4 complex
+  channel matrix H, row-major, two entries a beat. Beat b (0 to 7) carries
+  H[b/2][2(b%2)] in bits [31:0] and H[b/2][2(b%2)+1] in bits [63:32]. Rows are
+  indexed by receive antenna and columns by layer (transmit antenna), both from 0.
 
 Configuration beat
   A single beat with ``s_axis_tuser`` and ``s_axis_tlast`` both high.
@@ -65,40 +67,56 @@ Configuration beat
   Bits      Field                Meaning
   ========  ===================  ===========================================================
   [15:0]    ``sqrt_alpha``       square root of the noise term, Q4.12, positive
-  [31:16]   ``tone_count``       estimates in the burst, unsigned; 0 gives no end-of-burst flag
+  [31:16]   ``tone_count``       tones in a burst, unsigned; 0 gives no end-of-burst flag
   [63:32]   reserved             ignored
   ========  ===================  ===========================================================
 
-A configuration beat applies to every estimate that follows it on the stream, up to
-the next configuration beat. Until the first configuration beat after reset,
-``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. The Euclidean norm of every row of H must be below 8. A
-larger row saturates a leader as the reference model does, and the result is then
-not an MMSE factor.
+A configuration beat applies to every tone that follows it on the stream, up to the
+next configuration beat. Until the first configuration beat after reset,
+``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. Tones that arrive after reset and
+before any configuration beat are therefore decomposed at once under these values,
+without an end-of-burst flag, and never wait for a configuration. The Euclidean norm
+of every row of H must be below 8. A larger row saturates a leader as the reference
+model does, and the result is then not an MMSE factor.
 
-Every well-formed estimate gets the next sequence number, from 0 after reset,
-16 bits wide and wrapping. The estimate that is the ``tone_count``-th after the
-configuration beat in force (counting from 1) carries the end-of-burst flag.
+Every tone gets the next sequence number, from 0 after reset, 16 bits wide and
+wrapping. The tones after a configuration beat are counted from 1, and with
+``tone_count`` N above zero, tones N, 2N, 3N and so on carry the end-of-burst flag.
+Bursts of N tones under one configuration thus follow each other without a new
+configuration beat. Every configuration beat starts the count again from 1, even when
+it repeats the values in force, so a configuration beat inside a burst ends that
+burst without a flag.
 
 Malformed packets
-  Any other packet is malformed: a ``tuser`` beat without ``tlast``, an estimate with
-  fewer or more than eight beats, or a packet whose first beat has ``tuser`` low and
-  a later beat has it high. A malformed packet is accepted beat by beat and then
-  dropped whole. It gets no sequence number, changes no configuration and counts
-  once in the dropped-packet count of the trailer, at its last beat. A packet whose
-  first beat has ``tuser`` low waits for room like an estimate, because it is not
-  known to be malformed until later.
+  Any other packet is malformed: an estimate with fewer or more than eight beats, a
+  tone in which a later beat has ``tuser`` high, or a ``tuser`` beat without
+  ``tlast``.
+
+  A malformed tone keeps its place. It gets its sequence number and its position in
+  the burst, it is decomposed as H = 0 under the configuration in force, and the
+  ``invalid`` bit of its trailer is set. Every tone thus gives one packet, and the
+  end-of-burst flag stays on the last tone of a burst even when that tone is
+  malformed. Beats after the eighth are discarded. A tone waits for room like an
+  estimate, because it is not known to be malformed until its last beat.
+
+  A malformed packet whose first beat has ``tuser`` high is accepted beat by beat
+  and dropped whole. It gets no sequence number, changes no configuration and counts
+  once in the dropped-packet count of the trailer, at its last beat.
 
 Output stream
 -------------
 
-Each well-formed estimate gives one packet of 14 beats, in sequence order.
+Each tone gives one packet of 14 beats, in sequence order.
 ``m_axis_tuser`` is high on beat 0 and ``m_axis_tlast`` on beat 13.
 
 The packet carries the normalized factor F (upper triangular in detection order),
 the unitary factor Qa and the detection order, all as defined in
 ``specification.rst``. Let the detection order be the layers s1, s2, s3, s4, where
 s1 is detected first. Row t (1 to 4) of the triangle is row s(5-t) of F, from column
-t to column 4, so the triangle's first row is the layer detected last.
+t to column 4, so the triangle's first row is the layer detected last. Column t of Qa
+belongs to the same layer as row t of the triangle: the detector takes s1 first,
+with F[s1][4] (beat 4, bits [63:32]) and Qa's column 4 (beats 11 and 12), and s4
+last, with F[s4][1] (beat 0, bits [31:0]) and Qa's column 1 (beats 5 and 6).
 
 ======  =================================================================
 Beat    Bits [31:0] and bits [63:32]
@@ -127,10 +145,13 @@ Bits      Field                 Meaning
 [3:2]     ``layer_second``      s2
 [5:4]     ``layer_third``       s3
 [7:6]     ``layer_last``        s4
-[8]       ``end_of_burst``      the estimate was the last of its burst
-[15:9]    reserved              zero
-[31:16]   ``sequence``          sequence number of the estimate
-[47:32]   ``dropped``           malformed packets dropped since the previous trailer,
+[8]       ``end_of_burst``      the tone was the last of its burst
+[9]       ``invalid``           the tone was malformed, and F, Qa and the order are
+                                those of H = 0
+[15:10]   reserved              zero
+[31:16]   ``sequence``          sequence number of the tone
+[47:32]   ``dropped``           packets dropped since the previous trailer (malformed
+                                packets whose first beat has ``tuser`` high),
                                 saturating at 65535
 [63:48]   reserved              zero
 ========  ====================  ======================================================
@@ -138,16 +159,16 @@ Bits      Field                 Meaning
 The dropped-packet count is taken when the trailer is built, near the end of the
 decomposition. A packet dropped in the same cycle counts toward the next trailer, so
 the split of drops between trailers is not fixed. Once input has stopped and the last
-packet has left, the counts of all trailers add up to the number of malformed
+packet has left, the counts of all trailers add up to the number of dropped
 packets.
 
 Throughput and latency
 ----------------------
 
 A decomposition starts only at the boundary of a 96-cycle frame, when a whole
-estimate waits and the output memories have room. With estimates arriving at least
+tone waits and the output memories have room. With estimates arriving at least
 every 96 cycles and ``m_axis_tready`` high, one packet leaves every 96 cycles. A
-packet leaves between about 480 and 530 cycles after the last beat of its estimate.
+packet leaves between about 480 and 530 cycles after the last beat of its tone.
 The testbench figure ``cycles_per_decomposition`` is the number of cycles between the
 first and the last trailer transfers of a sustained workload, divided by the number
 of packets less one.
@@ -159,11 +180,13 @@ Reset
 clock domain, so this reset always resets the whole block.
 
 - At the first edge at which ``core_rst_n`` is low, ``s_axis_tready`` and
-  ``m_axis_tvalid`` go low. Both are flip-flops, so a beat can still transfer at
-  that edge: an input beat is then discarded with the rest of the queue, and an
-  output beat counts as delivered. No beat transfers at any later edge while reset
-  lasts.
-- Reset discards every queued estimate, the configuration FIFO and the configuration
+  ``m_axis_tvalid`` go low, whatever ``m_axis_tready`` is. Both are flip-flops, so a
+  beat can still transfer at that edge: an input beat is then discarded with the
+  rest of the queue, and an output beat counts as delivered. No beat transfers at
+  any later edge while reset lasts. The output register's clock gate is opened by
+  the raw ``core_rst_n``, so a beat held by a low ``m_axis_tready`` is withdrawn at
+  the first edge of reset too.
+- Reset discards every queued tone, the configuration FIFO and the configuration
   in force, every decomposition in flight and every packet not yet transferred. A
   packet whose transfer was under way is cut short, and its remaining beats are lost.
   The sequence number and the dropped-packet count return to zero, and a packet
@@ -180,21 +203,25 @@ Requests that meet
 ==================================================  =========================================================
 Case                                                Outcome
 ==================================================  =========================================================
+Configuration beat with no tone since the          The new beat takes the place of the newest entry, which
+previous one                                        would apply to no tone. Any number of configuration
+                                                    beats in a row thus leave one entry, and the last one
+                                                    applies.
 Configuration FIFO full (two entries waiting)       The third configuration beat waits with ``s_axis_tready``
                                                     low, and so do the beats behind it. It enters as soon as
-                                                    the decomposition of the oldest entry's first estimate
-                                                    starts.
-Configuration beat with no estimate since the       The new beat takes the place of the newest entry, which
-previous one                                        would apply to no estimate.
-Input memories full (32 estimates stored)           The next estimate waits, with at most its first two
+                                                    the decomposition of the oldest entry's first tone
+                                                    starts. The two entries then have a tone between them,
+                                                    which is already stored, so the wait always ends.
+Input memories full (32 tones stored)               The next tone waits, with at most its first two
                                                     beats in the input buffer, until a decomposition
                                                     releases a slot. No beat is lost.
 Output memories full                                No decomposition starts until a packet slot is free.
-                                                    Estimates wait, and ``s_axis_tready`` drops once the
+                                                    Tones wait, and ``s_axis_tready`` drops once the
                                                     input memories fill.
 ``m_axis_tready`` low                               The beat is held. Packets queue in the output memories.
-A malformed packet between estimates                Dropped as above. The estimates around it keep
-                                                    consecutive sequence numbers.
+A malformed tone between estimates                  Decomposed as H = 0 in its place, with ``invalid`` set.
+A dropped packet between tones                      The tones around it keep consecutive sequence numbers
+                                                    and burst positions.
 Reset during traffic                                As in Reset. Nothing transfers during reset.
 ==================================================  =========================================================
 

@@ -163,8 +163,9 @@ Architecture
 ========================================  ==================  ====================================================
 Unit                                      Module              Work
 ========================================  ==================  ====================================================
-Input stream and configuration decode     ``qrd_in``          parses packets, writes estimates to the input
-                                                              memories, keeps the configuration FIFO
+Input stream and configuration decode     ``qrd_in``          parses packets, writes tones to the input
+                                                              memories, keeps the configuration FIFO and
+                                                              the burst count
 Sequencer                                 ``qrd_seq``         starts decompositions at frame boundaries and plays
                                                               the static program
 Multiply-accumulate                       ``qrd_mac``         one complex product a cycle with three real
@@ -183,13 +184,26 @@ Clock gate wrapper                        ``qrd_clock_gate``  ``ICGx1_ASAP7_75t_
                                                               forced on during reset
 ========================================  ==================  ====================================================
 
+Tones and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The input unit writes every tone into the next of 32 input slots as it arrives and
+keeps one flag a slot, set at the tone's last beat when the tone was malformed. A
+decomposition takes the flag, the sequence number and the settings into its context
+at its start. While the flag is set, the MAC's operand select gives zero for every
+entry of H, so the program runs on H = 0 unchanged, and the flag becomes the
+trailer's ``invalid`` bit. The configuration FIFO holds ``sqrt_alpha`` and
+``tone_count`` for each entry, and a counter of the tones started since the entry in
+force gives the end-of-burst flag at each multiple of ``tone_count``. It returns to
+zero when a new entry takes force.
+
 Memories
 ~~~~~~~~
 
 ====================================  ======================  ==========================================================
 Memory                                Macro                   Contents
 ====================================  ======================  ==========================================================
-``u_in_mem0``, ``u_in_mem1``          ``fakeregfile_128x64``  estimate n in memory n mod 2, words 8 (n/2 mod 16) + beat
+``u_in_mem0``, ``u_in_mem1``          ``fakeregfile_128x64``  tone n in memory n mod 2, words 8 (n/2 mod 16) + beat
 ``u_col_mem0`` to ``u_col_mem3``      ``fakeregfile_64x64``   column j+1 of Qa, and of F after update 4
 ``u_out_mem0``, ``u_out_mem1``        ``fakeregfile_128x64``  packet n in memory n mod 2, words 16 (n/2 mod 8) + beat
 ====================================  ======================  ==========================================================
@@ -246,7 +260,7 @@ Schedule
 --------
 
 A free-running counter divides time into frames of 96 cycles. At the last cycle of
-a frame a decomposition starts if a whole estimate waits and fewer than 16 packets
+a frame a decomposition starts if a whole tone waits and fewer than 16 packets
 are in flight or waiting in the output memories. Every decomposition then plays the
 same program, so two decompositions never meet on a unit, port or memory, and
 nothing stalls mid-program. The program is made by ``scripts/schedule.py``, which
@@ -293,7 +307,7 @@ Column memory 2 reads, writes  57, 51   96, 96
 Input and output memory words  48, 14   96, 96
 =============================  =======  ==========
 
-The estimate's input slot is released at cycle 164, after its last read, and the
+The tone's input slot is released at cycle 164, after its last read, and the
 packet is complete at cycle 417. Four lanes cannot hold a 72-cycle frame: the factor
 frame alone is held 187 cycles against 144, and the scheduler finds no placement.
 

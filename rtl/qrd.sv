@@ -44,6 +44,7 @@ module qrd
   logic [15:0] start_sequence;
   logic [15:0] start_sqrt_alpha;
   logic        start_end_of_burst;
+  logic        start_invalid;
   logic        release_estimate;
   logic        drop_take;
   logic [15:0] drop_count;
@@ -65,6 +66,7 @@ module qrd
     .start_sequence        (start_sequence),
     .start_sqrt_alpha      (start_sqrt_alpha),
     .start_end_of_burst    (start_end_of_burst),
+    .start_invalid         (start_invalid),
     .slot_release          (release_estimate),
     .drop_take             (drop_take),
     .drop_count            (drop_count)
@@ -190,6 +192,7 @@ module qrd
   logic                  mac_first;
   logic                  mac_last;
   logic                  mac_h_half;
+  logic                  mac_zero;
   logic                  mac_one;
   logic                  mac_in_memory;
   logic [2*LANES+1:0][5:0]  file_read_address;
@@ -240,6 +243,7 @@ module qrd
   logic                  out_write_trailer;
   logic [15:0]           out_sequence;
   logic                  out_end_of_burst;
+  logic                  out_invalid;
   logic [7:0]            out_order;
   logic                  packet_done;
 
@@ -250,6 +254,7 @@ module qrd
     .start_sequence       (start_sequence),
     .start_sqrt_alpha     (start_sqrt_alpha),
     .start_end_of_burst   (start_end_of_burst),
+    .start_invalid        (start_invalid),
     .packet_slot_free     (packet_slot_free),
     .start                (start),
     .release_estimate     (release_estimate),
@@ -263,6 +268,7 @@ module qrd
     .mac_first            (mac_first),
     .mac_last             (mac_last),
     .mac_h_half           (mac_h_half),
+    .mac_zero             (mac_zero),
     .mac_one              (mac_one),
     .mac_in_memory        (mac_in_memory),
     .file_read_address    (file_read_address),
@@ -317,6 +323,7 @@ module qrd
     .out_write_trailer    (out_write_trailer),
     .out_sequence         (out_sequence),
     .out_end_of_burst     (out_end_of_burst),
+    .out_invalid          (out_invalid),
     .out_order            (out_order),
     .packet_done          (packet_done)
   );
@@ -425,6 +432,7 @@ module qrd
     .column_write_data   (column_write_data),
     .column_write_mask   (column_write_mask),
     .mac_h_half          (mac_h_half),
+    .mac_zero            (mac_zero),
     .mac_one             (mac_one),
     .mac_in_memory       (mac_in_memory),
     .mac_a               (mac_a),
@@ -474,6 +482,7 @@ module qrd
     .out_write_trailer        (out_write_trailer),
     .out_sequence             (out_sequence),
     .out_end_of_burst         (out_end_of_burst),
+    .out_invalid              (out_invalid),
     .out_order                (out_order),
     .drop_count               (drop_count),
     .drop_take                (drop_take),

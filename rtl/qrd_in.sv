@@ -17,6 +17,7 @@ module qrd_in (
   output logic [15:0] start_sequence,
   output logic [15:0] start_sqrt_alpha,
   output logic        start_end_of_burst,
+  output logic        start_invalid,
   input  logic        slot_release,
   input  logic        drop_take,
   output logic [15:0] drop_count
@@ -27,15 +28,13 @@ module qrd_in (
   typedef enum logic [1:0] {
     IDLE,
     ESTIMATE,
+    SKIP,
     DROP
   } parse_state_t;
 
-  // Keep the sequence number of the last estimate of the burst instead of the tone count, so that the
-  // end-of-burst flag needs only a compare.
   typedef struct packed {
     logic [15:0] sqrt_alpha;
-    logic        burst;
-    logic [15:0] last_sequence;
+    logic [15:0] tone_count;
   } settings_t;
 
   logic [1:0]       buffer_valid_q;
@@ -58,11 +57,13 @@ module qrd_in (
   logic [2:0]       beat_q;
   logic             write;
   logic             complete;
+  logic             malformed;
   logic             drop;
 
   logic [15:0]      sequence_q;
   logic [15:0]      started_q;
   logic [5:0]       stored_q;
+  logic [31:0]      slot_invalid_q;
   logic [15:0]      drop_count_q;
 
   logic [1:0]       config_count_q;
@@ -82,6 +83,8 @@ module qrd_in (
   settings_t [1:0]  config_next;
   logic             write_index;
   settings_t        start_settings;
+  logic [15:0]      position_q;
+  logic [15:0]      start_position;
 
   // Buffer the stream
   assign tail = buffer_valid_q[head_q] ? !head_q : head_q;
@@ -145,24 +148,36 @@ module qrd_in (
   assign take = head_valid && head_ready && !reset;
 
   // Parse packets
+  // A tone (first beat with tuser low) always completes and keeps its slot; only its validity depends on the
+  // beats that follow.
   always_comb begin
     state_next = state_q;
     complete = 1'b0;
+    malformed = 1'b0;
     drop = 1'b0;
     case (state_q)
       IDLE: begin
-        if (!head_last)
+        if (!head_last) begin
           state_next = head_user ? DROP : ESTIMATE;
-        else if (!head_user)
-          drop = 1'b1;
+        end else if (!head_user) begin
+          complete = 1'b1;
+          malformed = 1'b1;
+        end
       end
       ESTIMATE: begin
         if (head_last) begin
           state_next = IDLE;
-          complete = !head_user && beat_q == 3'd7;
-          drop = !complete;
+          complete = 1'b1;
+          malformed = head_user || beat_q != 3'd7;
         end else if (head_user || beat_q == 3'd7) begin
-          state_next = DROP;
+          state_next = SKIP;
+        end
+      end
+      SKIP: begin
+        if (head_last) begin
+          state_next = IDLE;
+          complete = 1'b1;
+          malformed = 1'b1;
         end
       end
       default: begin
@@ -203,6 +218,14 @@ module qrd_in (
     end
   end
 
+  // Mark slots of malformed tones, which are decomposed as H = 0
+  always_ff @(posedge clk) begin
+    if (take && complete)
+      slot_invalid_q[sequence_q[4:0]] <= malformed;
+  end
+
+  assign start_invalid = slot_invalid_q[started_q[4:0]];
+
   always_ff @(posedge clk) begin
     if (reset)
       stored_q <= '0;
@@ -235,8 +258,7 @@ module qrd_in (
   assign config_push = config_take && !replace;
 
   assign config_new.sqrt_alpha = head_data[15:0];
-  assign config_new.burst = head_data[31:16] != 16'd0;
-  assign config_new.last_sequence = sequence_q + head_data[31:16] - 16'd1;
+  assign config_new.tone_count = head_data[31:16];
 
   assign head_applies = config_count_q != 2'd0 && config_tag_q[0] == started_q;
   assign config_pop = start && head_applies;
@@ -273,7 +295,7 @@ module qrd_in (
   // Hold the configuration in force
   always_ff @(posedge clk) begin
     if (reset)
-      in_force_q <= '{sqrt_alpha: UNIT_SQRT_ALPHA, burst: 1'b0, last_sequence: 16'hffff};
+      in_force_q <= '{sqrt_alpha: UNIT_SQRT_ALPHA, tone_count: 16'd0};
     else if (config_pop)
       in_force_q <= config_q[0];
   end
@@ -281,6 +303,16 @@ module qrd_in (
   // Select the settings for the next start
   assign start_settings = head_applies ? config_q[0] : in_force_q;
   assign start_sqrt_alpha = start_settings.sqrt_alpha;
-  assign start_end_of_burst = start_settings.burst && started_q == start_settings.last_sequence;
+
+  // Count tones in the burst, from the first tone of each configuration
+  assign start_position = head_applies ? 16'd0 : position_q;
+  assign start_end_of_burst = start_settings.tone_count != 16'd0 && start_position == start_settings.tone_count - 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      position_q <= '0;
+    else if (start)
+      position_q <= start_end_of_burst ? 16'd0 : start_position + 16'd1;
+  end
 
 endmodule

@@ -27,6 +27,7 @@ module qrd_route
   output logic [3:0][63:0]            column_write_mask,
 
   input  logic                        mac_h_half,
+  input  logic                        mac_zero,
   input  logic                        mac_one,
   input  logic                        mac_in_memory,
   output logic [31:0]                 mac_a,
@@ -89,7 +90,9 @@ module qrd_route
   // multiply-accumulate operands
   logic [63:0] in_word;
   assign in_word = in_read_data[mac_in_memory];
-  assign mac_a = mac_h_half ? in_word[63:32] : in_word[31:0];
+
+  // Select with registered enables, so that a malformed tone's zero adds no gate behind the memory
+  assign mac_a = ({32{mac_h_half && !mac_zero}} & in_word[63:32]) | ({32{!mac_h_half && !mac_zero}} & in_word[31:0]);
   assign mac_c = mac_one ? {16'd0, 16'h1000} : file_read_data[MAC_PORT];
 
   // angle unit operands
