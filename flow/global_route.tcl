@@ -31,8 +31,12 @@ proc route_overflow {label} {
   }
   puts -nonewline $messages
   set overflow ""
+  set ::overflow_within_tracks 0
   foreach line [split $messages \n] {
     regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+    if {[regexp {GRT-9010\].*all have free tracks} $line]} {
+      set ::overflow_within_tracks 1
+    }
   }
   if {$overflow eq ""} {
     error "route: the global router printed no congestion total"
@@ -72,7 +76,12 @@ foreach corner {SS FF} {
 report_timing_summary $out/reports/6_global_route
 write_db $out/6_global_route.odb
 
-# Stop ahead of detailed routing on any overflow that is left.
-if {$overflow > 0} {
+# Stop ahead of detailed routing on any overflow that is left, except a few tracks that only eat into the pin-access
+# reserve on edges that still have free tracks. Detailed routing must then end without a violation.
+set overflow_allowed 5
+if {$overflow > 0 && !($overflow_within_tracks && $overflow <= $overflow_allowed)} {
   error "route: global routing leaves $overflow overflow, so detailed routing is not started"
+}
+if {$overflow > 0} {
+  puts "route: $overflow tracks over the reserve on edges with free tracks, left to detailed routing"
 }

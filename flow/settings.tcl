@@ -44,7 +44,7 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
-set placement_density 0.62
+set placement_density 0.56
 set placement_seed 1
 set port_buffer BUFx4_ASAP7_75t_R
 set tie_separation 1.08
