@@ -114,7 +114,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - Three configuration beats with no tone between them: two fill the FIFO with one tag, the third waits behind the stream's next tone, which would free an entry, so the input hangs until reset
      - high
      - A configuration beat with no tone since the previous one replaces the newest entry, so a full FIFO always has a stored tone between its entries
-     - bench ``bursts`` (three and five beats in a row on an idle block), ``config``
+     - bench ``config`` (three and five beats in a row on an idle block)
    * - DR-21
      - The plan took re-triangularization leaders from a leader slot written by the lanes, but the picked row is known only after the lanes have written all candidate rows
      - high
@@ -129,14 +129,14 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - A dropped malformed estimate shifts the end-of-burst flag to the next burst, or loses it when the burst's last tone is the malformed one
      - high
      - A malformed tone keeps its place: decomposed as H = 0, with its sequence number, burst position and the trailer's ``invalid`` bit. Bursts repeat every ``tone_count`` tones, and each configuration beat restarts the count
-     - bench ``bursts``, ``malformed``
+     - bench ``config`` (three bursts with malformed tones), ``malformed``
    * - DR-24
      - Tones after a reset and before any configuration beat had no defined outcome, and waiting for a configuration would hang the stream once the input memories fill
      - medium
      - Such tones are decomposed at once with ``sqrt_alpha`` 1.0 and ``tone_count`` 0
-     - bench ``bursts`` (40 tones after a reset in mid-burst), ``reset``
+     - bench ``config`` (40 tones after a reset in mid-burst), ``reset``
    * - DR-25
      - "Upper triangular in detection order" lets the order field be read as the layers of the triangle's rows from the top, the reverse of the detection order
      - high
      - ``layer_first`` (bits [1:0]) is the layer detected first, whose row is the triangle's last and whose nulling uses Qa's column 4
-     - bench ``layers`` (diagonal channels checked against closed-form values at the stated bit positions)
+     - bench ``order`` (diagonal channels checked against closed-form values at the stated bit positions)

@@ -168,7 +168,7 @@ Throughput and latency
 A decomposition starts only at the boundary of a 96-cycle frame, when a whole
 tone waits and the output memories have room. With estimates arriving at least
 every 96 cycles and ``m_axis_tready`` high, one packet leaves every 96 cycles. A
-packet leaves between about 480 and 530 cycles after the last beat of its tone.
+packet leaves between about 480 and 540 cycles after the last beat of its tone.
 The testbench figure ``cycles_per_decomposition`` is the number of cycles between the
 first and the last trailer transfers of a sustained workload, divided by the number
 of packets less one.

@@ -36,7 +36,7 @@ Plusarg             Use
 ``+seed=N``         seed of ``$urandom`` (default 1)
 ``+period_ns=T``    clock period in ns (default 0.94)
 ``+max_errors=N``   failed checks before the run stops (default 1)
-``+verbose``        prints every estimate taken in and every packet sent out
+``+verbose``        prints every tone taken in and every packet sent out
 ``+trace``          also prints every input beat and the handshake signals each cycle
 ==================  =====================================================================
 
@@ -47,29 +47,43 @@ Inputs are driven a quarter period after the rising edge and outputs are sampled
 twice in each cycle, before and after the inputs change. Nothing is judged before
 the first reset edge. From then on, every cycle is checked as follows.
 
-- Every output is known, and ``scan_out`` is zero.
+- Every stream output is known.
 - No output changes between clock edges (``s_axis_tready`` and ``m_axis_tvalid``
   depend on no input, and a held beat stays unchanged).
 - From the first reset edge until reset ends, ``s_axis_tready`` and
-  ``m_axis_tvalid`` are low, so nothing transfers. ``s_axis_tready`` is high again
-  by the second cycle after reset ends.
+  ``m_axis_tvalid`` are low, whatever ``m_axis_tready`` is, and no beat transfers
+  at a later reset edge. ``s_axis_tready`` is high again by the second cycle after
+  reset ends.
 - While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tlast`` and
   ``m_axis_tuser`` are zero. Once it is high, the beat is held until it transfers.
   It is never high when no packet is due.
 - Every output beat equals the model's, ``m_axis_tuser`` marks beat 0 and
-  ``m_axis_tlast`` beat 13, and packets come in sequence order. The trailer's order,
-  end-of-burst flag, sequence number and reserved bits are exact. The diagonal
+  ``m_axis_tlast`` beat 13, and packets come in sequence order. A malformed tone is
+  expected as the model's packet for H = 0 under the configuration in force, with
+  its own sequence number and burst position. The trailer's order, end-of-burst
+  flag, ``invalid`` bit, sequence number and reserved bits are exact. The diagonal
   entries of F are real and not negative.
-- The dropped counts of the trailers never add up to more than the malformed
-  packets seen so far, and once traffic ends they add up to exactly that number.
-- With at most eight estimates outstanding and no configuration waiting,
+- The dropped counts of the trailers never add up to more than the packets that
+  started with ``tuser`` high and were not configuration beats, and once traffic ends
+  they add up to exactly that number. Malformed tones are not counted.
+- With at most eight tones outstanding and no configuration waiting,
   ``s_axis_tready`` is low for at most two cycles in a row.
-- A stall of more than two cycles starts at a packet boundary, never inside an
-  estimate.
-- An estimate that arrives at an idle block with ``m_axis_tready`` held high leaves
+- A stall of more than two cycles starts at a packet boundary, never after the
+  second beat of a tone.
+- A tone that arrives at an idle block with ``m_axis_tready`` held high leaves
   within 600 cycles.
-- A watchdog ends a run that is still going after 40,000 cycles (60,000 for the
-  workload).
+- A run that waits for its packets fails when no beat has moved on either stream
+  for 3,000 cycles, and a watchdog ends a run that is still going after 40,000
+  cycles (60,000 for the workload).
+
+The bench keeps its own model of the input stream to know what is due. A packet
+whose first beat has ``tuser`` low is a tone and is well formed only with eight
+beats and ``tuser`` low throughout. A single beat with ``tuser`` and ``tlast`` high
+is a configuration beat, which restarts the burst count and takes the place of the
+previous configuration if no tone came between them. Any other packet that starts
+with ``tuser`` high is dropped. The bursts part of ``config`` also plans the flags of its tones
+by itself, and ``malformed`` counts what it sent, and both compare these with the
+received trailers directly.
 
 Runs
 ----
@@ -86,13 +100,33 @@ Run                      What it does and checks
                          order, and the nulling vectors agree with the direct MMSE solution.
                          Scaled Hadamard channels give nearly equal norms, ``sqrt_alpha`` down
                          to 2^-12 gives tiny ones, and channels found with the model give
-                         exactly tied norms, at least four times (DR-7).
-``+test=config``         A configuration replaced before any estimate, then four configurations
-``+seed=3``              back to back with 27 estimates (DR-2). ``sqrt_alpha`` of every estimate
-                         is checked through the output, and the end-of-burst flags through the
-                         trailers. The fourth configuration, and the beats behind it, wait
-                         until a decomposition reaches the second configuration's first
-                         estimate, and no longer than the third one's first packet.
+                         exactly tied norms, at least four times (DR-7). Then 28 channels with
+                         one entry in every row and column: H diagonal with real gains, each
+                         layer strongest once, then every permutation of the layers over the
+                         antennas, half of them with phases, at ``sqrt_alpha`` 1, 1.46 and 2.
+                         Each received packet is checked against closed-form values (DR-25),
+                         described below.
+``+test=config``         A configuration replaced before any tone, a malformed tone that keeps
+``+seed=3``              its configuration in force, and a dropped packet between two
+                         configurations, after which the second replaces the first. Then four
+                         configurations back to back with 27 tones (DR-2). ``sqrt_alpha`` of
+                         every tone is checked through the output, and the end-of-burst flags
+                         through the trailers. The fourth configuration, and the beats behind
+                         it, wait until a decomposition reaches the second configuration's
+                         first tone, and no longer than the third one's first packet.
+                         Then bursts: three and then five configuration beats in a row at an
+                         idle block, then one tone, whose packet must be that of the last
+                         beat's values (DR-20). Three bursts of seven tones under one
+                         configuration, with a short tone in the second burst, a
+                         configuration-like tone in the third, the last tone long, and three
+                         dropped packets among them: the trailers must carry consecutive
+                         sequence numbers, end-of-burst on exactly the 7th, 14th and 21st,
+                         ``invalid`` on exactly the malformed tones, and dropped counts that
+                         add up to 3 (DR-23). Configuration beats inside bursts, one with the
+                         values in force, restart the count. A reset in mid-burst is followed
+                         by 40 tones before any configuration, which must all leave with
+                         ``sqrt_alpha`` 1.0 and no flag, some of them checked in closed form
+                         as in ``order`` (DR-24).
 ``+test=highsnr``        Gaussian channels at ``sqrt_alpha`` from 2^-7 to 200/4096, within the
 ``+seed=4``              bounds, then rows with norms of 8 and more that saturate (DR-3).
 ``+test=backtoback``     Estimates with no gap between them: zero, full scale, tiny, random-bit
@@ -100,24 +134,49 @@ Run                      What it does and checks
 ``+test=backpressure``   ``m_axis_tready`` random, then with single-cycle drops, then held low
 ``+seed=6``              until the input stalls with both memories full (DR-5).
 ``+test=reset``          A beat presented in the first cycle after reset, reset with both
-``+seed=7``              streams inside a packet, and a one-cycle reset with packets waiting.
-                         During reset the bench presents a configuration beat and holds
-                         ``m_axis_tready`` high, which must transfer nothing (DR-8).
+``+seed=7``              streams inside a packet, a one-cycle reset with packets waiting, and
+                         a reset with an output beat held by ``m_axis_tready`` low. During reset
+                         the bench presents a configuration beat and holds ``m_axis_tready``
+                         high, which must transfer nothing (DR-8). In the last case
+                         ``m_axis_tready`` stays low at the first reset edge, so the held beat
+                         must be withdrawn by that edge and not transfer at the second
+                         (DR-22).
 ``+test=negative``       Channels with negative real parts, imaginary parts zero or negative,
 ``+seed=8``              and -8.0 entries (DR-9).
-``+test=malformed``      38 malformed packets of every kind among estimates and configurations:
-``+seed=9``              a ``tuser`` beat without ``tlast``, short and long estimates, ``tuser``
-                         rising inside an estimate, and a configuration-like last beat that must
-                         change nothing. The dropped counts add up to 38.
+``+test=malformed``      38 malformed packets of every kind among tones and configurations:
+``+seed=9``              13 that start with ``tuser`` high and are dropped, and 25 malformed
+                         tones (short and long, ``tuser`` rising inside, and a
+                         configuration-like last beat that must change nothing). The dropped
+                         counts add up to 13, and exactly 25 trailers have ``invalid`` set.
 ``+test=workload``       546 Gaussian estimates back to back after one configuration beat with
                          ``tone_count`` 546, ``m_axis_tready`` high. No two trailers are more
                          than 96 cycles apart, and the run prints
                          ``FIGURE cycles_per_decomposition``.
-``+test=mixed``          Eight rounds of estimates, configurations and malformed packets, each
+``+test=mixed``          Eight rounds of tones, configurations and malformed packets, each
 ``+seed=11``             with its own ``m_axis_tready`` pattern, and resets between some rounds.
 ``+test=mixed``          The same with another seed.
 ``+seed=12``
 =======================  ==========================================================================
+
+Closed-form channels
+--------------------
+
+For a channel whose layer k reaches one antenna alone, with power g_k^2, H* H is
+diagonal, so F F* = alpha (alpha I + H* H)^-1 is diagonal too. The triangle is then
+diagonal, its entry for layer k is sqrt(alpha / (alpha + g_k^2)), and the strongest
+layer has the smallest row norm and is detected first. Qa = H F / sqrt(alpha) has a
+single entry in each column t, at the antenna that receives the layer of triangle
+row t, equal to that antenna's channel entry times the layer's diagonal entry over
+sqrt(alpha), of magnitude g / sqrt(alpha + g^2).
+
+The run ``order`` reads these values at their bit positions in the received packet:
+the four layers of the order field (``layer_first`` in bits [1:0] is the strongest
+layer), the triangle (beat 0 bits [31:0] for the layer detected last, beat 4 bits
+[63:32] for the layer detected first, and every other entry zero) and the columns of
+Qa (column 1, beats 5 and 6, for the layer detected last, column 4, beats 11 and 12,
+for the layer detected first). Each entry must lie within the bounds of the accuracy
+table for ``sqrt_alpha`` 1 and above, 96 units for F and 128 for Qa. The largest
+errors seen are 47 and 60 units.
 
 Accuracy measure
 ----------------
@@ -142,9 +201,10 @@ still fail a run that checks accuracy although the design matches the model.
 Mutants and coverage
 --------------------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic. The bench
-caught all but three (``make function``, 196 s). None of the three can change an
-output, though the proof gave up on them:
+Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL
+of commit ``6773012``, in which a malformed tone keeps its place, the bench caught
+all but three (``make function``, 188 s). None of the three can change an output,
+though the proof gave up on them:
 
 - ``qrd_angle.sv`` line 154, bit 11 of ``y_middle`` stuck at 1 in the ninth
   micro-rotation: that branch runs only for negative y, whose magnitude after nine
@@ -152,17 +212,20 @@ output, though the proof gave up on them:
 - ``qrd_clock_gate.sv`` line 14, ``force_on`` stuck at 0 for a register file word: it
   only stops the word being cleared during reset, and no operand is read from a word
   that the program has not written since.
-- ``qrd_seq.sv`` line 300, the column memory write enable stuck at 1: rows without a
+- ``qrd_seq.sv`` line 306, the column memory write enable stuck at 1: rows without a
   write carry an empty mask, and rows of an idle context write into its own slot,
   which the next decomposition there writes before it reads.
 
-Line and branch coverage over all twelve runs is above 90% (``signoff run --only
-coverage``, 51 s). The branches not reached are the CORDIC outputs' negative
+Line and branch coverage over the twelve runs is above 90% (the same
+``make function``). The branches not reached are the CORDIC outputs' negative
 saturation, the output unit's zero operand and a read of a register file address
 above 47, which the program never uses.
 
 Not checked
 -----------
 
-The saturation of the dropped count at 65535 and the wrap of the sequence number
-need 65,536 packets and are not run. Scan shift mode is not simulated.
+The saturation of the dropped count at 65535, the wrap of the sequence number and
+bursts of more than a few dozen tones need up to 65,536 packets and are not run. Only the sum of the dropped counts is checked,
+because the interface leaves their split between trailers open. ``scan_out`` is not
+checked, because it has no defined value in functional mode. Scan shift mode is not
+simulated.

@@ -347,6 +347,21 @@ package qrd_model_pkg;
     return {im[15:0], re[15:0]};
   endfunction
 
+  // Trailer word, dropped count left zero
+  function automatic logic [63:0] qrd_model_trailer(input int order[4], input bit end_of_burst, input bit invalid,
+                                                    input int sequence_number);
+    logic [63:0] word;
+    word = '0;
+    word[1:0] = order[0][1:0];
+    word[3:2] = order[1][1:0];
+    word[5:4] = order[2][1:0];
+    word[7:6] = order[3][1:0];
+    word[8] = end_of_burst;
+    word[9] = invalid;
+    word[31:16] = sequence_number[15:0];
+    return word;
+  endfunction
+
   // Output packet: beats 0 to 12, and the order field of the trailer in beat 13
   function automatic void qrd_model_beats(input int f_re[4][4], input int f_im[4][4],
                                           input int qa_re[4][4], input int qa_im[4][4],
@@ -375,11 +390,7 @@ package qrd_model_pkg;
     end
 
     // order field
-    beats[13] = '0;
-    beats[13][1:0] = order[0][1:0];
-    beats[13][3:2] = order[1][1:0];
-    beats[13][5:4] = order[2][1:0];
-    beats[13][7:6] = order[3][1:0];
+    beats[13] = qrd_model_trailer(order, 1'b0, 1'b0, 0);
   endfunction
 
 endpackage

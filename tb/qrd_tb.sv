@@ -80,21 +80,25 @@ module qrd_tb;
   int  reset_count;
   longint release_cycle;
   bit  ready_seen_after_release;
+  bit  reset_ready_low;
+  int  reset_withdrawals;
 
   // input packet parser
   logic [63:0] packet_data[$];
   bit          packet_user[$];
-  bit          packet_flagged;
   int          config_sqrt_alpha;
   int          config_tone_count;
   int          burst_count;
   int          sequence_next;
-  int          malformed_known;
-  int          malformed_total;
-  int          estimates_accepted;
-  int          config_first_estimate[$];
-  longint      estimate_done_cycle[$];
+  int          dropped_known;
+  int          dropped_total;
+  int          invalid_total;
+  int          tones_accepted;
+  int          config_first_tone[$];
+  longint      tone_done_cycle[$];
   longint      beat_accept_cycle[$];
+  int          sent_dropped;
+  int          sent_invalid;
 
   // expected output, 14 beats a packet
   logic [63:0] expected_beats[$];
@@ -106,6 +110,7 @@ module qrd_tb;
   int          dropped_reported;
   longint      trailer_cycle[$];
   longint      latency_worst;
+  logic [63:0] received_beats[$];
 
   // samples
   logic        early_s_tready;
@@ -123,6 +128,7 @@ module qrd_tb;
   logic        held_m_tlast;
   logic        held_m_tuser;
   bit          out_transfer;
+  longint      transfers;
   bit          edge_in_reset;
   int          ready_low_streak;
   int          stall_streak;
@@ -204,23 +210,23 @@ module qrd_tb;
   endfunction
 
   task automatic push_beat(logic [63:0] data, bit last, bit user, int gap);
-    beat_t beat;
-    beat.data = data;
-    beat.last = last;
-    beat.user = user;
-    beat.gap = gap;
-    in_queue.push_back(beat);
+    in_queue.push_back('{data: data, last: last, user: user, gap: gap});
   endtask
 
-  task automatic push_estimate(input int h_re[4][4], input int h_im[4][4], input int gap, input int beat_gap = 0);
-    logic [63:0] data;
+  function automatic void pack_estimate(input int h_re[4][4], input int h_im[4][4], output logic [63:0] data[8]);
     /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
-      data[15:0]  = h_re[b / 2][2 * (b % 2)][15:0];
-      data[31:16] = h_im[b / 2][2 * (b % 2)][15:0];
-      data[47:32] = h_re[b / 2][2 * (b % 2) + 1][15:0];
-      data[63:48] = h_im[b / 2][2 * (b % 2) + 1][15:0];
-      push_beat(data, b == 7, 1'b0, (b == 0) ? gap : beat_gap);
+      data[b][15:0]  = h_re[b / 2][2 * (b % 2)][15:0];
+      data[b][31:16] = h_im[b / 2][2 * (b % 2)][15:0];
+      data[b][47:32] = h_re[b / 2][2 * (b % 2) + 1][15:0];
+      data[b][63:48] = h_im[b / 2][2 * (b % 2) + 1][15:0];
     end
+  endfunction
+
+  task automatic push_estimate(input int h_re[4][4], input int h_im[4][4], input int gap, input int beat_gap = 0);
+    logic [63:0] data[8];
+    pack_estimate(h_re, h_im, data);
+    /*verilator unroll_disable*/ for (int b = 0; b < 8; b++)
+      push_beat(data[b], b == 7, 1'b0, (b == 0) ? gap : beat_gap);
   endtask
 
   task automatic push_config(int sqrt_alpha, int tone_count, int gap);
@@ -256,10 +262,12 @@ module qrd_tb;
     end
   endtask
 
-  // Malformed packet of the given kind
+  // Malformed packet of the given kind; kinds 0 and 1 start with tuser high and are dropped, the others are tones
   task automatic push_malformed(int kind, int gap);
     logic [63:0] data;
     int length, marked;
+    if (kind < 2) sent_dropped++;
+    else sent_invalid++;
     case (kind)
       // tuser beat without tlast
       0: begin
@@ -333,13 +341,13 @@ module qrd_tb;
     error_qa = qrd_error(qa_re, qa_im, rq_re, rq_im);
     if (error_f / bound_f > worst_f_ratio) worst_f_ratio = error_f / bound_f;
     if (error_f > bound_f)
-      fail($sformatf("F error %0.1f exceeds %0.0f at sqrt_alpha %0d (estimate %0d)", error_f, bound_f, sqrt_alpha,
-                     estimates_accepted));
+      fail($sformatf("F error %0.1f exceeds %0.0f at sqrt_alpha %0d (tone %0d)", error_f, bound_f, sqrt_alpha,
+                     tones_accepted));
     if (bound_qa > 0.0) begin
       if (error_qa / bound_qa > worst_qa_ratio) worst_qa_ratio = error_qa / bound_qa;
       if (error_qa > bound_qa)
-        fail($sformatf("Qa error %0.1f exceeds %0.0f at sqrt_alpha %0d (estimate %0d)", error_qa, bound_qa,
-                       sqrt_alpha, estimates_accepted));
+        fail($sformatf("Qa error %0.1f exceeds %0.0f at sqrt_alpha %0d (tone %0d)", error_qa, bound_qa,
+                       sqrt_alpha, tones_accepted));
     end
 
     // order against the double norms of the same state
@@ -373,17 +381,16 @@ module qrd_tb;
     end
   endtask
 
-  // Expected packet of one accepted estimate
-  task automatic expect_estimate(input int h_re[4][4], input int h_im[4][4], input bit end_of_burst,
-                                 input int sequence_number, input bit isolated);
+  // Expected packet of one tone
+  task automatic expect_tone(input int h_re[4][4], input int h_im[4][4], input bit end_of_burst, input bit invalid,
+                             input int sequence_number, input bit isolated);
     int f_re[4][4], f_im[4][4], qa_re[4][4], qa_im[4][4], order[4], ties, key;
     longint norm[4][4];
     logic [63:0] beats[14];
 
     qrd_model_run(h_re, h_im, config_sqrt_alpha, f_re, f_im, qa_re, qa_im, order, norm, ties);
     qrd_model_beats(f_re, f_im, qa_re, qa_im, order, beats);
-    beats[13][8] = end_of_burst;
-    beats[13][31:16] = sequence_number[15:0];
+    beats[13] = qrd_model_trailer(order, end_of_burst, invalid, sequence_number);
     /*verilator unroll_disable*/ for (int b = 0; b < 14; b++) expected_beats.push_back(beats[b]);
     expected_sequence.push_back(sequence_number);
     expected_since.push_back(cycle);
@@ -405,7 +412,7 @@ module qrd_tb;
       end
     end
 
-    if (accuracy_on) check_accuracy(h_re, h_im, config_sqrt_alpha, f_re, f_im, qa_re, qa_im, order);
+    if (accuracy_on && !invalid) check_accuracy(h_re, h_im, config_sqrt_alpha, f_re, f_im, qa_re, qa_im, order);
   endtask
 
   // ------------------------------------------------------------------
@@ -414,20 +421,13 @@ module qrd_tb;
   task automatic clear_packet();
     packet_data.delete();
     packet_user.delete();
-    packet_flagged = 1'b0;
-  endtask
-
-  task automatic flag_malformed();
-    if (!packet_flagged) begin
-      packet_flagged = 1'b1;
-      malformed_known++;
-    end
   endtask
 
   task automatic accept_beat(beat_t beat);
     int h_re[4][4];
     int h_im[4][4];
     bit end_of_burst;
+    bit well_formed;
     int n;
 
     if (trace) $display("[cycle %0d] in  %h last %b user %b", cycle, beat.data, beat.last, beat.user);
@@ -436,38 +436,39 @@ module qrd_tb;
     beat_accept_cycle.push_back(cycle);
     n = packet_data.size();
 
-    // earliest point at which the packet is known to be malformed
-    if (n == 1 && beat.user && !beat.last) flag_malformed();
-    if (n > 1 && !packet_user[0] && beat.user) flag_malformed();
-    if (n > 8) flag_malformed();
+    // a tuser beat without tlast is known to be dropped at once
+    if (n == 1 && beat.user && !beat.last) dropped_known++;
     if (!beat.last) return;
 
-    if (n == 1 && beat.user) begin
-      // configuration beat
+    if (packet_user[0] && n == 1) begin
+      // configuration beat; one with no tone since the previous one takes that one's place
       config_sqrt_alpha = int'(beat.data[15:0]);
       config_tone_count = int'(beat.data[31:16]);
       burst_count = 0;
-      config_first_estimate.push_back(estimates_accepted);
-    end else if (n == 8 && !packet_flagged && !packet_user[0]) begin
-      // channel estimate
-      for (int b = 0; b < 8; b++) begin
-        h_re[b / 2][2 * (b % 2)]     = int'($signed(packet_data[b][15:0]));
-        h_im[b / 2][2 * (b % 2)]     = int'($signed(packet_data[b][31:16]));
-        h_re[b / 2][2 * (b % 2) + 1] = int'($signed(packet_data[b][47:32]));
-        h_im[b / 2][2 * (b % 2) + 1] = int'($signed(packet_data[b][63:48]));
+      if (config_first_tone.size() > 0 && config_first_tone[$] == tones_accepted) void'(config_first_tone.pop_back());
+      config_first_tone.push_back(tones_accepted);
+    end else if (packet_user[0]) begin
+      dropped_total++;
+    end else begin
+      // tone, decomposed as H = 0 unless well formed
+      well_formed = (n == 8);
+      /*verilator unroll_disable*/ for (int b = 1; b < n; b++) if (packet_user[b]) well_formed = 1'b0;
+      /*verilator unroll_disable*/ for (int b = 0; b < 8; b++) begin
+        h_re[b / 2][2 * (b % 2)]     = well_formed ? int'($signed(packet_data[b][15:0])) : 0;
+        h_im[b / 2][2 * (b % 2)]     = well_formed ? int'($signed(packet_data[b][31:16])) : 0;
+        h_re[b / 2][2 * (b % 2) + 1] = well_formed ? int'($signed(packet_data[b][47:32])) : 0;
+        h_im[b / 2][2 * (b % 2) + 1] = well_formed ? int'($signed(packet_data[b][63:48])) : 0;
       end
       burst_count++;
-      end_of_burst = (config_tone_count != 0 && burst_count == config_tone_count);
-      expect_estimate(h_re, h_im, end_of_burst, sequence_next,
-                      expected_sequence.size() == 0 && ready_mode == READY_HIGH);
-      if (verbose) $display("[cycle %0d] estimate %0d in, sqrt_alpha %0d, %0d queued", cycle, sequence_next,
-                            config_sqrt_alpha, expected_sequence.size());
+      end_of_burst = (config_tone_count != 0 && burst_count % config_tone_count == 0);
+      expect_tone(h_re, h_im, end_of_burst, !well_formed, sequence_next,
+                  expected_sequence.size() == 0 && ready_mode == READY_HIGH);
+      if (verbose) $display("[cycle %0d] tone %0d in%s, sqrt_alpha %0d, %0d queued", cycle, sequence_next,
+                            well_formed ? "" : " (malformed)", config_sqrt_alpha, expected_sequence.size());
+      if (!well_formed) invalid_total++;
       sequence_next = (sequence_next + 1) % 65536;
-      estimates_accepted++;
-      estimate_done_cycle.push_back(cycle);
-    end else begin
-      flag_malformed();
-      malformed_total++;
+      tones_accepted++;
+      tone_done_cycle.push_back(cycle);
     end
     clear_packet();
   endtask
@@ -484,6 +485,7 @@ module qrd_tb;
       return;
     end
     expected = expected_beats.pop_front();
+    received_beats.push_back(data);
     if (user !== (out_index == 0) || last !== (out_index == 13))
       fail($sformatf("packet %0d beat %0d: tuser %b tlast %b", expected_sequence[0], out_index, user, last));
 
@@ -496,9 +498,9 @@ module qrd_tb;
         fail($sformatf("packet %0d trailer: got %h, model %h (dropped field aside)", expected_sequence[0], data,
                        expected));
       dropped_reported += dropped;
-      if (dropped_reported > malformed_known)
-        fail($sformatf("trailers report %0d dropped packets, only %0d malformed so far", dropped_reported,
-                       malformed_known));
+      if (dropped_reported > dropped_known)
+        fail($sformatf("trailers report %0d dropped packets, only %0d sent so far", dropped_reported,
+                       dropped_known));
       trailer_cycle.push_back(cycle);
       if (verbose) $display("[cycle %0d] packet %0d out, dropped %0d", cycle, expected_sequence[0], dropped);
       if (expected_isolated[0]) begin
@@ -532,16 +534,22 @@ module qrd_tb;
     expected_sequence.delete();
     expected_since.delete();
     expected_isolated.delete();
-    config_first_estimate.delete();
+    config_first_tone.delete();
+
+    // drop a packet that reset cut short
+    while (received_beats.size() % 14 != 0) void'(received_beats.pop_back());
     out_index = 0;
     config_sqrt_alpha = ONE_Q12;
     config_tone_count = 0;
     burst_count = 0;
     sequence_next = 0;
-    malformed_known = 0;
-    malformed_total = 0;
+    dropped_known = 0;
+    dropped_total = 0;
+    invalid_total = 0;
+    sent_dropped = 0;
+    sent_invalid = 0;
     dropped_reported = 0;
-    estimates_accepted = 0;
+    tones_accepted = 0;
     packets_done = 0;
     in_valid = 1'b0;
   endtask
@@ -552,8 +560,8 @@ module qrd_tb;
   function automatic int configs_pending();
     int count;
     count = 0;
-    foreach (config_first_estimate[k]) begin
-      if (config_first_estimate[k] >= packets_done) count++;
+    foreach (config_first_tone[k]) begin
+      if (config_first_tone[k] >= packets_done) count++;
     end
     return count;
   endfunction
@@ -563,11 +571,16 @@ module qrd_tb;
     edge_in_reset = (core_rst_n !== 1'b1);
     if (edge_in_reset) begin
       if (!in_reset) begin
+        // count beats held at the first reset edge, which reset must withdraw
+        if (reset_seen && late_m_tvalid === 1'b1 && m_axis_tready !== 1'b1) reset_withdrawals++;
         in_reset = 1'b1;
         reset_seen = 1'b1;
         reset_count++;
         clear_state();
         $display("[cycle %0d] reset asserted", cycle);
+      end else if ((late_m_tvalid === 1'b1 && m_axis_tready === 1'b1) ||  // a later reset edge
+                   (late_s_tready === 1'b1 && s_axis_tvalid === 1'b1)) begin
+        fail("a beat transferred during reset");
       end
       return;
     end
@@ -583,16 +596,19 @@ module qrd_tb;
     if (in_valid && late_s_tready === 1'b1) begin
       accept_beat(in_beat);
       in_valid = 1'b0;
+      transfers++;
     end
     if (late_m_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       out_transfer = 1'b1;
+      transfers++;
       receive_beat(late_m_tdata, late_m_tlast, late_m_tuser);
     end
   endtask
 
   task automatic drive();
-    // reset
+    // reset, with m_axis_tready high from the second reset edge and at the first unless asked otherwise
     if (reset_cycles > 0) begin
+      m_axis_tready = !(reset_ready_low && core_rst_n === 1'b1);
       core_rst_n = 1'b0;
       reset_cycles--;
       in_valid = 1'b0;
@@ -600,7 +616,6 @@ module qrd_tb;
       s_axis_tdata = {$urandom, $urandom};
       s_axis_tlast = 1'b1;
       s_axis_tuser = 1'b1;
-      m_axis_tready = 1'b1;
       scan_in = 8'($urandom);
       return;
     end
@@ -753,16 +768,258 @@ module qrd_tb;
 
   // Run until every queued beat is in and every packet is out, then watch for strays
   task automatic drain(string phase, int quiet = 700);
-    longint start;
+    longint start, last_change, moved;
     start = cycle;
-    while (in_queue.size() > 0 || in_valid || expected_beats.size() > 0) step();
+    last_change = cycle;
+    moved = transfers;
+
+    // give up once no beat has moved for far longer than a decomposition takes
+    while (in_queue.size() > 0 || in_valid || expected_beats.size() > 0) begin
+      step();
+      if (transfers != moved) last_change = cycle;
+      moved = transfers;
+      if (cycle - last_change > 3000) begin
+        fail($sformatf("%s: no beat moved for 3000 cycles, %0d beats waiting and %0d due", phase, in_queue.size(),
+                       expected_beats.size()));
+        break;
+      end
+    end
     cycles(quiet);
     if (expected_beats.size() != 0) fail($sformatf("%s: %0d beats still due", phase, expected_beats.size()));
-    if (dropped_reported != malformed_total)
-      fail($sformatf("%s: trailers report %0d dropped packets, %0d were malformed", phase, dropped_reported,
-                     malformed_total));
-    $display("[cycle %0d] %s done: %0d packets, %0d dropped, %0d cycles", cycle, phase, packets_done, malformed_total,
-             cycle - start);
+    if (dropped_reported != dropped_total)
+      fail($sformatf("%s: trailers report %0d dropped packets, %0d were dropped", phase, dropped_reported,
+                     dropped_total));
+    $display("[cycle %0d] %s done: %0d packets, %0d malformed tones, %0d dropped, %0d cycles", cycle, phase,
+             packets_done, invalid_total, dropped_total, cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
+  // received packets
+
+  function automatic int packets_received();
+    return received_beats.size() / 14;
+  endfunction
+
+  function automatic int count_invalid_trailers(int first);
+    int count;
+    logic [63:0] trailer;
+    count = 0;
+    /*verilator unroll_disable*/ for (int p = first; p < packets_received(); p++) begin
+      trailer = received_beats[14 * p + 13];
+      if (trailer[9]) count++;
+    end
+    return count;
+  endfunction
+
+  // Flags that the test itself expects, one entry a tone
+  bit planned_end_of_burst[$];
+  bit planned_invalid[$];
+
+  task automatic plan_tone(bit end_of_burst, bit invalid);
+    planned_end_of_burst.push_back(end_of_burst);
+    planned_invalid.push_back(invalid);
+  endtask
+
+  // Gaussian tones from burst position first on, the flag planned at every multiple of tone_count
+  task automatic push_planned_tones(int count, int first, int tone_count);
+    /*verilator unroll_disable*/ for (int k = first + 1; k <= first + count; k++) begin
+      push_random_estimate(0);
+      plan_tone(tone_count != 0 && k % tone_count == 0, 1'b0);
+    end
+  endtask
+
+  // Differences between trailers and the plan, the first of each kind, empty if none
+  function automatic string plan_mismatch(input logic [63:0] trailers[$], input bit ends[$], input bit invalids[$],
+                                          input int first_sequence, input int dropped);
+    int relative, dropped_sum, count;
+    logic [63:0] trailer;
+    string sequence_message, end_message, invalid_message, message;
+
+    sequence_message = "";
+    end_message = "";
+    invalid_message = "";
+    message = "";
+    if (trailers.size() != ends.size())
+      message = $sformatf(" %0d packets received, %0d tones sent;", trailers.size(), ends.size());
+    count = (trailers.size() < ends.size()) ? trailers.size() : ends.size();
+    dropped_sum = 0;
+
+    // compare the packets that both have
+    /*verilator unroll_disable*/ for (int k = 0; k < count; k++) begin
+      trailer = trailers[k];
+      relative = (int'(trailer[31:16]) - first_sequence + 65536) % 65536;
+      if (relative != k && sequence_message == "")
+        sequence_message = $sformatf(" packet %0d has sequence number %0d, expected %0d;", k, trailer[31:16],
+                                     (first_sequence + k) % 65536);
+      if (trailer[8] !== ends[k] && end_message == "")
+        end_message = $sformatf(" end_of_burst %b at relative sequence number %0d;", trailer[8], relative);
+      if (trailer[9] !== invalids[k] && invalid_message == "")
+        invalid_message = $sformatf(" invalid %b at relative sequence number %0d;", trailer[9], relative);
+      dropped_sum += int'(trailer[47:32]);
+    end
+    message = {message, sequence_message, end_message, invalid_message};
+    if (dropped_sum != dropped)
+      message = {message, $sformatf(" trailers report %0d dropped packets, %0d sent;", dropped_sum, dropped)};
+    return message;
+  endfunction
+
+  // Compare the received trailers from packet first on with the plan
+  task automatic check_plan(string phase, int first, int first_sequence, int dropped);
+    logic [63:0] trailers[$];
+    string message;
+    int ends, invalids;
+
+    ends = 0;
+    invalids = 0;
+    /*verilator unroll_disable*/ for (int p = first; p < packets_received(); p++) begin
+      trailers.push_back(received_beats[14 * p + 13]);
+      ends += int'(received_beats[14 * p + 13][8]);
+      invalids += int'(received_beats[14 * p + 13][9]);
+    end
+    message = plan_mismatch(trailers, planned_end_of_burst, planned_invalid, first_sequence, dropped);
+    if (message != "") fail($sformatf("%s:%s", phase, message));
+    else $display("[cycle %0d] %s: %0d trailers as planned, %0d with end_of_burst, %0d invalid", cycle, phase,
+                  trailers.size(), ends, invalids);
+    planned_end_of_burst.delete();
+    planned_invalid.delete();
+  endtask
+
+  // ------------------------------------------------------------------
+  // channels with one entry in every row and column
+
+  // Channel number k: antenna r sees layer p(r) alone, p being permutation k % 24, with gains rotated by k / 24
+  function automatic void diagonal_channel(input int k, input bit phased, output int h_re[4][4],
+                                           output int h_im[4][4]);
+    int gains[4] = '{1300, 3100, 6200, 11500};
+    bit used[4];
+    int layer[4];
+    int code, pick, left;
+    real angle;
+
+    // decode the permutation
+    code = k % 24;
+    used = '{4{1'b0}};
+    /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+      pick = code % (4 - r);
+      code = code / (4 - r);
+      left = 0;
+      /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+        if (!used[c]) begin
+          if (left == pick) layer[r] = c;
+          left++;
+        end
+      end
+      used[layer[r]] = 1'b1;
+    end
+
+    // place the gains
+    /*verilator unroll_disable*/ for (int r = 0; r < 4; r++) begin
+      /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+        h_re[r][c] = 0;
+        h_im[r][c] = 0;
+      end
+      angle = phased ? 0.7 + 1.9 * r + 0.37 * k : 0.0;
+      h_re[r][layer[r]] = int'(gains[(r + k / 24) % 4] * $cos(angle));
+      h_im[r][layer[r]] = int'(gains[(r + k / 24) % 4] * $sin(angle));
+    end
+  endfunction
+
+  // First difference between a packet and the MMSE factor of such a channel, empty if none. In closed form,
+  // F F* is alpha (alpha I + H* H)^-1, which is diagonal, so the triangle is diagonal and Qa = H F / sqrt(alpha).
+  function automatic string layer_mismatch(input logic [63:0] beats[14], input int h_re[4][4], input int h_im[4][4],
+                                           input int sqrt_alpha, output real error_f, output real error_qa);
+    int triangle_row[10] = '{1, 1, 1, 1, 2, 2, 2, 3, 3, 4};
+    int triangle_column[10] = '{1, 2, 3, 4, 2, 3, 4, 3, 4, 4};
+    real power[4], diagonal[4];
+    real alpha, root_alpha, bound_f, bound_qa, want_re, want_im, got_re, got_im, error;
+    int order[4];
+    bit picked[4];
+    int layer, best;
+    logic [31:0] entry;
+    string message;
+
+    qrd_bounds(sqrt_alpha, bound_f, bound_qa);
+    root_alpha = sqrt_alpha / real'(ONE_Q12);
+    alpha = root_alpha * root_alpha;
+    error_f = 0.0;
+    error_qa = 0.0;
+    message = "";
+
+    // power of each layer and its diagonal entry of F
+    /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
+      power[k] = 0.0;
+      /*verilator unroll_disable*/ for (int r = 0; r < 4; r++)
+        power[k] += (real'(h_re[r][k]) ** 2 + real'(h_im[r][k]) ** 2) / (real'(ONE_Q12) ** 2);
+      diagonal[k] = $sqrt(alpha / (alpha + power[k]));
+      picked[k] = 1'b0;
+    end
+
+    // strongest layer first
+    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) begin
+      best = -1;
+      /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
+        if (!picked[k] && (best < 0 || power[k] > power[best])) best = k;
+      end
+      order[s] = best;
+      picked[best] = 1'b1;
+    end
+
+    // order field
+    if (beats[13][1:0] != order[0][1:0] || beats[13][3:2] != order[1][1:0] || beats[13][5:4] != order[2][1:0] ||
+        beats[13][7:6] != order[3][1:0])
+      message = $sformatf("order field %h, expected layers %0d %0d %0d %0d from layer_first", beats[13][7:0],
+                          order[0], order[1], order[2], order[3]);
+
+    // triangle: row t is layer s(5-t), diagonal on the main diagonal, zero elsewhere
+    /*verilator unroll_disable*/ for (int e = 0; e < 10; e++) begin
+      entry = (e % 2 == 0) ? beats[e / 2][31:0] : beats[e / 2][63:32];
+      layer = order[4 - triangle_row[e]];
+      want_re = (triangle_row[e] == triangle_column[e]) ? diagonal[layer] * ONE_Q12 : 0.0;
+      got_re = real'($signed(entry[15:0]));
+      got_im = real'($signed(entry[31:16]));
+      error = $sqrt((got_re - want_re) ** 2 + got_im ** 2);
+      if (error > error_f) error_f = error;
+      if (error > bound_f && message == "")
+        message = $sformatf("F row %0d column %0d (layer %0d) is %h, expected %0.1f, error %0.1f", triangle_row[e],
+                            triangle_column[e], layer, entry, want_re, error);
+    end
+
+    // Qa column t belongs to layer s(5-t), which one antenna receives
+    /*verilator unroll_disable*/ for (int t = 1; t <= 4; t++) begin
+      layer = order[4 - t];
+      /*verilator unroll_disable*/ for (int a = 0; a < 4; a++) begin
+        entry = (a % 2 == 0) ? beats[5 + 2 * (t - 1) + a / 2][31:0] : beats[5 + 2 * (t - 1) + a / 2][63:32];
+        want_re = h_re[a][layer] * diagonal[layer] / root_alpha;
+        want_im = h_im[a][layer] * diagonal[layer] / root_alpha;
+        got_re = real'($signed(entry[15:0]));
+        got_im = real'($signed(entry[31:16]));
+        error = $sqrt((got_re - want_re) ** 2 + (got_im - want_im) ** 2);
+        if (error > error_qa) error_qa = error;
+        if (error > bound_qa && message == "")
+          message = $sformatf("Qa antenna %0d column %0d (layer %0d) is %h, expected %0.1f, %0.1f, error %0.1f",
+                              a + 1, t, layer, entry, want_re, want_im, error);
+      end
+    end
+    return message;
+  endfunction
+
+  real worst_layer_f;
+  real worst_layer_qa;
+
+  task automatic check_layers(input int packet, input int h_re[4][4], input int h_im[4][4], input int sqrt_alpha);
+    logic [63:0] beats[14];
+    real error_f, error_qa;
+    string message;
+
+    if (14 * packet + 13 >= received_beats.size()) begin
+      fail($sformatf("layers: packet %0d was not received", packet));
+      return;
+    end
+    /*verilator unroll_disable*/ for (int b = 0; b < 14; b++) beats[b] = received_beats[14 * packet + b];
+    message = layer_mismatch(beats, h_re, h_im, sqrt_alpha, error_f, error_qa);
+    if (error_f > worst_layer_f) worst_layer_f = error_f;
+    if (error_qa > worst_layer_qa) worst_layer_qa = error_qa;
+    if (message != "") fail($sformatf("layers: packet %0d: %s", packet, message));
   endtask
 
   // ------------------------------------------------------------------
@@ -876,19 +1133,21 @@ module qrd_tb;
 
     ready_mode = READY_HIGH;
 
-    // replaced entries and an idle end-of-burst count
+    // replaced entries, a malformed tone that keeps its configuration and a dropped packet that does not
     push_config(300, 2, 0);
     push_config(5000, 3, 0);
     /*verilator unroll_disable*/ for (int n = 0; n < 4; n++) push_random_estimate(0);
     push_config(2000, 1, 0);
     push_malformed(2, 0);
     push_config(700, 1, 0);
+    push_malformed(0, 0);
+    push_config(1100, 2, 0);
     push_random_estimate(0);
     push_random_estimate(0);
     drain("replaced configuration");
 
     // four configurations back to back with their estimates
-    estimate_base = estimate_done_cycle.size();
+    estimate_base = tone_done_cycle.size();
     beat_base = beat_accept_cycle.size();
     trailer_base = trailer_cycle.size();
     /*verilator unroll_disable*/ for (int k = 0; k < 4; k++) begin
@@ -905,7 +1164,7 @@ module qrd_tb;
       fail("configuration queue sequence did not complete");
       return;
     end
-    lower_bound = estimate_done_cycle[estimate_base] + (longint'(reached) - 1) * longint'(FRAME);
+    lower_bound = tone_done_cycle[estimate_base] + (longint'(reached) - 1) * longint'(FRAME);
     entered = beat_accept_cycle[next_beat];
     reached_trailer = trailer_cycle[trailer_base + sizes[0] + sizes[1]];
     $display("[cycle %0d] second beat after the fourth configuration entered at cycle %0d (bounds %0d to %0d)", cycle,
@@ -916,6 +1175,133 @@ module qrd_tb;
     if (entered > reached_trailer)
       fail($sformatf("fourth configuration still waiting at cycle %0d, after the third one's first packet left",
                      entered));
+  endtask
+
+  task automatic test_bursts();
+    int h_re[4][4], h_im[4][4], f_re[4][4], f_im[4][4], qa_re[4][4], qa_im[4][4], order[4], ties;
+    longint norm[4][4];
+    logic [63:0] beats[14];
+    int alphas[8] = '{700, 9000, 1500, 3000, 5200, 800, 2600, 6000};
+    int counts[8] = '{2, 0, 3, 0, 2, 4, 0, 1};
+    int first, first_sequence, burst, done;
+    bit same;
+    longint give_up;
+
+    ready_mode = READY_HIGH;
+
+    // send three and then five configuration beats in a row to an idle block
+    first = packets_received();
+    first_sequence = sequence_next;
+    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) push_config(alphas[k], counts[k], (k == 3) ? 300 : 0);
+    gaussian_channel(h_re, h_im);
+    push_estimate(h_re, h_im, 0);
+    plan_tone(1'b1, 1'b0);
+    drain("configuration beats in a row");
+    check_plan("configuration beats in a row", first, first_sequence, 0);
+
+    // match the packet to the last configuration beat alone
+    if (packets_received() > first) begin
+      /*verilator unroll_disable*/ for (int k = 0; k < 8; k++) begin
+        qrd_model_run(h_re, h_im, alphas[k], f_re, f_im, qa_re, qa_im, order, norm, ties);
+        qrd_model_beats(f_re, f_im, qa_re, qa_im, order, beats);
+        same = 1'b1;
+        /*verilator unroll_disable*/ for (int b = 0; b < 13; b++) begin
+          if (received_beats[14 * first + b] !== beats[b]) same = 1'b0;
+        end
+        if (same != (k == 7))
+          fail($sformatf("tone after eight configuration beats %s the packet of beat %0d (sqrt_alpha %0d)",
+                         same ? "matches" : "differs from", k + 1, alphas[k]));
+      end
+    end
+
+    // run three bursts of seven under one configuration, with malformed tones and dropped packets among them
+    burst = 7;
+    first = packets_received();
+    first_sequence = sequence_next;
+    push_config(3000, burst, 0);
+    /*verilator unroll_disable*/ for (int k = 0; k < 3 * burst; k++) begin
+      if (k == 4) push_malformed(0, random_range(0, 20));
+      if (k == 2 * burst + 1) push_malformed(1, random_range(0, 20));
+      if (k == 3 * burst - 1) push_malformed(0, 0);
+      if (k == burst + 3) push_malformed(2, random_range(0, 20));
+      else if (k == 2 * burst + 2) push_malformed(5, random_range(0, 20));
+      else if (k == 3 * burst - 1) push_malformed(3, 0);
+      else push_random_estimate(random_range(0, 20));
+      plan_tone((k + 1) % burst == 0, k == burst + 3 || k == 2 * burst + 2 || k == 3 * burst - 1);
+    end
+    drain("three bursts");
+    check_plan("three bursts", first, first_sequence, 3);
+
+    // restart bursts with configuration beats inside them, one repeating the values in force
+    first = packets_received();
+    first_sequence = sequence_next;
+    push_config(2000, 4, 0);
+    push_planned_tones(2, 0, 4);
+    push_config(2000, 4, 0);
+    push_planned_tones(5, 0, 4);
+    push_config(4500, 3, 0);
+    push_planned_tones(1, 0, 3);
+    push_config(2500, 2, 0);
+    push_planned_tones(3, 0, 2);
+    drain("configuration inside a burst");
+    check_plan("configuration inside a burst", first, first_sequence, 0);
+
+    // reset in mid-burst, then send more tones than input slots before any configuration
+    push_config(2500, 5, 0);
+    /*verilator unroll_disable*/ for (int k = 0; k < 12; k++) push_estimate_slow();
+    done = packets_done;
+    give_up = cycle + 4000;
+    while (!(packets_done > done + 1 && packet_data.size() > 0 && packet_data.size() < 7) && cycle < give_up) step();
+    if (cycle >= give_up) fail("never reached a tone in mid-burst");
+    $display("[cycle %0d] reset in mid-burst, %0d packets out", cycle, packets_done);
+    in_queue.delete();
+    apply_reset(2);
+    first = packets_received();
+    /*verilator unroll_disable*/ for (int k = 0; k < 40; k++) begin
+      if (k % 8 == 0) begin
+        diagonal_channel(k * 5, 1'b1, h_re, h_im);
+        push_estimate(h_re, h_im, 0);
+      end else begin
+        push_random_estimate(0);
+      end
+      plan_tone(1'b0, 1'b0);
+    end
+    push_config(5000, 3, 0);
+    push_planned_tones(4, 0, 3);
+    drain("forty tones after reset");
+    check_plan("forty tones after reset", first, 0, 0);
+    /*verilator unroll_disable*/ for (int k = 0; k < 40; k += 8) begin
+      diagonal_channel(k * 5, 1'b1, h_re, h_im);
+      check_layers(first + k, h_re, h_im, ONE_Q12);
+    end
+  endtask
+
+  task automatic test_layers();
+    int h_re[4][4], h_im[4][4];
+    int alphas[3] = '{4096, 6000, 8192};
+    int first;
+
+    ready_mode = READY_HIGH;
+    first = packets_received();
+
+    // H = D with each layer strongest once, then every permutation, half of them with phases
+    /*verilator unroll_disable*/ for (int k = 0; k < 28; k++) begin
+      if (k % 10 == 0) push_config(alphas[k / 10], 0, 0);
+      if (k < 4) diagonal_channel(24 * k, 1'b0, h_re, h_im);
+      else diagonal_channel(k - 4, k % 2 == 1, h_re, h_im);
+      push_estimate(h_re, h_im, random_range(0, 30));
+    end
+    drain("diagonal channels");
+    if (packets_received() != first + 28)
+      fail($sformatf("%0d packets for 28 diagonal channels", packets_received() - first));
+
+    /*verilator unroll_disable*/ for (int k = 0; k < 28; k++) begin
+      if (k < 4) diagonal_channel(24 * k, 1'b0, h_re, h_im);
+      else diagonal_channel(k - 4, k % 2 == 1, h_re, h_im);
+      check_layers(first + k, h_re, h_im, alphas[k / 10]);
+    end
+    $display("[cycle %0d] diagonal channels: worst F error %0.1f and Qa error %0.1f units", cycle, worst_layer_f,
+             worst_layer_qa);
   endtask
 
   task automatic test_highsnr();
@@ -1014,7 +1400,7 @@ module qrd_tb;
     /*verilator unroll_disable*/ for (int n = 0; n < 90; n++) push_random_estimate(0);
     cycles(6000);
     if (in_queue.size() == 0) fail("input never stalled with the output held off");
-    $display("[cycle %0d] output held off: %0d estimates in, %0d beats waiting", cycle, estimates_accepted,
+    $display("[cycle %0d] output held off: %0d estimates in, %0d beats waiting", cycle, tones_accepted,
              in_queue.size());
     ready_mode = READY_RANDOM;
     ready_percent = 80;
@@ -1023,6 +1409,7 @@ module qrd_tb;
 
   task automatic test_reset();
     longint give_up;
+    int withdrawals;
 
     // a beat in the first cycle after reset, under the default configuration
     ready_mode = READY_HIGH;
@@ -1057,6 +1444,27 @@ module qrd_tb;
     push_malformed(2, 0);
     push_random_estimate(0);
     drain("after one-cycle reset");
+
+    // reset with a beat held by m_axis_tready low, which stays low at the first reset edge
+    ready_mode = READY_LOW;
+    push_config(2200, 3, 0);
+    /*verilator unroll_disable*/ for (int n = 0; n < 5; n++) push_random_estimate(0);
+    give_up = cycle + 3000;
+    while (late_m_tvalid !== 1'b1 && cycle < give_up) step();
+    cycles(300);
+    if (late_m_tvalid !== 1'b1 || expected_sequence.size() < 3) fail("no output beat held with packets waiting");
+    $display("[cycle %0d] reset with an output beat held and %0d packets due", cycle, expected_sequence.size());
+    withdrawals = reset_withdrawals;
+    reset_ready_low = 1'b1;
+    apply_reset(3);
+    reset_ready_low = 1'b0;
+    if (reset_withdrawals != withdrawals + 1) fail("the first reset edge found no output beat held");
+    ready_mode = READY_HIGH;
+    push_random_estimate(0);
+    push_config(3500, 2, 0);
+    push_random_estimate(0);
+    push_random_estimate(0);
+    drain("after reset with the output held");
   endtask
 
   task automatic push_estimate_slow();
@@ -1091,6 +1499,7 @@ module qrd_tb;
   endtask
 
   task automatic test_malformed();
+    int invalid_trailers;
     ready_mode = READY_SINGLE_DROPS;
     ready_percent = 10;
     push_config(3000, 5, 0);
@@ -1103,7 +1512,12 @@ module qrd_tb;
     push_malformed(0, 0);
     push_random_estimate(5);
     drain("malformed packets");
-    if (malformed_total != 38) fail($sformatf("%0d malformed packets counted, 38 sent", malformed_total));
+    if (dropped_total != sent_dropped || invalid_total != sent_invalid)
+      fail($sformatf("%0d dropped and %0d malformed tones counted, %0d and %0d sent", dropped_total, invalid_total,
+                     sent_dropped, sent_invalid));
+    invalid_trailers = count_invalid_trailers(0);
+    if (invalid_trailers != sent_invalid)
+      fail($sformatf("%0d trailers have invalid set, %0d malformed tones sent", invalid_trailers, sent_invalid));
   endtask
 
   task automatic test_workload();
@@ -1154,6 +1568,8 @@ module qrd_tb;
     in_reset = 1'b0;
     reset_seen = 1'b0;
     reset_count = 0;
+    reset_ready_low = 1'b0;
+    reset_withdrawals = 0;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     accuracy_on = 1'b0;
@@ -1171,12 +1587,15 @@ module qrd_tb;
     tie_steps = 0;
     natural_orders = 0;
     latency_worst = 0;
+    transfers = 0;
+    worst_layer_f = 0.0;
+    worst_layer_qa = 0.0;
     apply_reset(4);
 
     case (test_name)
       "random":       test_random();
-      "order":        test_order();
-      "config":       test_config();
+      "order":        begin test_order(); test_layers(); end
+      "config":       begin test_config(); test_bursts(); end
       "highsnr":      test_highsnr();
       "backtoback":   test_backtoback();
       "backpressure": test_backpressure();
@@ -1185,6 +1604,8 @@ module qrd_tb;
       "malformed":    test_malformed();
       "workload":     test_workload();
       "mixed":        test_mixed();
+      "bursts":       test_bursts();
+      "layers":       test_layers();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
