@@ -393,14 +393,20 @@ than by a separate, earlier macro tree. After the tree the constraints are read
 again, so port budgets count from the mean arrival at the registers, and setup is
 repaired at SS and hold at SS and FF together.
 
-Signals route on M2 to M7 over the cells' M1 pins. Global routing keeps a quarter of
+Placement aims at a local density of 0.56, with the cells at 52% of the free area,
+so that the register file's selects and the pin sides of the column memories keep
+room for their wires. Signals route on M2 to M7 over the cells' M1 pins. Global routing keeps a quarter of
 M2 to M5 for pin access and nothing on M6 and M7, which reach no cell pin.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``798f401``. Its synthesis gives 61,653 cells, and the
+The RTL was frozen at commit ``798f401``. Its synthesis gave 61,653 cells, and the
 outline that follows from the 52% starting utilization at 3:2 is a die of
-176.58 x 117.72 um (20,787 um2) around a core of 19,534 um2. From here on an RTL
+176.58 x 117.72 um (20,787 um2) around a core of 19,534 um2. From then on an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit, and the outline stays as stated.
+
+One change has been made since, at commit ``6773012``: malformed tones keep their
+place and bursts repeat every ``tone_count`` tones (DR-23). Its synthesis gives
+61,747 cells in the same outline.

@@ -14,7 +14,14 @@ Date        Run                     Stage reached     WNS     TNS     Hold    Ov
 2026-12-20  first route             global route      +16.4   0.0     +6.9    0         n/a    11,291   ``2026-12-20-first-route.rst``
 2026-12-20  first route             detailed route    +22.3   0.0     +6.7    0         0      11,291   ``2026-12-20-first-route.rst``
 2026-12-20  M7 over SRAMs           detailed route    +12.5   0.0     +2.8    0         0      n/a      ``2026-12-20-first-signoff.rst``
+2026-12-20  tones, density 0.62     global route      +9.3    0.0     +5.6    157       n/a    11,441   ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56     global place      +11.9   0.0     +20.5   n/a       n/a    11,057   ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56     clock tree        +17.8   0.0     +4.9    n/a       n/a    11,329   ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56     global route      +10.6   0.0     +5.1    1         n/a    11,448   ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56     detailed route    +14.6   0.0     +3.2    1         0      11,448   ``2026-12-20-review-fixes.rst``
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. Overflow and DRC have no
-figure before global and detailed routing; the DRC count is the router's.
+figure before global and detailed routing; the DRC count is the router's. An
+overflow of 1 at density 0.56 is one track over the pin-access reserve on an edge
+with free tracks.

@@ -9,52 +9,52 @@ rotation lanes, a 48-word standard-cell register file and eight SRAM macros.
 
 ![Routed design](runs/routed.png)
 
-The block is not signed off. It is routed to a GDS, and `make signoff` from a clean
-checkout of commit `68f699c` ended SIGNOFF OPEN: every check passed but static IR
-drop (4.5% and 5.4% against 3%). M7 straps over the SRAMs (commit `77c0938`) brought
-the drop to 2.65% and 2.29% in sign-off's power and IR checks; the whole sign-off
-has not yet been repeated on that grid. The RTL is frozen.
+The block is signed off: the whole sign-off of the layout built from commit
+`7c54b8a` (RTL of commit `6773012`, bench of commit `3ed9c50`) ended SIGNOFF PASS,
+with every check passing (`runs/2026-12-20-review-fixes.rst`). A malformed tone
+keeps its place as a packet marked invalid, and bursts repeat every `tone_count`
+tones (`doc/interface.rst`).
 
 ## Targets and results
 
-The layout figures come from the sign-off runs recorded in
-`runs/2026-12-20-first-signoff.rst`: the first on the scripts of commit `f107096`,
-repeated with the same figures by `make signoff` on a clean clone of commit
-`68f699c`. The RTL is that of commit `798f401`.
+The figures come from the sign-off run recorded in
+`runs/2026-12-20-review-fixes.rst`, on the layout that the scripts of commit
+`7c54b8a` built from the RTL of commit `6773012`, and from the own checks run on the
+same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `core_clk` | 940 ps, the only clock | 940 ps in `func`, 10 ns in `shift` | `constraints/` |
-| Setup, SS, both modes, extracted | >= 0 | +28.0 ps (`func`), +7.75 ns (`shift`) | sign-off `slack` |
-| Hold, SS, TT and FF | >= 0 | +6.7 ps (FF) | sign-off `slack` |
-| Port registers against the mean clock arrival | within the sign-off bound | 15.3 ps of port skew, 23.5 ps of skew | sign-off `clocks` |
+| Setup, SS, both modes, extracted | >= 0 | +24.4 ps (`func`), +7.73 ns (`shift`) | sign-off `slack` |
+| Hold, SS, TT and FF | >= 0 | +3.1 ps (FF) | sign-off `slack` |
+| Port registers against the mean clock arrival | within the sign-off bound | 13.1 ps of port skew (47 allowed), 23.0 ps of skew | sign-off `clocks`, `make check-clock` |
 | Cycles per decomposition, sustained | <= 96 | 96 (`workload`, 546 estimates) | sign-off `goals` |
-| Register file, read and write groups, SS and FF | no violation, no exception | worst +69.5 ps (read, SS), 0 exceptions | `make check-regfile` |
-| SLVT share | <= 32% of cells | 8.4% (routed), 13.7% (placed) | `make check-slvt` |
-| Outline | rectangle 3:2, 52% at the start | 176.58 x 117.72 um (20,787 um2), 58% routed | sign-off `placement` |
-| Scan | 8 chains within 10% | 8 chains of 865 or 866 flops, shift simulation passes | `make check-scan-shift` |
+| Register file, read and write groups, SS and FF | no violation, no exception | worst +47.4 ps (write, SS), 0 exceptions | `make check-regfile` |
+| SLVT share | <= 32% of cells | 9.8% (placed) | `make check-slvt` |
+| Outline | rectangle 3:2, 52% at the start | 176.58 x 117.72 um (20,787 um2), 59% routed | sign-off `placement` |
+| Scan | 8 chains within 10% | 8 chains of 872 or 873 flops, shift simulation passes | `make check-scan-shift` |
 | Layers | signals M1 to M7, M8 and M9 power | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 2 mW an SRAM | 2.65% VDD, 2.29% VSS on the grid of `77c0938` (4.48% and 5.40% before) | sign-off `ir` |
+| Static IR drop | 3% per rail, 2 mW an SRAM | 2.69% VDD, 2.30% VSS | sign-off `ir` |
 | DRC, LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs` |
 | Testbench, gate-level runs | every run passes | 12 of 12 on the RTL, 24 of 24 gate-level | sign-off `bench`, `gatesim` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 47 of 50 caught; passes | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20 caught; 98.9% of lines, 96.9% of branches | sign-off `mutants`, `coverage` |
 | Equivalence | netlists equal to the RTL | pass | sign-off `equiv`, `rtl` |
-| Power on the workload | | 91.7 mW (SRAMs at 2 mW each, an estimate) | sign-off `power` |
+| Power on the workload | | 93.4 mW at TT (SRAMs at 2 mW each, an estimate) | sign-off `power` |
 | Static program | no collision modulo 96, factor frame <= 192 cycles, loop <= 40 | frame held 187 cycles, loop 18 | `make check-schedule` |
-| Synthesized cells | about 50,000 planned | 61,653 (planned size corrected) | `runs/trial_synthesis.rst` |
+| Synthesized cells | about 50,000 planned | 61,739 (planned size corrected) | sign-off `size`, `runs/trial_synthesis.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the RTL of every
-unit and its freeze, the bit-exact model and the testbench with twelve runs
-(`doc/verification.rst`), the static program with its proof, constraints for both
-modes, synthesis, floorplan, power grid, placement, scan stitching, clock tree,
-routing, GDS and hand-off views, a full sign-off run with every check passing but
-`ir`, and an IR fix that passes sign-off's power and IR checks.
+unit and its freeze with one reasoned change since, the bit-exact model and the
+testbench with twelve runs (`doc/verification.rst`), the static program with its
+proof, constraints for both modes, synthesis, floorplan, power grid, placement, scan
+stitching, clock tree, routing, GDS and hand-off views, and the whole sign-off,
+which passes.
 
-Open: a whole sign-off run on the grid of commit `77c0938`, which must also record
-its figures again (`runs/signoff.csv`), since the grid moved the slack. No ECO stage
-has been written, because no violation has needed one yet.
+Open: the hold margin at FF is small (+3.1 ps). No ECO stage has been written,
+because no violation has needed one. The sequence-number wrap, the dropped count's
+saturation and long bursts are not simulated (`doc/verification.rst`).
 
 ## Using the repository
 
