@@ -225,7 +225,20 @@ Not checked
 -----------
 
 The saturation of the dropped count at 65535, the wrap of the sequence number and
-bursts of more than a few dozen tones need up to 65,536 packets and are not run. Only the sum of the dropped counts is checked,
-because the interface leaves their split between trailers open. ``scan_out`` is not
-checked, because it has no defined value in functional mode. Scan shift mode is not
-simulated.
+bursts of more than a few dozen tones need up to 65,536 packets and are not run.
+Only the sum of the dropped counts is checked, because the interface leaves their
+split between trailers open, and no drop is aimed at the cycle in which a trailer is
+built. ``scan_out`` is not checked, because it has no defined value in functional
+mode. Scan shift mode is not simulated here; ``make check-scan-shift`` shifts the
+final netlist's chains.
+
+Some checks are weaker than they look:
+
+- The bench's own model of the input stream applies the same reading of the rules
+  as the RTL. Only the planned flags of the bursts in ``config`` and the sent counts
+  in ``malformed`` are independent of it.
+- The closed-form checks of ``order`` cover ``sqrt_alpha`` 1 to 2 only, on channels
+  with one entry in every row and column.
+- The check on ``s_axis_tready`` stalls is waived with more than eight tones
+  outstanding, so the 40 tones after a reset in ``config`` rely on the drain's
+  3,000-cycle limit and the watchdog to show that the stream does not hang.
