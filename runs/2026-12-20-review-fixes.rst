@@ -73,3 +73,15 @@ An earlier whole run on the layout of commit ``77c0938`` was invalid: the RTL an
 the bench were changed while it ran, so its bench, mutant, power and IR checks could
 not build, and ``rtl`` compared the new RTL with the old netlist. Its record was
 discarded.
+
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` on a clean clone of commit ``24e8a17``, with the default 8 threads,
+rebuilt everything from synthesis to GDS with the same figures at every stage, ran
+the own checks (schedule, four-state runs, floorplan and chains, SLVT, register file
+at SS and FF, scan shift with the broken-chain case caught, clock report) and the
+whole sign-off, in 30 minutes. The verdict was SIGNOFF PASS with 28 checks passing,
+and ``record`` found all 15 figures equal to ``runs/signoff.csv``. The lock
+comparison had nothing to compare in that clone. ``.ci/run`` on another clean clone
+of the same commit passed its 11 steps.

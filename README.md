@@ -11,7 +11,8 @@ rotation lanes, a 48-word standard-cell register file and eight SRAM macros.
 
 The block is signed off: the whole sign-off of the layout built from commit
 `7c54b8a` (RTL of commit `6773012`, bench of commit `3ed9c50`) ended SIGNOFF PASS,
-with every check passing (`runs/2026-12-20-review-fixes.rst`). A malformed tone
+with every check passing (`runs/2026-12-20-review-fixes.rst`). `make signoff` on a
+clean clone of commit `24e8a17` repeated it with the same figures. A malformed tone
 keeps its place as a packet marked invalid, and bursts repeat every `tone_count`
 tones (`doc/interface.rst`).
 
