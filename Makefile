@@ -46,8 +46,8 @@ bench:
 function:
 	signoff run signoff/qrd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# four-state runs: no output is unknown once reset has acted
-XCHECK_RUNS := test=reset,seed=7 test=random,seed=1
+# four-state runs: no output is unknown once reset has acted, malformed tones and bursts included
+XCHECK_RUNS := test=reset,seed=7 test=random,seed=1 test=config,seed=3 test=malformed,seed=9
 
 xcheck:
 	@mkdir -p build/xcheck

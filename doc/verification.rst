@@ -25,7 +25,8 @@ clock-gate cell and the bench files:
        model/qrd_reference_pkg.sv tb/qrd_tb.sv -o qrd_tb
    obj_dir/qrd_tb +test=random +seed=1 +period_ns=0.94
 
-The bench also runs four-state in the team's simulator (see ``tools/README.rst``).
+The bench also runs four-state in the team's simulator (see ``tools/README.rst``):
+``make xcheck`` runs ``reset``, ``random``, ``config`` and ``malformed`` that way.
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` after the
 first failed check.
 

@@ -53,7 +53,7 @@ proof, constraints for both modes, synthesis, floorplan, power grid, placement, 
 stitching, clock tree, routing, GDS and hand-off views, and the whole sign-off,
 which passes.
 
-Open: the hold margin at FF is small (+3.1 ps). No ECO stage has been written,
+Open: the hold slack at FF is small (+3.1 ps beyond the 10 ps hold uncertainty). No ECO stage has been written,
 because no violation has needed one. The sequence-number wrap, the dropped count's
 saturation and long bursts are not simulated (`doc/verification.rst`).
 
