@@ -10,6 +10,7 @@ SYNTH_RUN = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
 # layout, which takes OpenROAD scripts
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # simulation, and gate-level simulation of a netlist on cell models without their timing
 SIM := poppy

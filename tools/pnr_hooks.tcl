@@ -1,0 +1,32 @@
+# Layout hooks
+
+# Global route with overflow allowed, so that the congestion report is written, and return the overflow. The router's
+# GRT-9010 note tells whether every overflowing edge still has free tracks beyond the pin-access reserve.
+proc route_overflow {label} {
+  with_output_to_variable messages {
+    global_route -allow_congestion -congestion_report_file $::out/reports/6_congestion_$label.rpt -verbose
+  }
+  puts -nonewline $messages
+  set overflow ""
+  set ::overflow_within_tracks 0
+  foreach line [split $messages \n] {
+    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+    if {[regexp {GRT-9010\].*all have free tracks} $line]} {
+      set ::overflow_within_tracks 1
+    }
+  }
+  if {$overflow eq ""} {
+    error "route: the global router printed no congestion total"
+  }
+  return $overflow
+}
+
+# Mend the markers that detailed routing leaves, and return the count left.
+proc mend_route {} {
+  return [finish_route]
+}
+
+# Count opens, dead ends and rings in the wiring.
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
