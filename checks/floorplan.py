@@ -9,6 +9,7 @@ import sys
 
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+OUTLINE_TOLERANCE = 0.001
 UTILIZATION_TOLERANCE = 0.02
 CHAIN_COUNT = 8
 CHAIN_BALANCE = 0.10
@@ -198,7 +199,11 @@ def check_outline(design, settings):
     lx, ly, ux, uy = design["die"]
     width, height = ux - lx, uy - ly
     aspect = width / height
-    print(f"floorplan: die {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
+    frozen = (number(settings, "die_width"), number(settings, "die_height"))
+    print(f"floorplan: die {width:.3f} x {height:.3f} um ({width * height:.1f} um2), aspect {aspect:.3f}")
+    print(f"floorplan: frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um ({frozen[0] * frozen[1]:.1f} um2)")
+    if abs(width - frozen[0]) > OUTLINE_TOLERANCE or abs(height - frozen[1]) > OUTLINE_TOLERANCE:
+        fail(f"die {width:.3f} x {height:.3f} um is not the frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
     if abs(aspect - number(settings, "die_aspect")) > ASPECT_TOLERANCE or abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         fail(f"die aspect {aspect:.3f} is not {ASPECT}")
 
@@ -246,8 +251,11 @@ def check_utilization(design, core, masters, netlist, settings):
     area, macros = netlist_area(netlist, masters)
     start = (area + macros) / core_area
     target = number(settings, "target_utilization")
+    if number(settings, "utilization_tolerance") > UTILIZATION_TOLERANCE:
+        fail(f"the floorplan accepts {100 * number(settings, 'utilization_tolerance'):.0f} points over the target, "
+             f"more than this check's {100 * UTILIZATION_TOLERANCE:.0f}")
     print(f"floorplan: core {core_area:.1f} um2, synthesized cells {area:.1f} um2, macros {macros:.1f} um2")
-    print(f"floorplan: utilization {100 * start:.1f}% at the start (target {100 * target:.0f}%)")
+    print(f"floorplan: utilization {100 * start:.1f}% at the start in the frozen outline (target {100 * target:.0f}%)")
     if abs(start - target) > UTILIZATION_TOLERANCE:
         fail(f"starting utilization {100 * start:.1f}% is not {100 * target:.0f}%")
 

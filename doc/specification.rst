@@ -341,8 +341,20 @@ synthesized and 67,000 placed cells.
 
 The core holds the standard cells and the 2,060 um2 of macros at the starting
 utilization of 52%, so it is (8,120 + 2,060) / 0.52, about 19,600 um2. A 3:2 die
-with a 2.16 um margin then measures about 177 x 118 um, and ``flow/floorplan.tcl``
-derives it from each synthesis in the same way. Data flows from west to east:
+with a 2.16 um margin then measures about 177 x 118 um. At RTL freeze this
+derivation gave the outline that is now fixed (see RTL freeze below):
+
+======================= ======================================
+Die                     176.58 x 117.72 um (20,787 um2)
+Core                    3,190 sites x 420 rows, 172.26 x 113.40 um (19,534 um2), 2.16 um from each edge
+======================= ======================================
+
+``flow/settings.tcl`` holds the frozen die, and ``flow/floorplan.tcl`` fits the
+rows and sites into it rather than sizing the die from the netlist. It stops when
+the cells and macros of a netlist fill more than 54% of the frozen core, which is
+the 52% starting utilization plus the two points that ``make check-floorplan``
+allows. ``make check-floorplan`` prints the starting utilization next to the frozen
+outline and fails on a die of any other size. Data flows from west to east:
 
 - the input memories stand at the west edge, mirrored so that their pins (one long
   side, on M4) face east, and the output memories at the east edge with their pins
@@ -379,7 +391,7 @@ Scan, clock tree and routing
 ----------------------------
 
 Every flip-flop is an ``SDFH`` scan flip-flop, swapped in after the floorplan. Eight
-chains of 865 or 866 flip-flops are stitched after placement, each through one
+chains of 872 or 873 flip-flops are stitched after placement, each through one
 strip of the core, up its west half and back down its east half, so that both ends
 lie near ``scan_in[k]`` and ``scan_out[k]`` in the middle of the south edge. The
 cells have only an inverted output, so a chain may invert what it shifts.

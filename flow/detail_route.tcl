@@ -29,8 +29,8 @@ check_supplies
 
 # Route and mend what the router leaves. A time limit ends a run that does not converge.
 detailed_route -output_drc $out/reports/7_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-set markers [finish_route]
-set opens [check_wiring]
+set markers [mend_route]
+set opens [count_wiring_faults]
 puts "route: $markers router violations, $opens wiring faults after detailed routing"
 
 write_db $out/7_detail_route.odb

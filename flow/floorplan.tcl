@@ -27,27 +27,29 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2 ([llength $macros] blocks)"
 
-# Size the die at the target aspect so that the core inside its margin holds cells and macros at the target use.
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set margin $core_margin
-set b [expr {-($die_aspect + 1.0) * 2.0 * $margin}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
-set rows [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {round($die_aspect * $die_height * 1000.0) / 1000.0}]
-set sites [expr {int(floor(($die_width - 2.0 * $margin) / $site_width + 1e-6))}]
-set core_width [expr {$sites * $site_width}]
-set core_lx $margin
-set core_ly $margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
+# Fit the rows and sites of the core inside the frozen die, a margin from each edge.
+set rows [expr {int(floor(($die_height - 2.0 * $core_margin) / $row_height + 1e-6))}]
+set sites [expr {int(floor(($die_width - 2.0 * $core_margin) / $site_width + 1e-6))}]
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $sites * $site_width}]
+set core_uy [expr {$core_ly + $rows * $row_height}]
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+
+# Stop on a netlist that no longer fits the frozen outline at its starting utilization.
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: starting utilization %.1f%% of the frozen core (%.1f um2), target %.0f%%" \
+  [expr {100.0 * $utilization}] $core_area [expr {100.0 * $target_utilization}]]
+if {$utilization > $target_utilization + $utilization_tolerance} {
+  error [format "floorplan: cells and macros fill %.1f%% of the frozen %.2f x %.2f um outline, over the %.0f%% starting utilization by more than %.0f points. Reduce the netlist, or reopen the outline in the specification." \
+    [expr {100.0 * $utilization}] $die_width $die_height [expr {100.0 * $target_utilization}] [expr {100.0 * $utilization_tolerance}]]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform/openRoad/make_tracks.tcl
-puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core $sites sites x $rows rows"
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um as frozen, core $sites sites x $rows rows"
 
 # routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -31,7 +31,7 @@ define pnr_stage
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); \
 	$(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log $(2) > /dev/null 2>&1 || { tail -n 40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
-	grep -h '^timing:\|^floorplan: die\|^scan: [0-9]\|^clock:\|^route:' $(FLOW_DIR)/logs/$(1).log || true; \
+	grep -h '^timing:\|^floorplan: die\|^floorplan: starting\|^scan: [0-9]\|^clock:\|^route:' $(FLOW_DIR)/logs/$(1).log || true; \
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -158,8 +158,18 @@ check-clock: $(CLOCK_DB)
 	@grep -h '^clock:' $(FLOW_DIR)/logs/clock_report.log
 
 # checks of the placed and stitched design
+# A settings copy with another outline must fail.
+OTHER_OUTLINE = s/^set die_width .*/set die_width 180.36/; s/^set die_height .*/set die_height 120.24/
+
 check-floorplan: $(FLOW_DIR)/stitched.def
 	python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt
+	@sed '$(OTHER_OUTLINE)' flow/settings.tcl > $(FLOW_DIR)/other_outline.tcl
+	@if python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings $(FLOW_DIR)/other_outline.tcl \
+	    --chains $(FLOW_DIR)/scan_chains.txt > $(FLOW_DIR)/other_outline.log 2>&1; then \
+	  echo "floorplan: a settings copy with another outline passed"; exit 1; \
+	fi; \
+	grep -q 'is not the frozen outline' $(FLOW_DIR)/other_outline.log || { tail -n 5 $(FLOW_DIR)/other_outline.log; exit 1; }; \
+	grep -h 'is not the frozen outline' $(FLOW_DIR)/other_outline.log | sed 's/^floorplan: FAIL /floorplan: other outline caught, /'
 
 check-slvt: $(FLOW_DIR)/placed.def
 	python3 checks/slvt_share.py $<

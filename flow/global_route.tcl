@@ -25,24 +25,6 @@ foreach {layers adjustment} $routing_adjustments {
 }
 
 # Route, accepting overflow so that the congestion report is written, and stop below if any is left.
-proc route_overflow {label} {
-  with_output_to_variable messages {
-    global_route -allow_congestion -congestion_report_file $::out/reports/6_congestion_$label.rpt -verbose
-  }
-  puts -nonewline $messages
-  set overflow ""
-  set ::overflow_within_tracks 0
-  foreach line [split $messages \n] {
-    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
-    if {[regexp {GRT-9010\].*all have free tracks} $line]} {
-      set ::overflow_within_tracks 1
-    }
-  }
-  if {$overflow eq ""} {
-    error "route: the global router printed no congestion total"
-  }
-  return $overflow
-}
 set overflow [route_overflow first]
 puts "route: overflow $overflow after the first global route"
 

@@ -73,3 +73,6 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# routing hooks of the layout tool
+source $::env(PNR_HOOKS)

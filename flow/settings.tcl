@@ -4,12 +4,15 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set design_top qrd
 set vt_flavours {R L SL}
 
-# floorplan
-set target_utilization 0.52
-set die_aspect 1.5
+# floorplan: the outline frozen with the RTL, derived in the specification
+set die_width 176.58
+set die_height 117.72
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
+set die_aspect 1.5
+set target_utilization 0.52
+set utilization_tolerance 0.02
 
 # macros
 set macro_halo 1.08

@@ -64,3 +64,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_decomposition"
 max = 96
+
+# outline frozen with the RTL: 176.58 x 117.72 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20780
+max = 20790
