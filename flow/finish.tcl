@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 set out $::env(FLOW_DIR)
 
-read_db $out/7_detail_route.odb
+read_db $out/7_eco.odb
 
 # Write the views before extraction, which drops the router's patches.
 write_db $out/final.odb
@@ -22,4 +22,6 @@ foreach corner {SS FF} {
     [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 report_timing_summary $out/reports/8_final
+report_checks -path_delay min -corner FF -group_path_count 10 -format end > $out/reports/8_final_hold.rpt
+report_checks -path_delay max -corner SS -group_path_count 10 -format end > $out/reports/8_final_setup.rpt
 report_clock_skew -digits 1

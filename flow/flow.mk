@@ -23,7 +23,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
   $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 export EQUIV_LIBS
 
-.PHONY: synth floorplan place stitch cts route droute final gds check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile equiv equiv-placed early flow-ci
+.PHONY: synth floorplan place stitch cts route droute eco final gds check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile equiv equiv-placed early flow-ci
 
 # Run one layout stage, keep its log and print its time.
 define pnr_stage
@@ -31,7 +31,7 @@ define pnr_stage
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); \
 	$(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log $(2) > /dev/null 2>&1 || { tail -n 40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
-	grep -h '^timing:\|^floorplan: die\|^floorplan: starting\|^scan: [0-9]\|^clock:\|^route:' $(FLOW_DIR)/logs/$(1).log || true; \
+	grep -h '^timing:\|^floorplan: die\|^floorplan: starting\|^scan: [0-9]\|^clock:\|^route:\|^eco:' $(FLOW_DIR)/logs/$(1).log || true; \
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -103,9 +103,16 @@ droute: $(FLOW_DIR)/7_detail_route.odb
 $(FLOW_DIR)/7_detail_route.odb: $(FLOW_DIR)/6_global_route.odb flow/detail_route.tcl
 	$(call pnr_stage,7_detail_route,flow/detail_route.tcl)
 
+# post-route ECO: timing repair on the extracted wires, then routing of the touched nets
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_detail_route.odb flow/eco_extract.tcl flow/eco.tcl
+	$(call pnr_stage,7_eco_extract,flow/eco_extract.tcl)
+	$(call pnr_stage,7_eco,flow/eco.tcl)
+
 final: $(FLOW_DIR)/final.def
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/7_detail_route.odb flow/finish.tcl
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/7_eco.odb flow/finish.tcl
 	$(call pnr_stage,8_final,flow/finish.tcl)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def

@@ -67,6 +67,10 @@ set clock_max_slew 50
 set hold_margin 5
 set clock_port_spread 30
 
+# post-route ECO: hold at FF kept this far above the 10 ps uncertainty, because a flat top reads the block's hold
+# 4 to 6 ps worse than the block alone
+set eco_hold_margin 9
+
 # detailed routing and fill
 set route_time_limit 2400
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
