@@ -410,6 +410,25 @@ so that the register file's selects and the pin sides of the column memories kee
 room for their wires. Signals route on M2 to M7 over the cells' M1 pins. Global routing keeps a quarter of
 M2 to M5 for pin access and nothing on M6 and M7, which reach no cell pin.
 
+Post-route ECO and hold margin
+------------------------------
+
+Hold is repaired with a 5 ps margin after the clock tree and after global routing,
+on estimated wires. On extracted wires the shortest paths then keep only about 3 ps
+above the 10 ps hold uncertainty at FF. They run from one flip-flop's output
+straight into the next flip-flop's scan input along a chain, where any clock skew
+between the two flip-flops counts in full. A block timed inside a flat top has been
+seen to read hold 4 to 6 ps worse than the same block alone, so the block keeps at
+least 6 ps at FF in both modes.
+
+The ECO stage (``flow/eco_extract.tcl``, ``flow/eco.tcl``) works on the routed
+database. It extracts the wires in a session of its own, times the design on them
+at SS and FF, repairs setup if it misses and hold to 9 ps, which leaves 3 ps for the
+difference between the flow's timing and sign-off's. Only the new and resized cells
+are legalized, every net that reaches one of them loses its wires, and incremental
+global and detailed routing wire these nets again among the others. A design that
+already meets both margins passes the stage unchanged.
+
 RTL freeze
 ----------
 
