@@ -42,11 +42,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Repair setup at SS if it misses, then hold at both corners with the ECO's margin.
+# Repair setup at SS if it misses, then hold at both corners where an endpoint misses the ECO's margin.
 if {$setup_short} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold_missed $eco_hold_margin
 
 # Sort the cells into new, resized and unchanged ones.
 set added {}
