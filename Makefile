@@ -11,6 +11,7 @@ SEED ?= 93
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 
 # static program of the sequencer
 PROGRAM_FILES := scripts/schedule/program.lst rtl/qrd_program_pkg.sv rtl/qrd_fields_pkg.sv
@@ -62,7 +63,8 @@ xcheck:
 	done
 
 # the whole sign-off of the final layout, with the own checks beside it
-SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-scan-shift check-clock
+SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-scan-shift check-clock \
+  handoff check-views
 
 signoff: gds $(SIGNOFF_CHECKS)
 	signoff run signoff/qrd.toml --out build/signoff/full

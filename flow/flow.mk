@@ -235,18 +235,3 @@ trial-synthesis:
 	    || { tail -n 20 $$dir/synth.log; exit 1; }; \
 	  echo "trial: LANES=$$lanes $$(head -1 $$dir/schedule.log | cut -d, -f2) $$(grep -h '^cells\|^registers\|^area' $$dir/synth/results.txt | tr '\n' ' ')"; \
 	done
-
-# hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist and SDC
-VIEWS = $(FLOW_DIR)/views
-
-handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
-	@mkdir -p $(VIEWS)
-	@grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEWS)/qrd.sdc
-	@for corner in SS FF; do \
-	  CORNER=$$corner VIEW_SDC=$(VIEWS)/qrd.sdc $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
-	    || { tail -n 20 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
-	  grep -h '^handoff:' $(FLOW_DIR)/logs/handoff_$$corner.log; \
-	done
-	@cp $(FLOW_DIR)/final.gds $(VIEWS)/qrd.gds
-	@cp $(FLOW_DIR)/final.v $(VIEWS)/qrd.v
-	@ls $(VIEWS)

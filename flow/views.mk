@@ -1,0 +1,89 @@
+# qrd hand-off views and their check
+
+.PHONY: handoff check-views
+
+VIEWS = $(FLOW_DIR)/views
+VIEW_FILES = $(addprefix $(VIEWS)/,qrd.gds qrd.lef qrd.v qrd_SS.lib qrd_FF.lib qrd_SS.spef qrd_FF.spef qrd_func.sdc qrd_shift.sdc)
+VIEW_INPUTS = $(FLOW_DIR)/final.odb $(VIEWS)/qrd_func.sdc flow/handoff.tcl $(FLOW_COMMON)
+
+handoff: $(VIEW_FILES)
+	@echo "handoff: views in $(VIEWS)"
+
+$(VIEWS)/qrd.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/qrd.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each mode's constraints for the top, with a note in place of the port driver
+define TOP_DRIVER_NOTE
+# The port driver is left out. set_driving_cell takes the cell from the first library that has it, which in a
+# session with both corners is the slow one, so the fast corner would get a slow driver. The top drives these
+# inputs from its own cells. To time the block alone, add the driver in a session of each corner with only that
+# corner's libraries loaded:
+#   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The budgets count from the mean clock arrival at the block's registers, which the Liberty view hides behind its
+# core_clk pin. Clock that pin earlier than the registers at the other end of each port path by the block's mean
+# insertion delay at the corner, and the budgets apply as they stand.
+endef
+export TOP_DRIVER_NOTE
+
+$(VIEWS)/qrd_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@awk '/^set_driving_cell/ { if (!noted++) print ENVIRON["TOP_DRIVER_NOTE"]; next } { print } \
+	  END { if (!noted) print ENVIRON["TOP_DRIVER_NOTE"] }' $< > $@
+	@if grep -q '^[^#]*set_driving_cell' $@; then echo "handoff: $@ still sets a driver"; rm $@; exit 1; fi
+	@echo "handoff: $@ without the port driver"
+
+# Liberty and parasitics of each corner in a session of its own, the abstract with the slow corner
+define view_session
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "handoff: $(1) views started"
+	@start=$$(date +%s); \
+	CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/qrd_func.sdc $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/handoff_$(1).log \
+	  flow/handoff.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/handoff_$(1).log; exit 1; }; \
+	grep -h '^handoff:' $(FLOW_DIR)/logs/handoff_$(1).log; \
+	echo "handoff: $(1) views done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(VIEWS)/qrd_SS.lib $(VIEWS)/qrd_SS.spef $(VIEWS)/qrd.lef &: $(VIEW_INPUTS)
+	$(call view_session,SS)
+
+$(VIEWS)/qrd_FF.lib $(VIEWS)/qrd_FF.spef &: $(VIEW_INPUTS)
+	$(call view_session,FF)
+
+# The abstract must match the final layout, and each corner's model the block's port timing. An abstract of
+# another outline must fail, and so must the slow model standing in for the fast one.
+VIEW_CHECK = $(FLOW_DIR)/views_check
+VIEW_TIMING = $(PNR_ENV) VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECK) MODE=func MODE_SDC=$(FUNC_SDC)
+OTHER_SIZE = s/^  SIZE .*/  SIZE 180.36 BY 120.24 ;/
+
+check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_timing.tcl
+	@mkdir -p $(VIEW_CHECK)
+	@rm -f $(VIEW_CHECK)/block_*.txt
+	python3 checks/views.py --lef $(VIEWS)/qrd.lef --def $(FLOW_DIR)/final.def
+	@sed '$(OTHER_SIZE)' $(VIEWS)/qrd.lef > $(VIEW_CHECK)/other_outline.lef
+	@if python3 checks/views.py --lef $(VIEW_CHECK)/other_outline.lef --def $(FLOW_DIR)/final.def \
+	    > $(VIEW_CHECK)/other_outline.log 2>&1; then \
+	  echo "views: an abstract of another outline passed"; exit 1; \
+	fi; \
+	grep -q '^views: FAIL the abstract.s outline' $(VIEW_CHECK)/other_outline.log || { tail -n 5 $(VIEW_CHECK)/other_outline.log; exit 1; }; \
+	grep -h '^views: FAIL the abstract.s outline' $(VIEW_CHECK)/other_outline.log | sed 's/^views: FAIL /views: other outline caught, /'
+	@for corner in SS FF; do \
+	  for side in block model; do \
+	    log=$(VIEW_CHECK)/timing_$${side}_$$corner.log; \
+	    CORNER=$$corner SIDE=$$side MODEL_LIB=$(VIEWS)/qrd_$$corner.lib $(VIEW_TIMING) $(PNR_RUN) -log $$log \
+	      checks/views_timing.tcl > /dev/null 2>&1 || { grep -h '^views:\|^Error' $$log; exit 1; }; \
+	    grep -h '^views:' $$log; \
+	  done; \
+	done
+	@log=$(VIEW_CHECK)/timing_slow_as_fast.log; \
+	if CORNER=FF SIDE=model MODEL_LIB=$(VIEWS)/qrd_SS.lib $(VIEW_TIMING) $(PNR_RUN) -log $$log \
+	    checks/views_timing.tcl > /dev/null 2>&1; then \
+	  echo "views: the slow model passed as the fast one"; exit 1; \
+	fi; \
+	grep -q '^views: FAIL .* differs by' $$log || { tail -n 20 $$log; exit 1; }; \
+	echo "views: slow model as the fast one caught, $$(grep -c '^views: FAIL .* differs by' $$log) checks off, the output hold ones:"; \
+	grep -h '^views: FAIL .* output hold differs by' $$log | sed 's/^views: FAIL /views:   /'
