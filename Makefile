@@ -63,7 +63,7 @@ xcheck:
 	done
 
 # the whole sign-off of the final layout, with the own checks beside it
-SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-scan-shift check-clock \
+SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
   handoff check-views
 
 signoff: gds $(SIGNOFF_CHECKS)

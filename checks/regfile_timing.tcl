@@ -3,9 +3,20 @@
 source flow/settings.tcl
 source flow/kit.tcl
 set out $::env(FLOW_DIR)
-set report $out/reports/regfile_$corner
+set database [expr {[info exists ::env(REGFILE_DB)] ? $::env(REGFILE_DB) : "$out/placed.odb"}]
+set routed [string match *final.odb $database]
+set report $out/reports/regfile_[expr {$routed ? "final_" : ""}]$corner
 
-read_db $out/placed.odb
+read_db $database
+
+# Time a routed design on its extracted wires, behind the built clock tree.
+if {$routed} {
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  report_tns > /dev/null
+  set ::clock_tree_built 1
+}
+puts "regfile: [file tail $database] at $corner"
 
 # Record each exception as the constraints set it, to test later whether it reaches the register file.
 set exceptions {}
@@ -17,8 +28,10 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
   } $command]
 }
 read_constraints $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {!$routed} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Find the storage flops by name.
 set storage {}

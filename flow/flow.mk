@@ -23,7 +23,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
   $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 export EQUIV_LIBS
 
-.PHONY: synth floorplan place stitch cts route droute eco final gds check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile equiv equiv-placed early flow-ci
+.PHONY: synth floorplan place stitch cts route droute eco final gds check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
 
 # Run one layout stage, keep its log and print its time.
 define pnr_stage
@@ -181,13 +181,22 @@ check-floorplan: $(FLOW_DIR)/stitched.def
 check-slvt: $(FLOW_DIR)/placed.def
 	python3 checks/slvt_share.py $<
 
-check-regfile: $(FLOW_DIR)/placed.def
+# Register-file read and write groups at SS and FF: placed, or routed and extracted.
+define regfile_check
 	@for corner in SS FF; do \
 	  echo "check: register file at $$corner"; \
-	  CORNER=$$corner $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/regfile_$$corner.log checks/regfile_timing.tcl > /dev/null 2>&1 \
-	    || { tail -n 40 $(FLOW_DIR)/logs/regfile_$$corner.log; exit 1; }; \
-	  grep -h '^regfile:' $(FLOW_DIR)/logs/regfile_$$corner.log; \
+	  log=$(FLOW_DIR)/logs/regfile_$(1)$$corner.log; \
+	  REGFILE_DB=$(2) CORNER=$$corner $(PNR_ENV) $(PNR_RUN) -log $$log checks/regfile_timing.tcl > /dev/null 2>&1 \
+	    || { tail -n 40 $$log; exit 1; }; \
+	  grep -h '^regfile:' $$log; \
 	done
+endef
+
+check-regfile: $(FLOW_DIR)/placed.def
+	$(call regfile_check,,$(FLOW_DIR)/placed.odb)
+
+check-regfile-final: $(FLOW_DIR)/final.def
+	$(call regfile_check,final_,$(FLOW_DIR)/final.odb)
 
 # equivalence of the synthesized and the placed netlist with the RTL
 equiv: $(NETLIST)
