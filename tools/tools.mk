@@ -17,6 +17,9 @@ SIM := poppy
 SIM_RUN = $(SIM) sim
 SIM_GATES_RUN = $(SIM) sim -nospecify --threads $(THREADS)
 
+# four-state simulation of the long runs, which run faster on one thread than on two or four
+SIM_LONG_RUN = $(SIM) sim --seed 1 --threads 1
+
 # equivalence: WORK REFERENCE NETLIST STAGES TOP [INPUT=VALUE ...]
 EQUIV := eqcheck
 EQUIV_RUN = THREADS=$(THREADS) tools/equiv.sh
