@@ -12,6 +12,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include sim/soak.mk
 
 # static program of the sequencer
 PROGRAM_FILES := scripts/schedule/program.lst rtl/qrd_program_pkg.sv rtl/qrd_fields_pkg.sv
@@ -64,7 +65,7 @@ xcheck:
 
 # the whole sign-off of the final layout, with the own checks beside it
 SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
-  handoff check-views
+  handoff check-views soak
 
 signoff: gds $(SIGNOFF_CHECKS)
 	signoff run signoff/qrd.toml --out build/signoff/full

@@ -26,7 +26,8 @@ clock-gate cell and the bench files:
    obj_dir/qrd_tb +test=random +seed=1 +period_ns=0.94
 
 The bench also runs four-state in the team's simulator (see ``tools/README.rst``):
-``make xcheck`` runs ``reset``, ``random``, ``config`` and ``malformed`` that way.
+``make xcheck`` runs ``reset``, ``random``, ``config`` and ``malformed`` that way,
+and ``make soak`` runs the long runs described below.
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` after the
 first failed check.
 
@@ -222,22 +223,102 @@ Line and branch coverage over the twelve runs is above 90% (the same
 saturation, the output unit's zero operand and a read of a register file address
 above 47, which the program never uses.
 
+Long runs
+---------
+
+Three more runs of the same bench cover what needs tens of thousands of packets: a
+burst of 546 tones, the wrap of the sequence number and the saturation of the dropped
+count. They take far longer than the 40 s that sign-off allows a run, so they are not
+in ``design.json``. You start them with ``make soak``, which runs them one after the
+other in the four-state simulator and writes their logs to ``build/soak/``
+(``make -j 3 soak`` runs them side by side). Every packet is compared with the model
+as in the other runs, with ``m_axis_tready`` held high throughout.
+
+=========================  ======================================================================
+Run                        What it does and checks
+=========================  ======================================================================
+``+test=soak_burst``       A configuration beat with ``tone_count`` 546, then three bursts of 546
+``+seed=21``               tones back to back. Two dropped packets and a short tone fall in the
+                           second burst, and the last tone of the run is long. End-of-burst is
+                           set on exactly the 546th, 1,092nd and 1,638th packets and ``invalid``
+                           on exactly the two malformed tones, the sequence numbers are
+                           consecutive and the dropped counts add up to 2.
+``+test=soak_wrap``        66,066 Gaussian tones (121 bursts of 546) at full rate. The sequence
+``+seed=22``               number returns from 65535 to 0 at the 17th tone of the last burst.
+                           Every trailer carries the next sequence number, end-of-burst on every
+                           546th packet, ``invalid`` clear and a dropped count of 0. At least one
+                           tone must be in flight when the first packet after the wrap leaves.
+``+test=soak_dropped``     Runs of 65,534, 65,535, 65,536, 70,000, 0 and 5 dropped packets (a
+``+seed=23``               ``tuser`` beat without ``tlast``, or two to four ``tuser`` beats), each
+                           sent to an idle block and followed by one tone. The trailer of that
+                           tone must report the run exactly, limited to 65,535, so the expected
+                           counts are 65,534, 65,535, 65,535, 65,535, 0 and 5. The last two show
+                           that the count starts again from 0 after a saturated trailer.
+=========================  ======================================================================
+
+In ``soak_burst`` and ``soak_wrap`` no two trailers may be more than 96 cycles apart,
+the wrap included. Each run prints a progress line every 4,096 packets (546 in
+``soak_burst``, 16,384 dropped packets in ``soak_dropped``) and a ``SOAK`` line at the
+end. The make target fails when a run exits with an error, lacks ``BENCH PASS`` or is
+still going after ``SOAK_TIMEOUT`` seconds (300 by default), and otherwise prints one
+summary line a run. The last results are these:
+
+================  ========  =========  =====  ======  ============  ===========  ========
+Run               Packets   Cycles     Wraps  Bursts  Drops sent    Largest      Run time
+                                                                    count
+================  ========  =========  =====  ======  ============  ===========  ========
+``soak_burst``    1,638     158,389    0      3       2             2            1 s
+``soak_wrap``     66,066    6,343,477  1      121     0             0            12 s
+``soak_dropped``  7         674,005    0      0       266,610       65,535       1 s
+================  ========  =========  =====  ======  ============  ===========  ========
+
+The whole ``make soak`` takes about 15 s. The simulator's Verilator-based mode is much
+slower on this bench (about four minutes for ``soak_wrap``), so it is not used. The
+runs also pass in Verilator, where ``soak_wrap`` takes about a minute.
+
+Three plusargs give the long runs a wrong expectation, so that you can see each check
+fail. Every one of these ends in ``BENCH FAIL``:
+
+==============================  ==========================================================
+Plusarg                         Expectation
+==============================  ==========================================================
+``+soak_expect_burst=N``        end-of-burst on every Nth packet (``soak_burst``,
+                                ``soak_wrap``), for example 545
+``+soak_sequence_period=N``     the sequence number returns to 0 after N - 1
+                                (``soak_wrap``), for example 65535
+``+soak_dropped_limit=N``       the dropped count saturates at N (``soak_dropped``), for
+                                example 65534
+==============================  ==========================================================
+
+You pass them through make, for example
+``make soak-burst SOAK_ARGS=+soak_expect_burst=545``.
+
 Not checked
 -----------
 
-The saturation of the dropped count at 65535, the wrap of the sequence number and
-bursts of more than a few dozen tones need up to 65,536 packets and are not run.
-Only the sum of the dropped counts is checked, because the interface leaves their
-split between trailers open, and no drop is aimed at the cycle in which a trailer is
-built. ``scan_out`` is not checked, because it has no defined value in functional
+Outside ``soak_dropped``, only the sum of the dropped counts is checked, because the
+interface leaves their split between trailers open, and no drop is aimed at the cycle
+in which a trailer is built. The dropped count saturates only at an idle block, never
+while a decomposition is under way. The sequence number wraps once, from reset, at full
+rate, and no backpressure, reset, malformed tone or dropped packet comes near the wrap.
+The long runs compare every packet with the model bit for bit, but check no accuracy
+bounds, and sign-off does not run them, so only ``make soak`` shows a change that breaks
+them. ``scan_out`` is not checked, because it has no defined value in functional
 mode. Scan shift mode is not simulated here; ``make check-scan-shift`` shifts the
 final netlist's chains.
 
 Some checks are weaker than they look:
 
 - The bench's own model of the input stream applies the same reading of the rules
-  as the RTL. Only the planned flags of the bursts in ``config`` and the sent counts
-  in ``malformed`` are independent of it.
+  as the RTL. Only the planned flags of the bursts in ``config`` and ``soak_burst``,
+  the trailer checks of ``soak_wrap`` and ``soak_dropped`` and the sent counts in
+  ``malformed`` are independent of it.
+- In ``soak_dropped`` the sum check of the dropped counts is credited with the drops
+  that a saturated trailer could not carry, so there it only repeats the check of each
+  trailer.
+- The comparison with planned flags (``config``, ``soak_burst``) matches sequence
+  numbers modulo 65,536 against the packet's place in the plan, so it cannot follow
+  more than 65,536 packets. ``soak_wrap`` checks its trailers with a loop of its own.
 - The closed-form checks of ``order`` cover ``sqrt_alpha`` 1 to 2 only, on channels
   with one entry in every row and column.
 - The check on ``s_axis_tready`` stalls is waived with more than eight tones

@@ -1541,6 +1541,232 @@ module qrd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // long runs
+
+  localparam int SOAK_BURST = 546;
+  localparam int SOAK_REPORT = 4096;
+
+  int soak_report;
+  int soak_next_packets;
+  int soak_next_dropped;
+
+  task automatic soak_start(int report, longint limit);
+    soak_report = report;
+    soak_next_packets = report;
+    soak_next_dropped = report;
+    max_cycles = limit;
+    ready_mode = READY_HIGH;
+  endtask
+
+  function automatic int last_sequence();
+    if (packets_received() == 0) return -1;
+    return int'(received_beats[14 * packets_received() - 1][31:16]);
+  endfunction
+
+  // Step until at most the given number of beats wait, with a progress line every soak_report packets or drops
+  task automatic soak_wait(int beats);
+    longint last_change, moved;
+    last_change = cycle;
+    moved = transfers;
+    while (in_queue.size() > beats) begin
+      step();
+      if (transfers != moved) last_change = cycle;
+      moved = transfers;
+      if (cycle - last_change > 3000) begin
+        fail($sformatf("soak: no beat moved for 3000 cycles, %0d beats waiting", in_queue.size()));
+        return;
+      end
+      if (packets_done >= soak_next_packets || dropped_total >= soak_next_dropped) begin
+        $display("[cycle %0d] soak: %0d tones in, %0d packets out, last sequence %0d, %0d dropped packets", cycle,
+                 tones_accepted, packets_done, last_sequence(), dropped_total);
+        $fflush();
+        while (packets_done >= soak_next_packets) soak_next_packets += soak_report;
+        while (dropped_total >= soak_next_dropped) soak_next_dropped += soak_report;
+      end
+    end
+  endtask
+
+  function automatic longint widest_trailer_gap(int first);
+    longint widest;
+    widest = 0;
+    /*verilator unroll_disable*/ for (int p = first + 1; p < trailer_cycle.size(); p++) begin
+      if (trailer_cycle[p] - trailer_cycle[p - 1] > widest) widest = trailer_cycle[p] - trailer_cycle[p - 1];
+    end
+    return widest;
+  endfunction
+
+  // Trailers from packet first on: sequence numbers count up by one and return to 0 after period - 1, the
+  // end-of-burst flag is on every burst-th packet, and no tone is invalid or follows a drop
+  task automatic check_long_run(input int first, input int first_sequence, input int period, input int burst,
+                                output int wraps);
+    logic [63:0] trailer;
+    int expected, got;
+    wraps = 0;
+    expected = first_sequence;
+    /*verilator unroll_disable*/ for (int p = first; p < packets_received(); p++) begin
+      trailer = received_beats[14 * p + 13];
+      got = int'(trailer[31:16]);
+      if (got != expected) begin
+        fail($sformatf("packet %0d has sequence number %0d, expected %0d", p, got, expected));
+        return;
+      end
+      if (trailer[8] != ((p - first + 1) % burst == 0)) begin
+        fail($sformatf("packet %0d (sequence %0d) has end_of_burst %b, burst %0d", p, got, trailer[8], burst));
+        return;
+      end
+      if (trailer[9] || trailer[47:32] != 16'h0) begin
+        fail($sformatf("packet %0d (sequence %0d) has invalid %b and dropped %0d", p, got, trailer[9],
+                       trailer[47:32]));
+        return;
+      end
+      if (p > first && got == 0) wraps++;
+      expected = (expected + 1) % period;
+    end
+  endtask
+
+  task automatic soak_summary();
+    logic [63:0] trailer;
+    int wraps, bursts, largest;
+    wraps = 0;
+    bursts = 0;
+    largest = 0;
+    /*verilator unroll_disable*/ for (int p = 0; p < packets_received(); p++) begin
+      trailer = received_beats[14 * p + 13];
+      if (p > 0 && trailer[31:16] == 16'h0) wraps++;
+      bursts += int'(trailer[8]);
+      if (int'(trailer[47:32]) > largest) largest = int'(trailer[47:32]);
+    end
+    $display("SOAK tones %0d wraps %0d bursts %0d dropped %0d largest_dropped %0d", packets_received(), wraps, bursts,
+             sent_dropped, largest);
+  endtask
+
+  task automatic test_soak_burst();
+    int expect_burst, first, first_sequence;
+    int tones;
+    bit invalid;
+    longint widest;
+
+    if (!$value$plusargs("soak_expect_burst=%d", expect_burst)) expect_burst = SOAK_BURST;
+    tones = 3 * SOAK_BURST;
+    soak_start(SOAK_BURST, longint'(tones) * FRAME + 20000);
+    first = packets_received();
+    first_sequence = sequence_next;
+
+    // three bursts back to back, with two drops and a short tone in the second and a long tone last
+    push_config(2048, SOAK_BURST, 0);
+    /*verilator unroll_disable*/ for (int k = 1; k <= tones; k++) begin
+      if (k == SOAK_BURST + 200) begin
+        push_malformed(0, 0);
+        push_malformed(1, 0);
+      end
+      invalid = (k == SOAK_BURST + 300 || k == tones);
+      if (k == SOAK_BURST + 300) push_malformed(2, 0);
+      else if (k == tones) push_malformed(3, 0);
+      else push_random_estimate(0);
+      plan_tone(k % expect_burst == 0, invalid);
+      soak_wait(256);
+    end
+    drain("soak bursts");
+    check_plan("soak bursts", first, first_sequence, 2);
+
+    // full rate throughout
+    widest = widest_trailer_gap(first);
+    $display("[cycle %0d] soak bursts: at most %0d cycles between two trailers", cycle, widest);
+    if (widest > longint'(FRAME)) fail($sformatf("%0d cycles between two packets of the bursts", widest));
+    soak_summary();
+  endtask
+
+  task automatic test_soak_wrap();
+    int expect_burst, period, first, first_sequence, tones, wraps, wrap_packet, in_flight;
+    longint widest;
+
+    if (!$value$plusargs("soak_expect_burst=%d", expect_burst)) expect_burst = SOAK_BURST;
+    if (!$value$plusargs("soak_sequence_period=%d", period)) period = 65536;
+    tones = 121 * SOAK_BURST;
+    soak_start(SOAK_REPORT, longint'(tones) * FRAME + 20000);
+    first = packets_received();
+    first_sequence = sequence_next;
+
+    // 121 bursts at full rate; the sequence number wraps in the last one, after its 16th tone
+    push_config(3000, SOAK_BURST, 0);
+    /*verilator unroll_disable*/ for (int k = 1; k <= tones; k++) begin
+      push_random_estimate(0);
+      soak_wait(256);
+    end
+    drain("soak wrap");
+    check_long_run(first, first_sequence, period, expect_burst, wraps);
+    if (packets_received() - first != tones)
+      fail($sformatf("%0d packets for %0d tones", packets_received() - first, tones));
+    if (wraps < 1) fail("the sequence number never wrapped");
+    $display("[cycle %0d] soak wrap: %0d trailers in order, %0d wraps, end_of_burst on every %0dth", cycle,
+             packets_received() - first, wraps, expect_burst);
+
+    // rate and tones in flight at the wrap
+    widest = widest_trailer_gap(first);
+    wrap_packet = first + 65536 - first_sequence;
+    if (wrap_packet > first && wrap_packet < packets_received()) begin
+      in_flight = 0;
+      /*verilator unroll_disable*/ for (int t = 0; t < tone_done_cycle.size(); t++) begin
+        if (tone_done_cycle[t] <= trailer_cycle[wrap_packet]) in_flight++;
+      end
+      in_flight -= wrap_packet + 1;
+      $display("[cycle %0d] soak wrap: sequence 65535 to 0 at packet %0d, %0d cycles apart, %0d tones in flight",
+               cycle, wrap_packet, trailer_cycle[wrap_packet] - trailer_cycle[wrap_packet - 1], in_flight);
+      if (in_flight < 1) fail("no tone in flight when the sequence number wrapped");
+    end
+    $display("[cycle %0d] soak wrap: at most %0d cycles between two trailers", cycle, widest);
+    if (widest > longint'(FRAME)) fail($sformatf("%0d cycles between two packets of the long run", widest));
+    soak_summary();
+  endtask
+
+  task automatic test_soak_dropped();
+    int runs[6] = '{65534, 65535, 65536, 70000, 0, 5};
+    int limit, expected, reported, first;
+    longint give_up;
+
+    if (!$value$plusargs("soak_dropped_limit=%d", limit)) limit = 65535;
+    soak_start(4 * SOAK_REPORT, 2000000);
+    push_config(2048, 0, 0);
+    push_random_estimate(0);
+    drain("soak dropped start");
+
+    /*verilator unroll_disable*/ for (int r = 0; r < 6; r++) begin
+      // send the drops to an idle block, so that no trailer is built among them
+      /*verilator unroll_disable*/ for (int n = 0; n < runs[r]; n++) begin
+        push_malformed($urandom_range(0, 1), 0);
+        soak_wait(64);
+      end
+      soak_wait(0);
+      while (in_valid) step();
+      cycles(20);
+
+      // one tone then carries the whole count
+      first = packets_received();
+      push_random_estimate(0);
+      give_up = cycle + 3000;
+      while (packets_received() == first && cycle < give_up) step();
+      if (packets_received() == first) begin
+        fail($sformatf("no packet after %0d dropped packets", runs[r]));
+        return;
+      end
+      reported = int'(received_beats[14 * first + 13][47:32]);
+      expected = (runs[r] < limit) ? runs[r] : limit;
+      $display("[cycle %0d] soak: %0d dropped packets, trailer %0d reports %0d", cycle, runs[r],
+               received_beats[14 * first + 13][31:16], reported);
+      $fflush();
+      if (reported != expected)
+        fail($sformatf("trailer reports %0d after %0d dropped packets, expected %0d", reported, runs[r], expected));
+
+      // Add the drops that the saturated field could not carry, so that the sum check of drain still balances.
+      if (reported < runs[r]) dropped_reported += runs[r] - reported;
+      drain($sformatf("%0d dropped packets", runs[r]));
+    end
+    if (dropped_total != sent_dropped)
+      fail($sformatf("%0d dropped packets counted, %0d sent", dropped_total, sent_dropped));
+    soak_summary();
+  endtask
+
+  // ------------------------------------------------------------------
   // main
 
   initial begin
@@ -1606,6 +1832,9 @@ module qrd_tb;
       "mixed":        test_mixed();
       "bursts":       test_bursts();
       "layers":       test_layers();
+      "soak_burst":   test_soak_burst();
+      "soak_wrap":    test_soak_wrap();
+      "soak_dropped": test_soak_dropped();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
