@@ -8,6 +8,14 @@ import sys
 # A pin shape may sit at most half a track of M4 and M5 (0.048 um) from its place in the layout.
 PIN_TOLERANCE = 0.024
 ROUTING_LAYER = re.compile(r"^M\d+$")
+# M8 and M9 carry the supply straps alone, which are the block's VDD and VSS pins. The abstract leaves them and the
+# cuts between M7, M8 and M9 open, so that the top can run its own straps over the pins. Each cut layer must lie
+# under the pins of its net on the metal layers named for it.
+SUPPLY_LAYERS = ("M8", "M9")
+SUPPLY_CUTS = {"V7": ("M8",), "V8": ("M8", "M9")}
+OPEN_LAYERS = SUPPLY_LAYERS + tuple(SUPPLY_CUTS)
+SUPPLY_USES = ("POWER", "GROUND")
+WIRE_STARTS = ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD")
 ORIENTS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
@@ -115,22 +123,30 @@ def read_lef(path):
 
 # DEF
 
-def read_def(path):
-    """Return the die, the pins with their shapes in microns, and the extent of the wiring on each layer."""
-    layout = {"pins": {}, "wiring": {}}
+def read_def(path, tech_vias):
+    """Return the die, the pins with their shapes in microns, the extent of the wiring on each layer, the supply
+    shapes on the open layers in database units, and the open layers that the signal nets use."""
+    layout = {"pins": {}, "wiring": {}, "vias": {}, "supply": [], "signal": {}}
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
-                layout["scale"] = float(line.split()[3])
+                scale = layout["scale"] = float(line.split()[3])
+                for name, shapes in tech_vias.items():
+                    layout["vias"][name] = {layer: [tuple(round(value * scale) for value in rect) for rect in rects]
+                                            for layer, rects in shapes.items()}
             elif line.startswith("DIEAREA"):
                 numbers = [float(word) for word in re.findall(r"-?\d+(?:\.\d+)?", line)]
                 if len(numbers) != 4:
                     stop(f"{path}: the die is not a rectangle: {line.strip()}")
                 layout["die"] = numbers
+            elif line.startswith("VIAS "):
+                read_vias(handle, layout["vias"], path)
             elif line.startswith("PINS "):
                 read_pins(handle, layout["pins"], path)
-            elif line.startswith("SPECIALNETS ") or line.startswith("NETS "):
-                read_wiring(handle, layout["wiring"], path)
+            elif line.startswith("SPECIALNETS "):
+                read_wiring(handle, layout, path, special=True)
+            elif line.startswith("NETS "):
+                read_wiring(handle, layout, path, special=False)
     for field in ("scale", "die"):
         if field not in layout:
             stop(f"{path} has no {field}")
@@ -139,11 +155,107 @@ def read_def(path):
     if not layout["wiring"]:
         stop(f"{path} has no wiring")
     scale = layout["scale"]
+    layout["origin"] = tuple(layout["die"][:2])
     layout["die"] = [value / scale for value in layout["die"]]
     for pin in layout["pins"].values():
         pin["shapes"] = [(layer, tuple(value / scale for value in rect)) for layer, rect in pin["shapes"]]
     layout["wiring"] = {layer: tuple(value / scale for value in extent) for layer, extent in layout["wiring"].items()}
     return layout
+
+
+def read_tech_vias(path):
+    """Return the shapes of each fixed via of the technology in microns."""
+    vias = {}
+    name = None
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "VIA" and len(words) >= 2:
+                name = words[1]
+                vias[name] = {}
+            elif name is not None and words[0] == "LAYER":
+                layer = words[1]
+                vias[name].setdefault(layer, [])
+            elif name is not None and words[0] == "RECT" and len(words) >= 5:
+                x1, y1, x2, y2 = map(float, words[1:5])
+                vias[name][layer].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif name is not None and words[0] == "END" and words[1:] == [name]:
+                name = None
+    if not vias:
+        stop(f"{path} defines no vias")
+    return vias
+
+
+def read_vias(handle, vias, path):
+    """Take the shapes of each via of the layout on its layers, around the via's place."""
+    text = []
+    for line in handle:
+        if line.startswith("END VIAS"):
+            break
+        text.append(line)
+    else:
+        stop(f"{path}: VIAS has no end")
+    for statement in " ".join(text).split(";"):
+        words = statement.replace("(", " ").replace(")", " ").split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            stop(f"{path}: a via statement does not start with its name: {statement.strip()[:80]}")
+        name = words[1]
+        fields = {}
+        shapes = {}
+        index = 2
+        while index < len(words):
+            if words[index] != "+" or index + 1 >= len(words):
+                stop(f"{path}: via {name} has an unexpected word {words[index]}")
+            field = words[index + 1]
+            if field == "RECT":
+                layer = words[index + 2]
+                x1, y1, x2, y2 = map(int, words[index + 3:index + 7])
+                shapes.setdefault(layer, []).append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+                index += 7
+            elif field in ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET",
+                           "PATTERN"):
+                count = {"VIARULE": 1, "PATTERN": 1, "LAYERS": 3, "ENCLOSURE": 4, "OFFSET": 4}.get(field, 2)
+                fields[field] = words[index + 2:index + 2 + count]
+                index += 2 + count
+            else:
+                stop(f"{path}: via {name} has a field this check does not read: {field}")
+        if "VIARULE" in fields:
+            shapes = generated_via(name, fields, path)
+        if not shapes:
+            stop(f"{path}: via {name} has no shapes")
+        vias[name] = shapes
+
+
+def generated_via(name, fields, path):
+    """Return the metal and the extent of the cut array of a via made from a via rule."""
+    for field in ("CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE"):
+        if field not in fields:
+            stop(f"{path}: via {name} has a rule but no {field}")
+    cut_x, cut_y = map(int, fields["CUTSIZE"])
+    space_x, space_y = map(int, fields["CUTSPACING"])
+    rows, columns = map(int, fields.get("ROWCOL", ["1", "1"]))
+    bottom_x, bottom_y, top_x, top_y = map(int, fields["ENCLOSURE"])
+    origin_x, origin_y = map(int, fields.get("ORIGIN", ["0", "0"]))
+    offsets = list(map(int, fields.get("OFFSET", ["0", "0", "0", "0"])))
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    bottom, cut, top = fields["LAYERS"]
+
+    def around(grow_x, grow_y, shift_x, shift_y):
+        x = origin_x + shift_x
+        y = origin_y + shift_y
+        return [(x - half_x - grow_x, y - half_y - grow_y, x + half_x + grow_x, y + half_y + grow_y)]
+
+    return {
+        bottom: around(bottom_x, bottom_y, offsets[0], offsets[1]),
+        cut: around(0, 0, 0, 0),
+        top: around(top_x, top_y, offsets[2], offsets[3]),
+    }
 
 
 def read_pins(handle, pins, path):
@@ -199,41 +311,113 @@ def read_pins(handle, pins, path):
         pins[pin["name"]] = pin
 
 
-def read_wiring(handle, wiring, path):
-    """Grow each layer's extent by the points of the routed wires, patches included."""
-    layer = None
-    previous = (0, 0)
-    waiting_layer = False
+def read_wiring(handle, layout, path, special):
+    """Grow each layer's extent by the points of the routed wires, patches included. Keep the special wiring on the
+    open layers as shapes, and count the signal wiring there."""
+    net = None
+    use = "SIGNAL"
+    element = None
+    elements = []
     for line in handle:
         if line.startswith("END "):
-            return
+            break
         words = line.replace("(", " ( ").replace(")", " ) ").split()
         index = 0
         while index < len(words):
             word = words[index]
-            if waiting_layer:
-                layer = word
-                waiting_layer = False
-            elif word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
-                waiting_layer = True
-                layer = None
-            elif word == "(" and layer is not None:
+            if word == "-" and element is None and index + 1 < len(words):
+                net = words[index + 1]
+                use = "SIGNAL"
+                index += 1
+            elif word == "USE" and index > 0 and words[index - 1] == "+":
+                use = words[index + 1]
+                index += 1
+            elif word in WIRE_STARTS:
+                element = {"layer": None, "width": None, "points": [], "vias": [], "net": net}
+                elements.append(element)
+            elif element is not None and element["layer"] is None:
+                element["layer"] = word
+            elif element is not None and word == "(":
                 end = words.index(")", index)
                 values = words[index + 1:end]
-                if len(values) >= 2 and index > 0 and words[index - 1] != "RECT":
-                    x = previous[0] if values[0] == "*" else int(values[0])
-                    y = previous[1] if values[1] == "*" else int(values[1])
-                    previous = (x, y)
-                    grow(wiring, layer, x, y)
-                elif len(values) == 4:
+                if index > 0 and words[index - 1] == "RECT" and len(values) == 4:
+                    x, y = element["points"][-1][:2]
                     x1, y1, x2, y2 = map(int, values)
-                    grow(wiring, layer, previous[0] + x1, previous[1] + y1)
-                    grow(wiring, layer, previous[0] + x2, previous[1] + y2)
+                    element["patches"] = element.get("patches", []) + [(x + x1, y + y1, x + x2, y + y2)]
+                elif len(values) in (2, 3):
+                    last = element["points"][-1] if element["points"] else (0, 0)
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    extension = int(values[2]) if len(values) == 3 and values[2] != "*" else 0
+                    element["points"].append((x, y, extension))
+                else:
+                    stop(f"{path}: net {net} has a point this check does not read: ( {' '.join(values)} )")
                 index = end
-            elif word in (";", "-"):
-                layer = None
+            elif element is not None and word == ";":
+                for item in elements:
+                    item["use"] = use
+                    finish_element(item, layout, path, special)
+                elements = []
+                element = None
+            elif element is not None and special and element["width"] is None and word.isdigit():
+                element["width"] = int(word)
+            elif element is not None and index > 0 and words[index - 1] == ")":
+                if word in ("RECT", "+", "NEW", "MASK", "VIRTUAL"):
+                    index += 1
+                    continue
+                element["vias"].append((word, element["points"][-1] if element["points"] else None))
             index += 1
-    stop(f"{path}: a wiring section has no end")
+    else:
+        stop(f"{path}: a wiring section has no end")
+    if elements:
+        stop(f"{path}: net {net} has no end")
+
+
+def finish_element(element, layout, path, special):
+    """Take one routed piece of a net into the extents, and on the open layers into the supply shapes or the signal
+    count."""
+    layer = element["layer"]
+    points = element["points"]
+    patches = element.get("patches", [])
+    for x, y, _ in points:
+        grow(layout["wiring"], layer, x, y)
+    for x1, y1, x2, y2 in patches:
+        grow(layout["wiring"], layer, x1, y1)
+        grow(layout["wiring"], layer, x2, y2)
+    vias = []
+    for name, place in element["vias"]:
+        via = layout["vias"].get(name)
+        if via is None:
+            stop(f"{path}: net {element['net']} uses a via {name} that neither the layout nor the technology defines")
+        if place is None:
+            stop(f"{path}: net {element['net']} has the via {name} without a place")
+        vias.append((via, place))
+
+    # Count the signal wiring on the open layers.
+    supply = special and element["use"] in SUPPLY_USES
+    if not supply:
+        for shape_layer in [layer] + [name for via, _ in vias for name in via]:
+            if shape_layer in OPEN_LAYERS:
+                layout["signal"][shape_layer] = layout["signal"].get(shape_layer, 0) + 1
+        return
+
+    # Keep the supply shapes there, wires with flush ends unless a point extends them.
+    shapes = []
+    half = (element["width"] or 0) / 2
+    for (xa, ya, ea), (xb, yb, eb) in zip(points, points[1:]):
+        low, high = (ea, eb) if (xa, ya) <= (xb, yb) else (eb, ea)
+        if ya == yb:
+            shapes.append((layer, (min(xa, xb) - low, ya - half, max(xa, xb) + high, ya + half)))
+        elif xa == xb:
+            shapes.append((layer, (xa - half, min(ya, yb) - low, xa + half, max(ya, yb) + high)))
+        else:
+            stop(f"{path}: net {element['net']} has a diagonal wire on {layer}")
+    shapes += [(layer, rect) for rect in patches]
+    for via, (x, y, _) in vias:
+        for via_layer, rects in via.items():
+            shapes += [(via_layer, (x + x1, y + y1, x + x2, y + y2)) for x1, y1, x2, y2 in rects]
+    layout["supply"] += [(element["net"], shape_layer, rect) for shape_layer, rect in shapes
+                         if shape_layer in OPEN_LAYERS]
 
 
 def grow(wiring, layer, x, y):
@@ -314,11 +498,13 @@ def check(macro, layout, lef_path):
         if x1 < outline[0] - 1e-6 or y1 < outline[1] - 1e-6 or x2 > outline[2] + 1e-6 or y2 > outline[3] + 1e-6:
             fail(f"{owner} on {layer} reaches outside the outline to ({x1:.3f}, {y1:.3f}) ({x2:.3f}, {y2:.3f})")
 
-    # Obstruct every routing layer that the wiring uses, as far as the wiring reaches.
+    # Obstruct every routing layer below the supply layers that the wiring uses, as far as the wiring reaches.
     used = sorted((layer for layer in layout["wiring"] if ROUTING_LAYER.match(layer)), key=lambda name: int(name[1:]))
     if not used:
         fail("the layout's wiring uses no routing layer")
     for layer in used:
+        if layer in SUPPLY_LAYERS:
+            continue
         items = macro["obstructions"].get(layer, [])
         extent = layout["wiring"][layer]
         wiring = (extent[0] - die[0], extent[1] - die[1], extent[2] - die[0], extent[3] - die[1])
@@ -332,6 +518,8 @@ def check(macro, layout, lef_path):
         if reach[0] > wiring[0] or reach[1] > wiring[1] or reach[2] < wiring[2] or reach[3] < wiring[3]:
             fail(f"the obstruction on {layer} does not reach all the wiring on it")
 
+    check_supply(macro, layout)
+
     signal = sum(1 for pin in lef_pins.values() if pin.get("use", "SIGNAL") == "SIGNAL")
     print(f"views: {signal} signal and {len(lef_pins) - signal} supply pins, routing layers {' '.join(used)}")
     if failures:
@@ -341,14 +529,79 @@ def check(macro, layout, lef_path):
     return 0
 
 
+def covered(rect, pieces):
+    """Tell whether the pieces together cover the rectangle, cell by cell of the grid of their edges."""
+    x1, y1, x2, y2 = rect
+    pieces = [piece for piece in pieces if piece[0] < x2 and piece[2] > x1 and piece[1] < y2 and piece[3] > y1]
+    xs = sorted({x1, x2} | {min(max(value, x1), x2) for piece in pieces for value in (piece[0], piece[2])})
+    ys = sorted({y1, y2} | {min(max(value, y1), y2) for piece in pieces for value in (piece[1], piece[3])})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(p[0] <= x <= p[2] and p[1] <= y <= p[3] for p in pieces):
+                return False
+    return True
+
+
+def check_supply(macro, layout):
+    """Check that M8, M9 and the cuts between them and M7 hold the supply pins alone and are left open."""
+    scale = layout["scale"]
+    origin = layout["origin"]
+
+    # Take the pin shapes of each supply net into the layout's units.
+    pins = {}
+    for name, pin in layout["pins"].items():
+        if name not in macro["pins"]:
+            continue
+        net = pin.get("net", name)
+        for layer, (x1, y1, x2, y2) in macro["pins"][name]["shapes"]:
+            pins.setdefault((net, layer), []).append((
+                round(x1 * scale + origin[0]), round(y1 * scale + origin[1]),
+                round(x2 * scale + origin[0]), round(y2 * scale + origin[1])))
+
+    # Allow nothing but supply wiring there.
+    for layer in OPEN_LAYERS:
+        count = layout["signal"].get(layer, 0)
+        if count:
+            fail(f"{count} wires or vias of signal nets are on {layer}, which the abstract leaves open")
+
+    # Find every supply shape of the layout on M8 and M9 within a pin of its net, and every cut under the pins.
+    for layer in OPEN_LAYERS:
+        shapes = [(net, rect) for net, shape_layer, rect in layout["supply"] if shape_layer == layer]
+        if not shapes:
+            continue
+        metals = SUPPLY_CUTS.get(layer, (layer,))
+        outside = [(net, rect) for net, rect in shapes
+                   if not all(covered(rect, pins.get((net, metal), [])) for metal in metals)]
+        nets = " ".join(sorted({net for net, _ in shapes}))
+        kind = "cut arrays" if layer in SUPPLY_CUTS else "shapes"
+        print(f"views: {layer} holds {len(shapes)} supply {kind} of {nets}, "
+              f"{len(shapes) - len(outside)} of them within the pins of their net on {' '.join(metals)}")
+        for net, (x1, y1, x2, y2) in outside[:5]:
+            fail(f"{net} on {layer} from ({(x1 - origin[0]) / scale:.3f}, {(y1 - origin[1]) / scale:.3f}) to "
+                 f"({(x2 - origin[0]) / scale:.3f}, {(y2 - origin[1]) / scale:.3f}) is not within a pin of {net} on "
+                 f"{' '.join(metals)}")
+        if len(outside) > 5:
+            fail(f"{len(outside)} supply {kind} on {layer} in all are not within the pins of their net")
+
+    # Leave the supply layers open, so that the top can join the pins with its own straps.
+    for layer in OPEN_LAYERS:
+        items = macro["obstructions"].get(layer, [])
+        if items:
+            fail(f"the abstract obstructs {layer}, where the top must join the supply pins")
+        elif layer in SUPPLY_LAYERS:
+            print(f"views: {layer} has no obstruction in the abstract")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--def", dest="layout", required=True, help="final layout")
+    parser.add_argument("--tech", required=True, help="technology LEF with the vias of the routing")
     arguments = parser.parse_args()
     try:
         macro = read_lef(arguments.lef)
-        layout = read_def(arguments.layout)
+        layout = read_def(arguments.layout, read_tech_vias(arguments.tech))
     except (OSError, ValueError, IndexError) as error:
         stop(f"cannot read the views: {error}")
     return check(macro, layout, arguments.lef)

@@ -25,8 +25,39 @@ write_spef $views/qrd_$corner.spef
 write_timing_model -library_name qrd_$corner -cell_name qrd $views/qrd_$corner.lib
 puts "handoff: qrd_$corner.spef and qrd_$corner.lib written"
 
-# Block every layer in use over the whole die, so that the top routes only over its own area.
+# Block the die on every layer in use up to M7, so that the top routes only over its own area there.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/qrd.lef
-  puts "handoff: qrd.lef written"
+  write_abstract_lef -bloat_occupied_layers $views/qrd_bloated.lef
+
+  # Drop the obstructions on M8, M9, V7 and V8 that the tool writes. These layers hold only the VDD and VSS straps,
+  # which are the block's pins, and the top runs its own straps over them on the same centre lines to join them.
+  set channel [open $views/qrd_bloated.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $views/qrd_bloated.lef
+  set kept {}
+  set obstruction 0
+  set skip 0
+  set dropped {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set obstruction 1
+    } elseif {$obstruction && $words eq "END"} {
+      set obstruction 0
+      set skip 0
+    } elseif {$obstruction && [lindex $words 0] eq "LAYER"} {
+      set skip [expr {[lindex $words 1] in {M8 M9 V7 V8}}]
+      if {$skip} {
+        lappend dropped [lindex $words 1]
+      }
+    }
+    if {!($obstruction && $skip)} {
+      lappend kept $line
+    }
+  }
+  set channel [open $views/qrd.lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  puts "handoff: qrd.lef written, obstructions on [join $dropped {, }] left out"
 }

@@ -55,22 +55,32 @@ $(VIEWS)/qrd_FF.lib $(VIEWS)/qrd_FF.spef &: $(VIEW_INPUTS)
 	$(call view_session,FF)
 
 # The abstract must match the final layout, and each corner's model the block's port timing. An abstract of
-# another outline must fail, and so must the slow model standing in for the fast one.
+# another outline must fail, so must one that still obstructs M9 over the supply pins, and so must the slow model
+# standing in for the fast one.
 VIEW_CHECK = $(FLOW_DIR)/views_check
 VIEW_TIMING = $(PNR_ENV) VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECK) MODE=func MODE_SDC=$(FUNC_SDC)
+VIEW_LAYOUT = --def $(FLOW_DIR)/final.def --tech $(ASAP7)/lef/asap7_tech_1x_201209.lef
 OTHER_SIZE = s/^  SIZE .*/  SIZE 180.36 BY 120.24 ;/
 
 check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_timing.tcl
 	@mkdir -p $(VIEW_CHECK)
 	@rm -f $(VIEW_CHECK)/block_*.txt
-	python3 checks/views.py --lef $(VIEWS)/qrd.lef --def $(FLOW_DIR)/final.def
+	python3 checks/views.py --lef $(VIEWS)/qrd.lef $(VIEW_LAYOUT)
 	@sed '$(OTHER_SIZE)' $(VIEWS)/qrd.lef > $(VIEW_CHECK)/other_outline.lef
-	@if python3 checks/views.py --lef $(VIEW_CHECK)/other_outline.lef --def $(FLOW_DIR)/final.def \
+	@if python3 checks/views.py --lef $(VIEW_CHECK)/other_outline.lef $(VIEW_LAYOUT) \
 	    > $(VIEW_CHECK)/other_outline.log 2>&1; then \
 	  echo "views: an abstract of another outline passed"; exit 1; \
 	fi; \
 	grep -q '^views: FAIL the abstract.s outline' $(VIEW_CHECK)/other_outline.log || { tail -n 5 $(VIEW_CHECK)/other_outline.log; exit 1; }; \
 	grep -h '^views: FAIL the abstract.s outline' $(VIEW_CHECK)/other_outline.log | sed 's/^views: FAIL /views: other outline caught, /'
+	@awk '{ print } /^  OBS/ { inside = 1 } inside && /^ *RECT/ && !added { print "    LAYER M9 ;"; print; added = 1 }' \
+	  $(VIEWS)/qrd.lef > $(VIEW_CHECK)/m9_blocked.lef
+	@if python3 checks/views.py --lef $(VIEW_CHECK)/m9_blocked.lef $(VIEW_LAYOUT) \
+	    > $(VIEW_CHECK)/m9_blocked.log 2>&1; then \
+	  echo "views: an abstract that obstructs M9 passed"; exit 1; \
+	fi; \
+	grep -q '^views: FAIL the abstract obstructs M9' $(VIEW_CHECK)/m9_blocked.log || { tail -n 5 $(VIEW_CHECK)/m9_blocked.log; exit 1; }; \
+	grep -h '^views: FAIL the abstract obstructs M9' $(VIEW_CHECK)/m9_blocked.log | sed 's/^views: FAIL /views: M9 obstruction caught, /'
 	@for corner in SS FF; do \
 	  for side in block model; do \
 	    log=$(VIEW_CHECK)/timing_$${side}_$$corner.log; \
