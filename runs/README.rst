@@ -19,9 +19,12 @@ Date        Run                     Stage reached     WNS     TNS     Hold    Ov
 2026-12-20  tones, density 0.56     clock tree        +17.8   0.0     +4.9    n/a       n/a    11,329   ``2026-12-20-review-fixes.rst``
 2026-12-20  tones, density 0.56     global route      +10.6   0.0     +5.1    1         n/a    11,448   ``2026-12-20-review-fixes.rst``
 2026-12-20  tones, density 0.56     detailed route    +14.6   0.0     +3.2    1         0      11,448   ``2026-12-20-review-fixes.rst``
+2026-12-20  ECO, default repair     ECO               +14.9   0.0     +11.5   1         0      11,510   ``2026-12-20-eco-hold.rst``
+2026-12-20  ECO, missed ends only   ECO               +14.6   0.0     +9.0    1         0      11,453   ``2026-12-20-eco-hold.rst``
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. Overflow and DRC have no
 figure before global and detailed routing; the DRC count is the router's. An
 overflow of 1 at density 0.56 is one track over the pin-access reserve on an edge
-with free tracks.
+with free tracks. The ECO rows are timed on extracted wires, and their area adds the
+ECO's cells to that of detailed routing.
