@@ -67,8 +67,11 @@ xcheck:
 SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
   handoff check-views soak
 
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: gds $(SIGNOFF_CHECKS)
-	signoff run signoff/qrd.toml --out build/signoff/full
+	signoff run signoff/qrd.toml $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # what CI runs on every landing, one target a step
 CI_STEPS := check-program check-schedule xcheck function place check-floorplan check-slvt check-regfile equiv equiv-placed early

@@ -9,53 +9,82 @@ rotation lanes, a 48-word standard-cell register file and eight SRAM macros.
 
 ![Routed design](runs/routed.png)
 
-The block is signed off: the whole sign-off of the layout built from commit
-`7c54b8a` (RTL of commit `6773012`, bench of commit `3ed9c50`) ended SIGNOFF PASS,
-with every check passing (`runs/2026-12-20-review-fixes.rst`). `make signoff` on a
-clean clone of commit `24e8a17` repeated it with the same figures. A malformed tone
-keeps its place as a packet marked invalid, and bursts repeat every `tone_count`
-tones (`doc/interface.rst`).
+This is release 1.0 of the block, tagged `v1.0`. The block is signed off: the whole
+sign-off of the layout that the scripts of commit `ac07575` built, in the frozen
+outline and with the post-route ECO stage, ended SIGNOFF PASS with every check
+passing (`runs/2026-12-20-eco-hold.rst`). Later commits change the hand-off views,
+the own checks, the long runs of the testbench and the documents, and rebuild the
+same layout.
 
 ## Targets and results
 
-The figures come from the sign-off run recorded in
-`runs/2026-12-20-review-fixes.rst`, on the layout that the scripts of commit
-`7c54b8a` built from the RTL of commit `6773012`, and from the own checks run on the
-same layout.
+The figures come from that sign-off run (commit `ac07575`) and from the own checks
+run on the same layout. `runs/README.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `core_clk` | 940 ps, the only clock | 940 ps in `func`, 10 ns in `shift` | `constraints/` |
 | Setup, SS, both modes, extracted | >= 0 | +24.4 ps (`func`), +7.73 ns (`shift`) | sign-off `slack` |
-| Hold, SS, TT and FF | >= 0 | +3.1 ps (FF) | sign-off `slack` |
-| Port registers against the mean clock arrival | within the sign-off bound | 13.1 ps of port skew (47 allowed), 23.0 ps of skew | sign-off `clocks`, `make check-clock` |
+| Hold, SS, TT and FF, both modes | >= 0, and +6 ps at FF for the top | +8.2 ps at FF in both modes | sign-off `slack` |
+| Port registers against the mean clock arrival | within the sign-off bound | 13.1 ps of port skew (47 allowed), 22.1 ps of skew | sign-off `clocks` |
 | Cycles per decomposition, sustained | <= 96 | 96 (`workload`, 546 estimates) | sign-off `goals` |
-| Register file, read and write groups, SS and FF | no violation, no exception | worst +47.4 ps (write, SS), 0 exceptions | `make check-regfile` |
+| Register file, read and write groups, SS and FF | no violation, no exception | routed: setup +58.0 ps (write, SS), hold +9.7 ps (write, FF), 0 exceptions | `make check-regfile-final` |
 | SLVT share | <= 32% of cells | 9.8% (placed) | `make check-slvt` |
-| Outline | rectangle 3:2, 52% at the start | 176.58 x 117.72 um (20,787 um2), 59% routed | sign-off `placement` |
+| Outline | rectangle 3:2, 52% at the start, frozen | 176.58 x 117.72 um (20,787 um2), 52.1% at the start, 58.6% routed | sign-off `placement`, `goals`; `make check-floorplan` |
+| Pins | streams west and east, clock, reset and scan south | as specified | `make check-floorplan` |
 | Scan | 8 chains within 10% | 8 chains of 872 or 873 flops, shift simulation passes | `make check-scan-shift` |
 | Layers | signals M1 to M7, M8 and M9 power | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 2 mW an SRAM | 2.69% VDD, 2.30% VSS | sign-off `ir` |
+| Static IR drop | 3% per rail, 2 mW an SRAM | 2.69% VDD, 2.30% VSS (estimate, SRAM power assumed) | sign-off `ir` |
 | DRC, LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs` |
 | Testbench, gate-level runs | every run passes | 12 of 12 on the RTL, 24 of 24 gate-level | sign-off `bench`, `gatesim` |
+| Long runs | burst of 546, sequence wrap, dropped count at 65535 | 3 of 3 pass, 66,066 tones across the wrap | `make soak` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20 caught; 98.9% of lines, 96.9% of branches | sign-off `mutants`, `coverage` |
 | Equivalence | netlists equal to the RTL | pass | sign-off `equiv`, `rtl` |
+| Hand-off views | Liberty within the block's port timing | within 1.2 ps at SS and FF (3 ps allowed) | `make check-views` |
 | Power on the workload | | 93.4 mW at TT (SRAMs at 2 mW each, an estimate) | sign-off `power` |
 | Static program | no collision modulo 96, factor frame <= 192 cycles, loop <= 40 | frame held 187 cycles, loop 18 | `make check-schedule` |
 | Synthesized cells | about 50,000 planned | 61,739 (planned size corrected) | sign-off `size`, `runs/trial_synthesis.rst` |
+
+The SRAM macros have typical-only timing views and no layout, so every figure that
+rests on them (paths through them, IR drop and power) is an estimate.
+
+## Hand-off
+
+The top-level owner places four instances, one per component carrier, and reads
+`doc/integration.rst` for the outline, pins, supply straps, clock insertion, port
+budgets, reset, scan and hold margin. No GDS, netlist or SPEF is committed; the views
+are built from this repository into `build/flow/views/`.
+
+| View | File | Built by |
+|---|---|---|
+| Layout | `qrd.gds` | `make handoff` (from `make gds`) |
+| Abstract | `qrd.lef` | `make handoff` |
+| Final netlist | `qrd.v` | `make handoff` (from `make final`) |
+| Timing models, SS and FF | `qrd_SS.lib`, `qrd_FF.lib` | `make handoff`, one session a corner |
+| Parasitics, SS and FF | `qrd_SS.spef`, `qrd_FF.spef` | `make handoff` |
+| Constraints of both modes | `qrd_func.sdc`, `qrd_shift.sdc` | `make handoff` |
+| Scan chain order | `build/flow/scan_chains.txt` | `make stitch` |
+
+`make check-views` holds the abstract to the final DEF and each timing model to the
+block's own port timing, and `make signoff` builds and checks all of them.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the RTL of every
 unit and its freeze with one reasoned change since, the bit-exact model and the
-testbench with twelve runs (`doc/verification.rst`), the static program with its
-proof, constraints for both modes, synthesis, floorplan, power grid, placement, scan
-stitching, clock tree, routing, GDS and hand-off views, and the whole sign-off,
-which passes.
+testbench with twelve sign-off runs and three long runs (`doc/verification.rst`),
+the static program with its proof, constraints for both modes, synthesis, the
+floorplan in the frozen outline, power grid, placement, scan stitching, clock tree,
+routing, the post-route ECO stage for hold, GDS, the hand-off views with their
+check, the integration notes, and the whole sign-off, which passes.
 
-Open: the hold slack at FF is small (+3.1 ps beyond the 10 ps hold uncertainty). No ECO stage has been written,
-because no violation has needed one. The sequence-number wrap, the dropped count's
-saturation and long bursts are not simulated (`doc/verification.rst`).
+Open: nothing is on a pending list. These remain as listed limits. The flat timing of
+four instances in a top has not been run, so the 6 ps hold margin rests on figures
+seen on other blocks. The long runs do not combine the sequence wrap with
+backpressure, reset or dropped packets (`doc/verification.rst`). The three
+surviving mutants and the bench's weaker checks are listed in
+`doc/verification.rst`. The block's own IR drop leaves the top 0.31% on VDD within
+the 3% limit (`doc/integration.rst`).
 
 ## Using the repository
 
@@ -70,13 +99,15 @@ names; `tools/README.rst` gives their versions and which tool runs each step.
 | `make bench` | the testbench on the RTL, as sign-off runs it |
 | `make function` | bench, coverage and mutants through sign-off |
 | `make xcheck` | four-state runs of the bench |
+| `make soak` | the long runs: a full burst, the sequence wrap and the dropped count's saturation |
 | `make synth`, `make place`, `make gds` | synthesis, placement, and the routed layout with its GDS |
+| `make eco` | the post-route ECO stage on the routed database (part of `make gds`) |
 | `make check-floorplan check-slvt check-regfile` | own checks of the placed design |
-| `make check-scan-shift check-clock` | scan shift simulation and clock report of the final layout |
+| `make check-regfile-final check-scan-shift check-clock` | register file, scan shift and clock report of the final layout |
 | `make equiv equiv-placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | sign-off's early checks on the placed design |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
-| `make handoff` | hand-off views in `build/flow/views`: GDS, LEF, netlist, SDC, and Liberty and SPEF at SS and FF |
+| `make handoff check-views` | the hand-off views and their check |
+| `make signoff` | everything from a clean checkout to GDS and views, the own checks and the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make trial-synthesis` | cell counts at two, three and four lanes |
 | `make picture` | `runs/placed.png` and `runs/routed.png` |
 
