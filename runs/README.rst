@@ -21,6 +21,7 @@ Date        Run                     Stage reached     WNS     TNS     Hold    Ov
 2026-12-20  tones, density 0.56     detailed route    +14.6   0.0     +3.2    1         0      11,448   ``2026-12-20-review-fixes.rst``
 2026-12-20  ECO, default repair     ECO               +14.9   0.0     +11.5   1         0      11,510   ``2026-12-20-eco-hold.rst``
 2026-12-20  ECO, missed ends only   ECO               +14.6   0.0     +9.0    1         0      11,453   ``2026-12-20-eco-hold.rst``
+2026-12-20  release 1.0, clean      ECO               +14.6   0.0     +9.0    1         0      11,453   ``2026-12-20-release-1.0.rst``
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. Overflow and DRC have no

@@ -14,7 +14,10 @@ sign-off of the layout that the scripts of commit `ac07575` built, in the frozen
 outline and with the post-route ECO stage, ended SIGNOFF PASS with every check
 passing (`runs/2026-12-20-eco-hold.rst`). Later commits change the hand-off views,
 the own checks, the long runs of the testbench and the documents, and rebuild the
-same layout.
+same layout. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `v1.0`
+(commit `d6b0d5a`) rebuilt that layout with the same figures, passed every own check
+and ended SIGNOFF PASS under the release bars, with nothing open, in 14 minutes on 8
+threads (`runs/2026-12-20-release-1.0.rst`).
 
 ## Targets and results
 
