@@ -54,7 +54,7 @@ XCHECK_RUNS := test=reset,seed=7 test=random,seed=1 test=config,seed=3 test=malf
 xcheck:
 	@mkdir -p build/xcheck
 	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > build/xcheck/files.f
-	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v sim/ICGx8DC_ASAP7_75t_L.v \
 	  model/qrd_model_pkg.sv model/qrd_reference_pkg.sv tb/qrd_tb.sv >> build/xcheck/files.f
 	@for run in $(XCHECK_RUNS); do \
 	  log=build/xcheck/$$run.log; \

@@ -179,7 +179,8 @@ Routing                                   ``qrd_route``       write-back data se
                                                               and the angle unit
 Order and output                          ``qrd_out``         row norms, order, packet assembly, output buffer and
                                                               register slice
-SRAM wrapper                              ``qrd_sram_1r1w``   one 1R1W macro
+SRAM wrapper                              ``qrd_sram_1r1w``   one 1R1W macro, with a clock gate
+                                                              (``ICGx8DC_ASAP7_75t_L``) on each of its clock pins
 Clock gate wrapper                        ``qrd_clock_gate``  ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``,
                                                               forced on during reset
 ========================================  ==================  ====================================================
@@ -215,6 +216,40 @@ F rows of layers 0 and 1, and F rows of layers 2 and 3, the lower row in bits
 during re-triangularization. Every memory reads synchronously: data read in a cycle
 was addressed in the cycle before. The design never reads and writes one address in
 the same cycle.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each memory macro's Liberty charges 1.345 pJ on every rising and falling edge of
+``rclk`` and of ``wclk``, 5.7 mW a macro at 1.064 GHz if both pins see every clock,
+although the program uses a column memory in about half of the 96 slots, an input
+memory in about a quarter and an output memory in under a tenth. The wrapper
+``qrd_sram_1r1w`` therefore drives each clock pin through a clock gate of its own:
+``rclk`` is opened by ``read_enable`` and ``wclk`` by ``write_enable``. Both gates
+take ``scan_en`` on their test enable and are forced open while the registered reset
+is asserted, as every other gate of the block, so ``qrd.sv`` passes ``scan_en`` and
+the registered reset to the eight wrapper instances.
+
+The outputs cannot change. The macro acts at a rising edge of ``rclk`` only when
+``ren_in`` is high, and at a rising edge of ``wclk`` only when ``wen_in`` is high;
+otherwise its output and contents hold. Each gate latches the same enable that the
+macro samples, in the low phase before the edge, so it passes exactly the edges at
+which the macro acts and removes only edges that the macro ignores. A macro whose
+read gate is shut sees no edge and holds ``rdata_out``, as it did with ``ren_in``
+low and the clock running; the enables still reach ``ren_in`` and ``wen_in``. In
+reset and in scan shift the gates are open, as the ungated clock was. The locked
+bench, the four-state runs, the long runs, the gate-level runs and the equivalence
+jobs run unchanged on the gated design.
+
+The gate drives one 25 fF macro clock pin within the macro's 227 ps input
+transition. ``ICGx1_ASAP7_75t_R``, the cell of ``qrd_clock_gate``, gives about
+357 ps of transition and 184 ps of delay there at SS (Liberty, 40 ps input
+transition), so the wrapper instantiates ``ICGx8DC_ASAP7_75t_L`` (41 ps and 36 ps),
+which synthesis and repair keep as written. Its delay is close to the clock buffer
+that fed each macro in release 1.0, so the macro clock pins stay within a few tens of
+picoseconds of the flip-flops' mean arrival (see Scan, clock tree and routing).
+``ICGx4_ASAP7_75t_R`` was tried first: at 70 to 88 ps of delay it put the macro pins
+36 to 65 ps after the flip-flops' mean at SS.
 
 Register file
 ~~~~~~~~~~~~~
@@ -319,8 +354,8 @@ registered reset clears control state only. Datapath and register file flip-flop
 have no reset, because no operand comes from a word that the program has not
 written. ``s_axis_tready`` and ``m_axis_tvalid`` also take the raw ``core_rst_n``.
 Clock gates sit in front of each lane, the angle unit, the MAC, the norm datapath,
-the output register slice and each register file word, and every gate is open while
-reset is asserted.
+the output register slice, each register file word and each clock pin of the eight
+memories, and every gate is open while reset is asserted.
 
 ======  ===========================  =============================================
 Mode    SDC                          Case
@@ -398,10 +433,15 @@ cells have only an inverted output, so a chain may invert what it shifts.
 ``scan_en`` reaches every flip-flop through a buffer tree. Clock gates take
 ``scan_en`` on their test enable, so every gated flip-flop shifts.
 
-The clock tree is built with M5 wire estimates and a skew bound. The SRAMs' clock
-pins are taken off the net before the tree is built and each gets its own buffer
-one level above the leaves, so that the SRAMs are clocked with the flip-flops rather
-than by a separate, earlier macro tree. After the tree the constraints are read
+The clock tree is built with M5 wire estimates and a skew bound. The clock gates
+of the SRAMs (two a macro, see Memory clock gating) are taken off the net before the
+tree is built. Afterwards each is placed beside its macro's clock pins and fed from
+the nearest net one level above the leaves, so that the SRAMs are clocked with the
+flip-flops rather than by a separate, earlier macro tree. ``make check-clock``
+reports each of the 16 macro clock pins with its gate, the gate's distance to the
+pin and the arrival against the flip-flops' mean at SS and FF, and fails where a pin
+is more than 40 ps from that mean or is not driven by its gate; it is seen to fail
+on a copy of the layout in which one gate is ``ICGx1_ASAP7_75t_R``. After the tree the constraints are read
 again, so port budgets count from the mean arrival at the registers, and setup is
 repaired at SS and hold at SS and FF together.
 
@@ -441,3 +481,9 @@ commit, and the outline stays as stated.
 One change has been made since, at commit ``6773012``: malformed tones keep their
 place and bursts repeat every ``tone_count`` tones (DR-23). Its synthesis gives
 61,747 cells in the same outline.
+
+Release 1.1 changes the wrapper ``qrd_sram_1r1w`` and its eight instances in
+``qrd.sv`` for memory clock gating (DR-26, DR-27). The reason is the sign-off power
+report of the release 1.0 layout: 63.2 mW of the block's 93.4 mW are in the macros,
+45.8 mW of them on clock edges that the macros ignore (Memory clock gating). No other
+RTL file changes.

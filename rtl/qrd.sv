@@ -79,6 +79,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(128)) u_in_mem0 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (in_read_enable[0]),
     .read_address  (in_read_address),
     .read_data     (in_read_data[0]),
@@ -90,6 +92,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(128)) u_in_mem1 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (in_read_enable[1]),
     .read_address  (in_read_address),
     .read_data     (in_read_data[1]),
@@ -111,6 +115,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(64)) u_col_mem0 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (column_read_enable[0]),
     .read_address  (column_read_address[0]),
     .read_data     (column_read_data[0]),
@@ -122,6 +128,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(64)) u_col_mem1 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (column_read_enable[1]),
     .read_address  (column_read_address[1]),
     .read_data     (column_read_data[1]),
@@ -133,6 +141,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(64)) u_col_mem2 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (column_read_enable[2]),
     .read_address  (column_read_address[2]),
     .read_data     (column_read_data[2]),
@@ -144,6 +154,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(64)) u_col_mem3 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (column_read_enable[3]),
     .read_address  (column_read_address[3]),
     .read_data     (column_read_data[3]),
@@ -162,6 +174,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(128)) u_out_mem0 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (out_read_enable[0]),
     .read_address  (out_read_address),
     .read_data     (out_read_data[0]),
@@ -173,6 +187,8 @@ module qrd
 
   qrd_sram_1r1w #(.DEPTH(128)) u_out_mem1 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
+    .force_on      (reset),
     .read_enable   (out_read_enable[1]),
     .read_address  (out_read_address),
     .read_data     (out_read_data[1]),

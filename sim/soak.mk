@@ -18,7 +18,7 @@ soak-files:
 	@mkdir -p $(SOAK_DIR)
 	@date +%s > $(SOAK_DIR)/start
 	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(SOAK_DIR)/files.f
-	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v sim/ICGx8DC_ASAP7_75t_L.v \
 	  model/qrd_model_pkg.sv model/qrd_reference_pkg.sv tb/qrd_tb.sv >> $(SOAK_DIR)/files.f
 
 # A run passes only with exit status 0 and the PASS line. A time-out ends with status 124.
