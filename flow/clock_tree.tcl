@@ -13,19 +13,39 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 
-# Take the register files off the clock before the tree is built. The builder would give them a tree of their own, clocked
-# well ahead of the flops, and hold repair would then pay for the difference.
-set macro_pins {}
+# Take the register files' clock gates off the clock before the tree is built. Each gate drives one clock pin of its
+# macro, and is hung one level above the leaves after the tree is built. Left on core_clk, the builder would give the
+# gates a tree of their own, clocked well ahead of the flops, and hold repair would then pay for the difference.
+set gate_clock_pins {}
+set gates_of {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend macro_pins $iterm
-      $iterm disconnect
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {$net eq $clock_net} {
+      error "clock: [$inst getName]/[[$iterm getMTerm] getName] is on core_clk without its clock gate"
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} continue
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] ne $clock_net} {
+        error "clock: the gate [$gate getName] of [$inst getName] is not on core_clk"
+      }
+      $gate_clock disconnect
+      lappend gate_clock_pins $gate_clock
+      dict lappend gates_of $inst [list $gate $iterm]
     }
   }
 }
-puts "clock: [llength $macro_pins] register-file clock pins taken off core_clk"
+set macro_count [llength [lsort -unique [dict keys $gates_of]]]
+puts "clock: [llength $gate_clock_pins] register-file clock gates of $macro_count macros taken off core_clk"
+if {[llength $gate_clock_pins] != 2 * $macro_count || !$macro_count} {
+  error "clock: expected two clock gates a register file, found [llength $gate_clock_pins] for $macro_count"
+}
 
 # Estimate clock wires on M5, which has about a third of the resistance that the platform assumes.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -79,44 +99,38 @@ proc driver_place {net} {
   error "clock: [$net getName] has no driver"
 }
 
-# Give each register file a clock buffer of its own beside its clock pins, fed from the nearest net one level above the
-# leaves, so that its pins are clocked about when the flops are and no leaf of the flops carries the macro's wire.
+# Place each register file's two clock gates beside its clock pins, and feed them from the nearest net one level above
+# the leaves, so that its pins are clocked about when the flops are and no leaf of the flops carries the macro's wire.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set macro_buffer [[ord::get_db] findMaster $clock_macro_buffer]
-set pins_of {}
-foreach iterm $macro_pins {
-  dict lappend pins_of [$iterm getInst] $iterm
-}
-dict for {inst iterms} $pins_of {
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set distance 1e30
-  foreach net [dict keys $branches] {
-    lassign [driver_place $net] driver_x driver_y
-    set gap [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$gap < $distance} {
-      set distance $gap
-      set best $net
-    }
-  }
-  set name [string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_${name}]
-  set net [odb::dbNet_create $block clknet_${name}]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+dict for {inst pairs} $gates_of {
   set macro_box [$inst getBBox]
-  set side [expr {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ? -1 : 1}]
-  set buffer_x [expr {$side < 0 ? [$macro_box xMin] - round(($macro_halo + 2.0) * $dbu) : [$macro_box xMax] + round(($macro_halo + 1.0) * $dbu)}]
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "clock: %s fed by %s from %s, %.1f um away" [$inst getName] [$buffer getName] [$best getName] \
-    [expr {double($distance) / $dbu}]]
+  set row 0
+  foreach pair $pairs {
+    lassign $pair gate pin
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set distance 1e30
+    foreach net [dict keys $branches] {
+      lassign [driver_place $net] driver_x driver_y
+      set gap [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$gap < $distance} {
+        set distance $gap
+        set best $net
+      }
+    }
+    [$gate findITerm CLK] connect $best
+    set side [expr {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ? -1 : 1}]
+    set width [[$gate getMaster] getWidth]
+    set gate_x [expr {$side < 0 ? [$macro_box xMin] - round(($macro_halo + 0.5) * $dbu) - $width : [$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
+    set gate_y [expr {$y + ($row % 2 ? 1 : -1) * (($row + 1) / 2) * round(0.270 * $dbu)}]
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    incr row
+    puts [format "clock: %s/%s gated by %s, fed from %s, %.1f um away" [$inst getName] [[$pin getMTerm] getName] \
+      [$gate getName] [$best getName] [expr {double($distance) / $dbu}]]
+  }
 }
 detailed_placement
 

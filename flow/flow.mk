@@ -158,14 +158,25 @@ signoff-timing: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 # clock skew and insertion at both corners, on the final layout or on the stage that CLOCK_DB names
 CLOCK_DB ?= $(FLOW_DIR)/final.odb
 
-check-clock: $(CLOCK_DB)
+# A copy with one register-file clock gate swapped for the weakest one must fail.
+check-clock: $(CLOCK_DB) checks/clock_report.tcl checks/clock_bad_gate.tcl
 	@echo "check: clock tree of $<"
 	@CLOCK_DB=$< $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_report.log checks/clock_report.tcl > /dev/null 2>&1 \
 	  || { grep -h '^clock:\|^Error' $(FLOW_DIR)/logs/clock_report.log; exit 1; }
 	@grep -h '^clock:' $(FLOW_DIR)/logs/clock_report.log
+	@CLOCK_DB=$< BAD_DB=$(FLOW_DIR)/clock_bad_gate.odb $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_bad_gate.log \
+	  checks/clock_bad_gate.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_bad_gate.log; exit 1; }
+	@if CLOCK_DB=$(FLOW_DIR)/clock_bad_gate.odb $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_report_bad.log \
+	    checks/clock_report.tcl > /dev/null 2>&1; then \
+	  echo "clock: the copy with a weak register-file clock gate passed"; exit 1; \
+	fi; \
+	grep -q "u_out_mem0.macro.u_macro/rclk is clocked .* off the flops' mean" $(FLOW_DIR)/logs/clock_report_bad.log \
+	  || { grep -h '^clock:\|^Error' $(FLOW_DIR)/logs/clock_report_bad.log | tail -n 20; exit 1; }; \
+	grep -h "u_out_mem0.macro.u_macro/rclk is clocked" $(FLOW_DIR)/logs/clock_report_bad.log | head -n 1 | \
+	  sed 's/^clock: FAIL /clock: weak gate caught, /'
 
 # checks of the placed and stitched design
-# A settings copy with another outline must fail.
+# A settings copy with another outline must fail, and so must a netlist of twice the cells.
 OTHER_OUTLINE = s/^set die_width .*/set die_width 180.36/; s/^set die_height .*/set die_height 120.24/
 
 check-floorplan: $(FLOW_DIR)/stitched.def
@@ -177,6 +188,13 @@ check-floorplan: $(FLOW_DIR)/stitched.def
 	fi; \
 	grep -q 'is not the frozen outline' $(FLOW_DIR)/other_outline.log || { tail -n 5 $(FLOW_DIR)/other_outline.log; exit 1; }; \
 	grep -h 'is not the frozen outline' $(FLOW_DIR)/other_outline.log | sed 's/^floorplan: FAIL /floorplan: other outline caught, /'
+	@cat $(NETLIST) $(NETLIST) > $(FLOW_DIR)/oversized.v
+	@if python3 checks/floorplan.py --def $< --netlist $(FLOW_DIR)/oversized.v --settings flow/settings.tcl \
+	    --chains $(FLOW_DIR)/scan_chains.txt > $(FLOW_DIR)/oversized.log 2>&1; then \
+	  echo "floorplan: a netlist of twice the cells passed"; exit 1; \
+	fi; \
+	grep -q 'too large for it' $(FLOW_DIR)/oversized.log || { tail -n 5 $(FLOW_DIR)/oversized.log; exit 1; }; \
+	grep -h 'too large for it' $(FLOW_DIR)/oversized.log | sed 's/^floorplan: FAIL /floorplan: oversized netlist caught, /'
 
 check-slvt: $(FLOW_DIR)/placed.def
 	python3 checks/slvt_share.py $<

@@ -60,12 +60,14 @@ set scan_band 2.16
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_macro_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
 set hold_margin 5
 set clock_port_spread 30
+# A register-file clock pin, behind its clock gate, may be clocked this far from the flops' mean: a gate that adds
+# 100 ps would cost the macro read paths their setup slack at SS and the macro inputs hold buffers at FF.
+set clock_macro_offset 40
 
 # post-route ECO: hold at FF kept this far above the 10 ps uncertainty, because a flat top reads the block's hold
 # 4 to 6 ps worse than the block alone
