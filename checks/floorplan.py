@@ -256,8 +256,14 @@ def check_utilization(design, core, masters, netlist, settings):
              f"more than this check's {100 * UTILIZATION_TOLERANCE:.0f}")
     print(f"floorplan: core {core_area:.1f} um2, synthesized cells {area:.1f} um2, macros {macros:.1f} um2")
     print(f"floorplan: utilization {100 * start:.1f}% at the start in the frozen outline (target {100 * target:.0f}%)")
-    if abs(start - target) > UTILIZATION_TOLERANCE:
-        fail(f"starting utilization {100 * start:.1f}% is not {100 * target:.0f}%")
+    # Only the upper bound holds: the outline is frozen, so a netlist that shrinks starts below the target, which is
+    # the expected result of area recovery. A netlist that grows past the bound no longer fits the outline.
+    if start > target + UTILIZATION_TOLERANCE:
+        fail(f"starting utilization {100 * start:.1f}% is over the {100 * (target + UTILIZATION_TOLERANCE):.0f}% "
+             f"that the frozen outline holds: the netlist is too large for it")
+    if start < target - UTILIZATION_TOLERANCE:
+        print(f"floorplan: note: {100 * start:.1f}% is below the {100 * target:.0f}% at which the outline was derived; "
+              f"the outline stays frozen and only the upper bound is judged")
 
     placed = 0.0
     for component in design["components"].values():

@@ -140,3 +140,23 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - high
      - ``layer_first`` (bits [1:0]) is the layer detected first, whose row is the triangle's last and whose nulling uses Qa's column 4
      - bench ``order`` (diagonal channels checked against closed-form values at the stated bit positions)
+   * - DR-26
+     - The ordinary clock gate (``ICGx1_ASAP7_75t_R``) cannot drive a 25 fF macro clock pin: about 370 ps of transition against the macro's 227 ps, and about 190 ps of delay at SS, which would clock the macros some 128 ps late at SS and 45 ps late at FF
+     - high
+     - The memory gates are ``ICGx8DC_ASAP7_75t_L``, set in the wrapper; each is placed at its macro, and the arrival at the 16 macro clock pins is reported against the flip-flops' mean (Memory clock gating)
+     - sign-off ``electrical`` and ``slack`` at SS and FF; ``make check-clock`` (macro pins within 40 ps of the mean, seen to fail at +144 ps with one gate swapped for ``ICGx1_ASAP7_75t_R``)
+   * - DR-27
+     - The wrapper had no ``scan_en`` or reset input, and the clock tree script took only macro pins on ``core_clk`` off the net, so after the change it would have found none and left the gates to the tree builder as ordinary sinks
+     - low
+     - ``qrd.sv`` passes ``scan_en`` and the registered reset to the eight wrappers; ``flow/clock_tree.tcl`` takes the gates' clock pins off ``core_clk`` (and stops if a macro pin is still on it) and hangs each gate one level above the leaves at its macro
+     - the clock tree log and ``make check-clock``, which list each gate's driving net, its distance to the macro pin and the pin's arrival
+   * - DR-28
+     - The plan's standard-cell groups (10.6 + 15.6 + 4.0 + 1.2 mW) did not add up to 30.2 mW, because leakage is counted within the flip-flop, logic and clock groups
+     - low
+     - Leakage is stated as part of the groups
+     - the release 1.1 run record quotes the sign-off power groups, which add up to the total
+   * - DR-29
+     - Area recovery in the frozen outline lowers the starting utilization below the 52% at which the outline was derived, to the floorplan check's lower bound
+     - medium
+     - The outline stays frozen; the lower utilization is the expected result, and ``make check-floorplan`` keeps only its upper bound (a netlist too large for the outline)
+     - ``make check-floorplan`` on the release 1.1 netlist, still seen to fail on another outline and on an oversized netlist
