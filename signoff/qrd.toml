@@ -66,3 +66,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Release 1.1 targets: power and macro power at TT on the workload, synthesized cells, and the block's share of the
+# 3% static drop limit, which leaves the top at least 1.0% on each rail
+[[goal]]
+figure = "power_mw"
+max = 65
+
+[[goal]]
+figure = "macro_power_mw"
+max = 35
+
+[[goal]]
+figure = "synth_cells"
+max = 56000
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
