@@ -101,30 +101,54 @@ proc driver_place {net} {
 
 # Place each register file's two clock gates beside its clock pins, and feed them from the nearest net one level above
 # the leaves, so that its pins are clocked about when the flops are and no leaf of the flops carries the macro's wire.
+# A branch feeds the gates of one register file at most: two gates and up to 80 um of wire load a branch as much as
+# several leaf buffers. Fed from a BUFx4f branch with them, the branch's own flops were clocked 31 ps after the mean at
+# SS.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set taken {}
 dict for {inst pairs} $gates_of {
   set macro_box [$inst getBBox]
+  set box [[lindex [lindex $pairs 0] 1] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach net [dict keys $branches] {
+    lassign [driver_place $net] driver_x driver_y
+    lappend ranked [list $net [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  lassign [lindex $ranked 0] best distance
+  foreach candidate $ranked {
+    if {![dict exists $taken [lindex $candidate 0]]} {
+      lassign $candidate best distance
+      break
+    }
+  }
+  dict set taken $best 1
+
+  # The gates and their wire weigh on the branch as several leaf buffers do, so its driver takes the root's drive, and
+  # the flops on the branch are not clocked later for the gates' sake.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set weak [[$driver getMaster] getName]
+      if {$weak ne $clock_root_buffer} {
+        $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+        puts "clock: [$driver getName] drives [$best getName] as $clock_root_buffer instead of $weak"
+      }
+    }
+  }
   set row 0
   foreach pair $pairs {
     lassign $pair gate pin
     set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
-    set distance 1e30
-    foreach net [dict keys $branches] {
-      lassign [driver_place $net] driver_x driver_y
-      set gap [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$gap < $distance} {
-        set distance $gap
-        set best $net
-      }
-    }
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     [$gate findITerm CLK] connect $best
-    set side [expr {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ? -1 : 1}]
+    set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
     set width [[$gate getMaster] getWidth]
     set gate_x [expr {$side < 0 ? [$macro_box xMin] - round(($macro_halo + 0.5) * $dbu) - $width : [$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
-    set gate_y [expr {$y + ($row % 2 ? 1 : -1) * (($row + 1) / 2) * round(0.270 * $dbu)}]
+    set gate_y [expr {$pin_y + ($row % 2 ? 1 : -1) * (($row + 1) / 2) * round(0.270 * $dbu)}]
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
     incr row
