@@ -374,6 +374,45 @@ that follows most flip-flops, because the kit's scan flip-flops have only an
 inverted output. The planned size of the block is therefore about 62,000
 synthesized and 67,000 placed cells.
 
+Release 1.1 recovers area in the same outline. Synthesis at its highest mapping
+effort, building the netlist for two-state simulation (see below), gives 54,326
+cells and 7,578 um2 of standard-cell area, against 60,827 cells at the default
+effort on the same RTL and 61,747 in release 1.0; the 16 memory clock gates and
+their enable gates add 32 cells. The planned size is therefore about 54,000
+synthesized cells, and the starting utilization in the frozen core is 49.3%
+instead of 52.1%. That is the expected result of area recovery on a frozen outline:
+the outline stays as it is, and ``make check-floorplan`` judges only the upper bound
+(DR-29).
+
+The target of release 1.1 was 56,000 synthesized cells, to be reached by removing
+the inverters that follow flip-flops. ``scripts/flop_inverters.py`` counts them in
+the synthesized netlist. At the highest effort alone, 5,807 of the 6,977
+flip-flops drove an inverter from their only output, QN, and 4,471 of these also
+drove other cells from QN, so both the stored value and its complement were read.
+Most readers of the stored value are the AND-OR cells (``AO32``, ``AO332``,
+``AO221``) of the register file's read selects and the lanes' operand selects; most
+direct readers of QN are the OR-AND cells (``OA332``) of other bits of the same
+selects. Such an inverter can go only if all readers of the flip-flop take one
+polarity. The kit's inverting AND-OR and OR-AND cells exist only in the weak ``xp``
+sizes that the platform bars; allowing them removed 2,300 of these inverters but
+gave more cells (62,631) and paths estimated 2.6 ns short. Letting registers store
+their complement (register policy ``free`` without ``-same_polarity``) left every
+register's polarity as it was, so sign-off's pairing of complemented registers was
+never put to the test, and pricing reads of both values removed 1,000 of the
+inverters but added other cells.
+
+What reached the target was to drop the gates that synthesis keeps only so that a
+four-state simulation of the netlist shows the values that the RTL's simulation
+shows while its inputs or registers are unknown. The project simulates netlists in
+two states from drawn start values and from all ones (sign-off ``gatesim``), and
+proves them equal to the RTL on values 0 and 1 (equivalence jobs, sign-off
+``equiv`` and ``rtl``), so those gates had no use. Without them the netlist has
+54,326 cells, and 4,350 flip-flops drive an inverter, 3,496 of them with both values
+read. A four-state simulation of the netlist may show unknowns after reset where
+the RTL's shows values; the scan shift check, which runs four-state, loads every
+flip-flop before it reads. ``tools/README.rst`` lists every setting tried with its
+counts.
+
 The core holds the standard cells and the 2,060 um2 of macros at the starting
 utilization of 52%, so it is (8,120 + 2,060) / 0.52, about 19,600 um2. A 3:2 die
 with a 2.16 um margin then measures about 177 x 118 um. At RTL freeze this
@@ -389,7 +428,9 @@ rows and sites into it rather than sizing the die from the netlist. It stops whe
 the cells and macros of a netlist fill more than 54% of the frozen core, which is
 the 52% starting utilization plus the two points that ``make check-floorplan``
 allows. ``make check-floorplan`` prints the starting utilization next to the frozen
-outline and fails on a die of any other size. Data flows from west to east:
+outline, notes a utilization more than two points below 52% without failing, and
+fails on a netlist too large for the outline (seen on a netlist of twice the cells)
+and on a die of any other size. Data flows from west to east:
 
 - the input memories stand at the west edge, mirrored so that their pins (one long
   side, on M4) face east, and the output memories at the east edge with their pins
@@ -405,8 +446,9 @@ outline and fails on a die of any other size. Data flows from west to east:
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at
 21.6 um that join M6 to M8, and M8 and M9 straps at 21.6 um that are the block's
 supply pins. M5 straps at 2.16 um cover each SRAM, and M7 straps at 2.7 um over it
-take its current straight up to M8, because its 2 mW would otherwise cross up to
-21.6 um of narrow M6 to the nearest core M7 strap. Signals use M2 to M7 over the
+take its current straight up to M8, because its several milliwatts (see Power and
+static drop) would otherwise cross up to 21.6 um of narrow M6 to the nearest core M7
+strap. Signals use M2 to M7 over the
 cells' M1 pins, and M8 and M9 carry power only.
 
 Timing budget
@@ -421,6 +463,25 @@ ps. The output stream leaves 330 ps inside the block and the input stream and re
 about 500 ps, so every input drives a flip-flop through at most one gate and every
 output comes from a flip-flop. SLVT cells are kept for the paths that need them and
 stay below 32% of all cells.
+
+Power and static drop
+---------------------
+
+Power is judged at TT on the sustained workload, with the activity of the
+workload run on the final netlist and extracted wires (sign-off ``power``). A
+memory macro counts what its Liberty charges on that activity, mostly 1.345 pJ on
+each edge of a clock pin that is not gated off and 0.13 mW of leakage, and the
+specification adds 2 mW to each of the eight for the cell array that the abstract
+model leaves out. The macro group therefore depends on how often each memory is
+clocked, and is not 2 mW a macro. Release 1.1 aims at 65 mW for the block and 35 mW
+for the macro group.
+
+The static drop limit of 3% of the supply on each rail covers the top's grid and
+the block's together. The block takes at most 2.0% on each rail and leaves at least
+1.0% to the top. Sign-off feeds each rail at the block's M9 supply pins and counts
+each macro at its workload power plus the 2 mW. ``signoff/qrd.toml`` carries the
+power, macro power, cell and drop targets as goals, so that the whole sign-off
+judges them.
 
 Scan, clock tree and routing
 ----------------------------

@@ -15,14 +15,15 @@ Running the bench
 -----------------
 
 You build the bench with Verilator from the project's root, with the files of
-``design.json`` followed by the memory models in ``sim/``, a model of the ASAP7
-clock-gate cell and the bench files:
+``design.json`` followed by the memory models in ``sim/``, models of the two ASAP7
+clock-gate cells that the RTL instantiates (``sim/ICGx1_ASAP7_75t_R.v`` and, for
+the memory clock gates, ``sim/ICGx8DC_ASAP7_75t_L.v``) and the bench files:
 
 .. code-block:: sh
 
-   verilator --binary --timing --top-module qrd_tb RTL_FILES sim/fakeregfile_64x64.v \
-       sim/fakeregfile_128x64.v ICG_MODEL model/qrd_model_pkg.sv \
-       model/qrd_reference_pkg.sv tb/qrd_tb.sv -o qrd_tb
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module qrd_tb RTL_FILES \
+       sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v sim/ICGx8DC_ASAP7_75t_L.v \
+       model/qrd_model_pkg.sv model/qrd_reference_pkg.sv tb/qrd_tb.sv -o qrd_tb
    obj_dir/qrd_tb +test=random +seed=1 +period_ns=0.94
 
 The bench also runs four-state in the team's simulator (see ``tools/README.rst``):
