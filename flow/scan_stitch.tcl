@@ -168,6 +168,76 @@ close $channel
 # repair the new long nets and legalize the port buffers
 estimate_parasitics -placement
 repair_design
+
+# The repair buffers scan_en by load and slew alone, and has left one of its nets with 64 scan enables. Split every net of
+# the scan enable tree that drives more than scan_enable_fanout pins into groups by place, each after a buffer of the
+# driver's kind beside it, so that no net of the tree is loaded far more than the others.
+proc scan_enable_tree {block} {
+  set nets {}
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[lsearch -exact $nets $net] >= 0} continue
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+
+set block [ord::get_db_block]
+set split 0
+foreach net [scan_enable_tree $block] {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {[$box xMin] + [$box yMin]}]]
+    }
+  }
+  if {[llength $loads] <= $scan_enable_fanout || $driver eq "NULL"} continue
+  set groups [expr {int(ceil(double([llength $loads]) / $scan_enable_fanout))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set loads [lsort -real -index 1 $loads]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "scan_enable_split_${split}"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set x 0
+    set y 0
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $branch
+      set box [[$iterm getInst] getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "scan: [$net getName] drove [llength $loads] pins, split into $groups nets"
+}
+puts "scan: $split buffers added to the scan enable tree"
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -56,6 +56,8 @@ set setup_margin 0
 # scan chains
 set scan_chains 8
 set scan_band 2.16
+# most pins on one net of the scan enable tree after the flow splits it; make check-floorplan allows 48
+set scan_enable_fanout 40
 
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
