@@ -9,11 +9,11 @@ set mode $::env(MODE)
 set side $::env(SIDE)
 set block_file $work/block_${mode}_$corner.txt
 
-# The model's slack may differ from the block's by 3 ps on any group. On this layout they agreed within 1.2 ps at
-# SS and FF, because the model keeps one worst arc a pin and is read from its tables at the top's slews and loads,
-# where the block times each path on its own wires.
+# The model's slack may differ from the block's by 3 ps on any group. On the release 1.0 layout they agreed within
+# 1.2 ps at SS and FF, and on release 1.1's within 1.7 ps, because the model keeps one worst arc a pin and is read from
+# its tables at the top's slews and loads, where the block times each path on its own wires.
 set tolerance 3.0
-set basis "one worst arc a pin and table interpolation, 1.2 ps seen on this layout"
+set basis "one worst arc a pin and table interpolation, up to 1.7 ps seen on the released layouts"
 
 set groups {s_axis_* m_axis_* core_rst_n scan_en scan_in* scan_out*}
 
