@@ -8,13 +8,17 @@ streams, clock pin, reset and scan ports, so this guide describes one instance,
 and you repeat its placement, supply, clock and test connections for the other
 three.
 
-The figures come from the sign-off run recorded in ``runs/2026-12-20-eco-hold.rst``,
-on the layout that the scripts of commit ``ac07575`` built, and from the own checks
-run on the same layout. Each table names its source. The outline, pins and straps follow from ``flow/settings.tcl``,
-``flow/floorplan.tcl`` and ``flow/power_grid.tcl`` and hold for every layout in
-the frozen outline. The eight memories are the kit's ``fakeregfile`` abstract
-models, which have a typical timing view only, no layout and an assumed power of
-2 mW each, so every figure that rests on them is marked as an estimate.
+This guide is for release 1.1. Its figures come from the whole sign-off run with
+``--record`` recorded in ``runs/2026-12-20-release-1.1.rst``, on the layout that the
+scripts of commit ``46db16d`` built, and from the own checks run on the same
+layout. Each table names its source. The outline, pins and straps follow from
+``flow/settings.tcl``, ``flow/floorplan.tcl`` and ``flow/power_grid.tcl``, hold for
+every layout in the frozen outline, and are the same as in release 1.0. The eight
+memories are the kit's ``fakeregfile`` abstract models, which have a typical timing
+view only and no layout. Their power is what their Liberty charges on the
+workload, mostly on the edges of their clock pins, plus 2 mW each that the
+specification adds for the cell array that the model leaves out; it is not 2 mW
+a memory. Every figure that rests on them is marked as an estimate.
 
 Views
 -----
@@ -112,26 +116,44 @@ one grid when their origins differ by whole multiples of 21.6 um in x and in y.
 
 The static drop limit of 3% for each rail covers the whole supply path, so the
 drop of your grid up to the M9 straps and the drop inside the block add.
+The specification shares that limit: the block takes at most 2.0% on each rail,
+and your grid has at least 1.0%. Sign-off judges the block's share as a goal.
 Sign-off fed each net at those M9 straps and measured the drop below them at
 0.7 V.
 
-====  =================================  ==================  ========================================
-Rail  Drop in the block (estimate)       Left for your grid  Run
-====  =================================  ==================  ========================================
-VDD   2.69% (18.8 mV) at ``u_in_mem1``   0.31% (2.2 mV)      2026-12-20-eco-hold, sign-off ``ir``
-VSS   2.30% (16.1 mV) at ``u_out_mem0``  0.70% (4.9 mV)      2026-12-20-eco-hold, sign-off ``ir``
-====  =================================  ==================  ========================================
+====  ==================================  ==================  ======================================
+Rail  Drop in the block (estimate)        Left for your grid  Run
+====  ==================================  ==================  ======================================
+VDD   1.28% (9.0 mV) at ``u_col_mem0``    1.72% (12.0 mV)     2026-12-20-release-1.1, sign-off ``ir``
+VSS   1.18% (8.3 mV) at ``u_col_mem1``    1.82% (12.7 mV)     2026-12-20-release-1.1, sign-off ``ir``
+====  ==================================  ==================  ======================================
 
-The drop rests on the memories' assumed 2 mW each and is an estimate. The block
-draws 93.4 mW at TT on the workload (an estimate for the same reason), about
-133 mA at 0.7 V, so the four instances draw about 374 mW.
+The block draws 58.1 mW at TT on the workload, about 83 mA at 0.7 V, so the four
+instances draw about 232 mW and 332 mA. Sign-off's power groups add up to the
+total; leakage (1.16 mW) is counted within them.
+
+=============================  =========  ===========================================================
+Group                          mW         Notes
+=============================  =========  ===========================================================
+Memories                       29.91      Liberty on the workload 13.91 (0.55 to 3.44 a memory), plus
+                                          2 mW each specified for the cell array
+Flip-flops                     10.43
+Logic                          14.07
+Clock tree                     3.69
+Total                          58.09      release 1.0: 93.38
+=============================  =========  ===========================================================
+
+The 16 memory clock gates draw 0.10 mW between them. The memories' share rests on
+their Liberty and on the specified 2 mW, so the power and the drop are estimates. The drop is highest at the north column
+memories, the most used, and at the cells around them.
 
 Clock
 -----
 
 ``core_clk`` is the only clock, with a period of 940 ps (1.064 GHz) in functional
 mode and 10 ns in shift. A buffered tree inside the block reaches every
-flip-flop, and each memory has its own buffer one level above the leaves. Treat
+flip-flop, and each memory clock pin has its own clock gate, fed one level above
+the leaves and placed beside the pin. Treat
 the ``core_clk`` pin of each instance as a sink that must see the clock earlier
 than your registers by the block's mean insertion delay at that corner. The
 registers inside are then clocked with yours, and the port budgets below apply
@@ -140,19 +162,23 @@ as they stand.
 ======  ===================  ====================  =========  =======  ===========
 Corner  Mean, sharp edge     Mean, ``BUFx4`` pin   Range      Skew     Memories
 ======  ===================  ====================  =========  =======  ===========
-SS      188.7 ps             212.6 ps              203 - 226  23.0 ps  237 - 245
-FF      112.8 ps             122.3 ps              115 - 130  15.0 ps  136 - 142
+SS      198.5 ps             224.8 ps              214 - 243  28.9 ps  222 - 239
+FF      117.6 ps             127.8 ps              120 - 139  18.8 ps  129 - 138
 ======  ===================  ====================  =========  =======  ===========
 
 The insertion delay counts from the ``core_clk`` pin to the flip-flops' clock
 pins. With a sharp edge at the pin it is the figure that ``make handoff`` prints
 and that the Liberty views hold. With the pin driven by a ``BUFx4_ASAP7_75t_R``,
-as the block was timed, the slower edge adds about 24 ps at SS and 10 ps at FF,
-and the other columns are measured that way by ``make check-clock``. The memories'
-clock pins are reached about 30 ps after the flip-flops' mean, through a buffer of
-their own one level above the leaves. The figures come from the layout of
-2026-12-20-eco-hold. In that run the sign-off ``clocks`` check measured 22.1 ps of
-clock skew and 13.1 ps of port-register skew at SS, against 47 ps allowed.
+as the block was timed, the slower edge adds about 26 ps at SS and 10 ps at FF,
+and the other columns are measured that way by ``make check-clock``. Each of the 16
+memory clock pins has its own clock gate (``ICGx8DC_ASAP7_75t_L``, in the wrapper
+``qrd_sram_1r1w``), placed beside the pin and fed from a net one level above the
+leaves. The gate opens only in cycles in which the memory reads or writes, and is
+held open in reset and in scan shift. The memory pins are reached from 3 ps before
+to 14 ps after the flip-flops' mean at SS and 1 to 10 ps after it at FF, which the
+clock report lists pin by pin. The figures come from the layout of 2026-12-20-release-1.1. In
+that run the sign-off ``clocks`` check measured 27.9 ps of clock skew and 17.9 ps of
+port-register skew at SS, against 47 ps allowed.
 
 Port timing
 -----------
@@ -194,9 +220,9 @@ than that mean arrival, and an output may change as early as it.
 =================  ======  ========  ===========================================
 Check              Corner  Slack     Run
 =================  ======  ========  ===========================================
-Setup, functional  SS      +24.4 ps  2026-12-20-eco-hold, sign-off ``slack``
-Setup, shift       SS      +7.73 ns  2026-12-20-eco-hold, sign-off ``slack``
-Hold, both modes   FF      +8.2 ps   2026-12-20-eco-hold, sign-off ``slack``
+Setup, functional  SS      +31.4 ps  2026-12-20-release-1.1, sign-off ``slack``
+Setup, shift       SS      +7.72 ns  2026-12-20-release-1.1, sign-off ``slack``
+Hold, both modes   FF      +8.5 ps   2026-12-20-release-1.1, sign-off ``slack``
 =================  ======  ========  ===========================================
 
 Hold margin
@@ -205,9 +231,9 @@ Hold margin
 A block timed inside a flat top has been seen to read hold 4 to 6 ps worse than
 when it is timed alone, so the block must keep at least +6 ps of hold slack at
 FF, after the 10 ps hold uncertainty. The layout's ECO stage repairs hold to
-9 ps on the extracted wires, and sign-off measured +8.2 ps at FF in both modes
-(2026-12-20-eco-hold), on a scan hop from one lane's register into the next
-lane's. The shortest paths inside the block are such scan hops, where the skew
+9 ps on the extracted wires, and sign-off measured +8.5 ps at FF in both modes
+(2026-12-20-release-1.1), on a scan hop inside a lane from one flip-flop into the
+next one's scan input. The shortest paths inside the block are such scan hops, where the skew
 between two neighbouring leaves of the tree counts in full. If you time the
 instances flat, the block leaves you at least 2 ps beyond the 6 ps seen
 elsewhere, and you should still check hold at FF on the paths inside them.
@@ -247,8 +273,8 @@ Every flip-flop is an ``SDFH`` scan flip-flop in one of eight chains, each from
 ======  ==========  ==================  =======================
 Chain   Flip-flops  Inverts end to end  Run
 ======  ==========  ==================  =======================
-0 to 6  872 each    no                  2026-12-20-eco-hold
-7       873         yes                 2026-12-20-eco-hold
+0 to 6  872 each    no                  2026-12-20-release-1.1
+7       873         yes                 2026-12-20-release-1.1
 ======  ==========  ==================  =======================
 
 You shift with ``scan_en`` high and ``core_clk`` at 100 MHz (10 ns), one
@@ -258,7 +284,7 @@ only an inverted output, and each flip-flop passes that output to the next scan
 input. The data is therefore inverted at every flip-flop of a chain, and a chain
 of odd length inverts from ``scan_in`` to ``scan_out``. The shift simulation of
 the final netlist (``make check-scan-shift``) passed through all eight chains on
-the layout of 2026-12-20-eco-hold.
+the layout of 2026-12-20-release-1.1.
 
 You can bring all 32 chains of the four instances to the tester, or join
 ``scan_out[k]`` of one instance to ``scan_in[k]`` of the next, which gives seven
