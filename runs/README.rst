@@ -22,9 +22,20 @@ Date        Run                     Stage reached     WNS     TNS     Hold    Ov
 2026-12-20  ECO, default repair     ECO               +14.9   0.0     +11.5   1         0      11,510   ``2026-12-20-eco-hold.rst``
 2026-12-20  ECO, missed ends only   ECO               +14.6   0.0     +9.0    1         0      11,453   ``2026-12-20-eco-hold.rst``
 2026-12-20  release 1.0, clean      ECO               +14.6   0.0     +9.0    1         0      11,453   ``2026-12-20-release-1.0.rst``
+2026-12-20  1.1 gates ICGx4_R        ECO               +23.5   0.0     +9.2    1         0      n/a      ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 gates ICGx8DC_L      ECO               +16.1   0.0     +9.0    1         0      n/a      ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 effort max           global route      +9.7    0.0     +5.7    9         n/a    n/a      ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 effort max, 10 trk   ECO               +14.0   0.0     +9.1    9         0      n/a      ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 two-state netlist    ECO               +13.8   0.0     +9.1    2         0      n/a      ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 branch a macro       ECO               +14.5   0.0     +6.7    1         0      n/a      ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 branch at x16        ECO               +22.2   0.0     +9.1    4         0      n/a      ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 scan enable split    ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
+2026-12-20  release 1.1, clean       ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 
-Hold is the worst of SS and FF once the clock tree exists. Overflow and DRC have no
+Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
+that stop at the ECO were judged there by the clock report and, for the gated
+layouts, by partial sign-off runs; their area was not kept. Overflow and DRC have no
 figure before global and detailed routing; the DRC count is the router's. An
 overflow of 1 at density 0.56 is one track over the pin-access reserve on an edge
 with free tracks. The ECO rows are timed on extracted wires, and their area adds the
