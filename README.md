@@ -9,46 +9,50 @@ rotation lanes, a 48-word standard-cell register file and eight SRAM macros.
 
 ![Routed design](runs/routed.png)
 
-This is release 1.0 of the block, tagged `v1.0`. The block is signed off: the whole
-sign-off of the layout that the scripts of commit `ac07575` built, in the frozen
-outline and with the post-route ECO stage, ended SIGNOFF PASS with every check
-passing (`runs/2026-12-20-eco-hold.rst`). Later commits change the hand-off views,
-the own checks, the long runs of the testbench and the documents, and rebuild the
-same layout. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `v1.0`
-(commit `d6b0d5a`) rebuilt that layout with the same figures, passed every own check
-and ended SIGNOFF PASS under the release bars, with nothing open, in 14 minutes on 8
-threads (`runs/2026-12-20-release-1.0.rst`).
+This is release 1.1 of the block: release 1.0 with the memory clock pins gated, the
+netlist recovered to 54,318 cells and the block's share of the static drop judged,
+on the same frozen outline and pins. The whole sign-off with `--record` of the
+layout that the scripts of commit `46db16d` built ended SIGNOFF PASS with every
+check and every goal passing and nothing open (`runs/2026-12-20-release-1.1.rst`).
+
+Release 1.0 stays buildable from its commit `d6b0d5a` (tag `v1.0`), whose own
+README gives its figures.
 
 ## Targets and results
 
-The figures come from that sign-off run (commit `ac07575`) and from the own checks
+The figures come from the sign-off run of commit `46db16d` and from the own checks
 run on the same layout. `runs/README.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `core_clk` | 940 ps, the only clock | 940 ps in `func`, 10 ns in `shift` | `constraints/` |
-| Setup, SS, both modes, extracted | >= 0 | +24.4 ps (`func`), +7.73 ns (`shift`) | sign-off `slack` |
-| Hold, SS, TT and FF, both modes | >= 0, and +6 ps at FF for the top | +8.2 ps at FF in both modes | sign-off `slack` |
-| Port registers against the mean clock arrival | within the sign-off bound | 13.1 ps of port skew (47 allowed), 22.1 ps of skew | sign-off `clocks` |
+| Setup, SS, both modes, extracted | >= 0 | +31.4 ps (`func`), +7.72 ns (`shift`) | sign-off `slack` |
+| Hold, SS, TT and FF, both modes | >= 0, and +6 ps at FF for the top | +8.5 ps at FF in both modes | sign-off `slack` |
+| Port registers against the mean clock arrival | within the sign-off bound | 17.9 ps of port skew (47 allowed), 27.9 ps of skew | sign-off `clocks` |
+| Memory clock pins, behind their gates | about 30 ps of the flops' mean, 40 ps judged | -3 to +14 ps at SS, +1 to +10 ps at FF, 16 pins | `make check-clock` |
 | Cycles per decomposition, sustained | <= 96 | 96 (`workload`, 546 estimates) | sign-off `goals` |
-| Register file, read and write groups, SS and FF | no violation, no exception | routed: setup +58.0 ps (write, SS), hold +9.7 ps (write, FF), 0 exceptions | `make check-regfile-final` |
-| SLVT share | <= 32% of cells | 9.8% (placed) | `make check-slvt` |
-| Outline | rectangle 3:2, 52% at the start, frozen | 176.58 x 117.72 um (20,787 um2), 52.1% at the start, 58.6% routed | sign-off `placement`, `goals`; `make check-floorplan` |
+| Power on the workload, TT | <= 65 mW | 58.09 mW (93.38 in release 1.0) | sign-off `power`, `goals` |
+| Memory power | <= 35 mW | 29.91 mW: Liberty on the workload, 13.91, plus 2 mW specified for each of the eight (63.20 in release 1.0) | sign-off `power`, `goals` |
+| Static IR drop, the block's share | <= 2.0% per rail of the 3% limit | 1.28% VDD, 1.18% VSS (2.69% and 2.30% in release 1.0) | sign-off `ir`, `goals` |
+| Synthesized cells | <= 56,000 | 54,318 (61,739 in release 1.0) | sign-off `size`, `goals` |
+| Register file, read and write groups, SS and FF | no violation, no exception | routed: setup +75.1 ps (write, SS), hold +10.4 ps (FF), 0 exceptions | `make check-regfile-final` |
+| SLVT share | <= 32% of cells | 19.9% (placed) | `make check-slvt` |
+| Outline | rectangle 3:2, frozen | 176.58 x 117.72 um (20,787 um2), 49.3% at the start, 56.0% routed | sign-off `placement`, `goals`; `make check-floorplan` |
 | Pins | streams west and east, clock, reset and scan south | as specified | `make check-floorplan` |
 | Scan | 8 chains within 10% | 8 chains of 872 or 873 flops, shift simulation passes | `make check-scan-shift` |
 | Layers | signals M1 to M7, M8 and M9 power | as specified | sign-off `routing` |
-| Static IR drop | 3% per rail, 2 mW an SRAM | 2.69% VDD, 2.30% VSS (estimate, SRAM power assumed) | sign-off `ir` |
 | DRC, LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs` |
 | Testbench, gate-level runs | every run passes | 12 of 12 on the RTL, 24 of 24 gate-level | sign-off `bench`, `gatesim` |
-| Long runs | burst of 546, sequence wrap, dropped count at 65535 | 3 of 3 pass, 66,066 tones across the wrap | `make soak` |
+| Long runs | burst of 546, sequence wrap, dropped count at 65535 | 3 of 3 pass | `make soak` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20 caught; 98.9% of lines, 96.9% of branches | sign-off `mutants`, `coverage` |
-| Equivalence | netlists equal to the RTL | pass | sign-off `equiv`, `rtl` |
-| Hand-off views | Liberty within the block's port timing | within 1.2 ps at SS and FF (3 ps allowed) | `make check-views` |
-| Power on the workload | | 93.4 mW at TT (SRAMs at 2 mW each, an estimate) | sign-off `power` |
+| Equivalence | netlists equal to the RTL | pass | sign-off `equiv`, `rtl`; `make equiv equiv-placed` |
+| Hand-off views | Liberty within the block's port timing | within 1.7 ps at SS and FF (3 ps allowed) | `make check-views` |
 | Static program | no collision modulo 96, factor frame <= 192 cycles, loop <= 40 | frame held 187 cycles, loop 18 | `make check-schedule` |
-| Synthesized cells | about 50,000 planned | 61,739 (planned size corrected) | sign-off `size`, `runs/trial_synthesis.rst` |
 
-The SRAM macros have typical-only timing views and no layout, so every figure that
+The SRAM macros have typical-only timing views and no layout. Their power in sign-off
+is what their Liberty charges on the workload (mostly 1.345 pJ on each edge of a
+clock pin that its gate lets through) plus 2 mW each that the specification adds;
+release 1.0's README called that 2 mW an SRAM, which was wrong. Every figure that
 rests on them (paths through them, IR drop and power) is an estimate.
 
 ## Hand-off
@@ -73,21 +77,25 @@ block's own port timing, and `make signoff` builds and checks all of them.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the RTL of every
-unit and its freeze with one reasoned change since, the bit-exact model and the
+Closed: the specification, interface and review table (`doc/`, with rows DR-26 to
+DR-29 for release 1.1), the RTL of every unit and its freeze with two reasoned
+changes since (the second gates the memory clocks), the bit-exact model and the
 testbench with twelve sign-off runs and three long runs (`doc/verification.rst`),
 the static program with its proof, constraints for both modes, synthesis, the
-floorplan in the frozen outline, power grid, placement, scan stitching, clock tree,
-routing, the post-route ECO stage for hold, GDS, the hand-off views with their
-check, the integration notes, and the whole sign-off, which passes.
+floorplan in the frozen outline, power grid, placement, scan stitching, clock tree
+with the memory clock gates, routing, the post-route ECO stage for hold, GDS, the
+hand-off views with their check, the integration notes (`doc/integration.rst`,
+with the new power, supply current, drop share and memory clock gates), and the
+whole sign-off with the release 1.1 goals, which passes.
 
 Open: nothing is on a pending list. These remain as listed limits. The flat timing of
 four instances in a top has not been run, so the 6 ps hold margin rests on figures
-seen on other blocks. The long runs do not combine the sequence wrap with
-backpressure, reset or dropped packets (`doc/verification.rst`). The three
-surviving mutants and the bench's weaker checks are listed in
-`doc/verification.rst`. The block's own IR drop leaves the top 0.31% on VDD within
-the 3% limit (`doc/integration.rst`).
+seen on other blocks. The netlist is built for two-state simulation, so a four-state
+simulation of it may show unknowns where the RTL's shows values (`tools/README.rst`).
+The long runs do not combine the sequence wrap with backpressure, reset or dropped
+packets (`doc/verification.rst`). The three surviving mutants and the bench's
+weaker checks are listed in `doc/verification.rst`. The views check compares the
+functional mode only.
 
 ## Using the repository
 
@@ -112,6 +120,7 @@ names; `tools/README.rst` gives their versions and which tool runs each step.
 | `make handoff check-views` | the hand-off views and their check |
 | `make signoff` | everything from a clean checkout to GDS and views, the own checks and the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make trial-synthesis` | cell counts at two, three and four lanes |
+| `python3 scripts/flop_inverters.py build/flow/synth/qrd.v` | the inverters behind flip-flops, and why each stays |
 | `make picture` | `runs/placed.png` and `runs/routed.png` |
 
 The test command is `.ci/run`, which runs `make ci`.
