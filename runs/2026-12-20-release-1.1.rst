@@ -46,7 +46,7 @@ leakage counted within them (DR-28).
 Figure                                          Release 1.0                 Release 1.1
 ==============================================  ==========================  ==========================
 Power, total                                    93.38 mW                    58.09 mW (goal <= 65)
-  memories (Liberty on the workload + 2 mW each) 63.20 mW                   29.91 mW (goal <= 35)
+  memories (Liberty + 2 mW each)                63.20 mW                    29.91 mW (goal <= 35)
   flip-flops                                    10.60 mW                    10.43 mW
   logic                                         15.62 mW                    14.07 mW
   clock tree                                    3.96 mW                     3.69 mW
@@ -137,9 +137,9 @@ Check                       Result
                             and FF; another outline, an M9 obstruction and the slow model as the fast
                             one caught
 ``soak``                    3 of 3 long runs pass in 18 s
-``equiv``, ``equiv-placed`` synthesized and placed netlists proved equal to the RTL (run beside the
-                            recorded run on the same scripts; not part of ``make signoff``, and CI runs
-                            them on every landing)
+``equiv-placed``            synthesized (``make equiv``) and placed netlists proved equal to the RTL
+                            (run beside the recorded run on the same scripts; not part of ``make
+                            signoff``, and CI runs both on every landing)
 ==========================  ============================================================================
 
 What went unchecked
@@ -155,3 +155,33 @@ What went unchecked
 - The views check compares the functional mode only.
 - Complemented registers were never produced by synthesis, so whether sign-off
   pairs them with their RTL registers was not seen.
+
+Release 1.1 from a clean checkout
+---------------------------------
+
+Release 1.1 is commit ``c14e718``, tagged ``v1.1``. ``make signoff
+SIGNOFF_FLAGS=--release`` ran on a clean clone of it beside the project, with
+``build/`` empty and the default 8 threads, in 16 minutes 41 seconds. Every stage
+repeated the figures of the recorded run: 54,326 cells in synthesis's count, one
+buffer added to the scan enable tree, 4 tracks in the reserve at global route, no
+violation in detailed routing, and +25.1 ps setup at SS and +9.1 ps hold at FF
+after the ECO on the extracted wires. Every own check passed with its bad input
+caught, with the figures of the table above (the long runs in 16 s). The
+sign-off under the release bars then ended **SIGNOFF PASS** with 29 checks, the
+lock compared (3 of 3) and ``record`` finding all 15 figures within bounds of
+``runs/signoff.csv``; nothing is on a pending list.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_cycles_per_decomposition=96 synth_cells=54318 die_area_um2=20787 core_area_um2=19534
+     cell_area_um2=8792.4 wire_length_um=5.1819e+05 power_mw=58.089 period_ns=0.94 setup_slack_ns=0.031448
+     hold_slack_ns=0.008492 timed_endpoints=36998 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 stays buildable: ``make gds`` on a clean clone of ``d6b0d5a``
+(tag ``v1.0``) with 4 threads rebuilt its layout in 6 minutes 27 seconds, with the
+same +14.6 ps setup at SS and +9.0 ps hold at FF after its ECO as recorded in
+``2026-12-20-release-1.0.rst``.

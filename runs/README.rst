@@ -31,6 +31,7 @@ Date        Run                     Stage reached     WNS     TNS     Hold    Ov
 2026-12-20  1.1 branch at x16        ECO               +22.2   0.0     +9.1    4         0      n/a      ``2026-12-20-release-1.1.rst``
 2026-12-20  1.1 scan enable split    ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
 2026-12-20  release 1.1, clean       ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
+2026-12-20  release 1.1 release run  ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
 ==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows

@@ -14,6 +14,10 @@ netlist recovered to 54,318 cells and the block's share of the static drop judge
 on the same frozen outline and pins. The whole sign-off with `--record` of the
 layout that the scripts of commit `46db16d` built ended SIGNOFF PASS with every
 check and every goal passing and nothing open (`runs/2026-12-20-release-1.1.rst`).
+Release 1.1 is commit `c14e718`, tagged `v1.1`: `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of it rebuilt that layout with the same figures, passed every
+own check and ended SIGNOFF PASS under the release bars, with nothing open, in 17
+minutes on 8 threads (same record).
 
 Release 1.0 stays buildable from its commit `d6b0d5a` (tag `v1.0`), whose own
 README gives its figures.
