@@ -395,9 +395,8 @@ direct readers of QN are the OR-AND cells (``OA332``) of other bits of the same
 selects. Such an inverter can go only if all readers of the flip-flop take one
 polarity. The kit's inverting AND-OR and OR-AND cells exist only in the weak ``xp``
 sizes that the platform bars; allowing them removed 2,300 of these inverters but
-gave more cells (62,631) and paths estimated 2.6 ns short. Letting registers store
-their complement (register policy ``free`` without ``-same_polarity``) left every
-register's polarity as it was, so sign-off's pairing of complemented registers was
+gave more cells (62,631) and paths estimated 2.6 ns short. Allowing synthesis to let
+registers store their complement left every register's polarity as it was, so sign-off's pairing of complemented registers was
 never put to the test, and pricing reads of both values removed 1,000 of the
 inverters but added other cells.
 

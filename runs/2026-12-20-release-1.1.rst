@@ -97,7 +97,7 @@ threads; ``runs/README.rst`` lists the rows.
 3. A whole sign-off with ``--record`` on commit ``0e1d441`` (57,887 cells in
    sign-off's count) passed every check but the cell goal, and ended SIGNOFF OPEN
    with that goal on the pending list.
-4. Building the netlist for two-state simulation (``-unknowns ignore``) dropped
+4. Building the netlist for two-state simulation (``tools/README.rst``) dropped
    the gates that only keep unknown values as the RTL's simulation shows them:
    54,326 cells. Its clock tree grew a level, and both north column memories'
    gates hung on one branch, 42 and 66 um away; the latest flip-flops were clocked
@@ -148,7 +148,7 @@ What went unchecked
 - The memories' power is only their Liberty's on the workload plus the specified
   2 mW; power and drop are estimates, as in release 1.0.
 - A four-state simulation of the gate netlist was not run beyond the scan shift;
-  under ``-unknowns ignore`` it may show unknowns where the RTL's shows values
+  built for two-state simulation, it may show unknowns where the RTL's shows values
   (``tools/README.rst``). The gate-level runs of sign-off are two-state.
 - Flat timing of four instances in a top is still not run; the 6 ps hold margin
   rests on figures seen on other blocks.
