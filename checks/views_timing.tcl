@@ -9,13 +9,21 @@ set mode $::env(MODE)
 set side $::env(SIDE)
 set block_file $work/block_${mode}_$corner.txt
 
-# The model's slack may differ from the block's by 3 ps on any group. On the release 1.0 layout they agreed within
-# 1.2 ps at SS and FF, and on release 1.1's within 1.7 ps, because the model keeps one worst arc a pin and is read from
-# its tables at the top's slews and loads, where the block times each path on its own wires.
+# The model's slack may differ from the block's by 3 ps on any group or port, in either mode. On the release 1.0
+# layout they agreed within 1.3 ps at SS and FF, and on release 1.1's within 1.7 ps, because the model keeps one worst
+# arc a pin and is read from its tables at the top's slews and loads, where the block times each path on its own wires.
 set tolerance 3.0
 set basis "one worst arc a pin and table interpolation, up to 1.7 ps seen on the released layouts"
 
-set groups {s_axis_* m_axis_* core_rst_n scan_en scan_in* scan_out*}
+# Compare the port groups that each mode times. Shift mode holds scan_en by case analysis, so it has no paths.
+set mode_groups {
+  func {s_axis_* m_axis_* core_rst_n scan_en scan_in* scan_out*}
+  shift {s_axis_* m_axis_* core_rst_n scan_in* scan_out*}
+}
+if {![dict exists $mode_groups $mode]} {
+  error "views: MODE must be one of [join [dict keys $mode_groups] {, }], not $mode"
+}
+set groups [dict get $mode_groups $mode]
 
 # Find the worst setup and hold slack of the paths from each group's inputs and to its outputs.
 proc port_slacks {groups} {
@@ -34,6 +42,15 @@ proc port_slacks {groups} {
         dict set slacks [list $group $direction $delay] $slack
       }
     }
+  }
+  return $slacks
+}
+
+# Find the worst setup and hold slack through each port of the groups, INF where none is timed.
+proc each_port_slacks {groups} {
+  set slacks {}
+  foreach port [get_ports $groups] {
+    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
   }
   return $slacks
 }
@@ -69,6 +86,9 @@ if {$side eq "block"} {
   dict for {key slack} [port_slacks $groups] {
     puts $channel [list slack $key $slack]
   }
+  dict for {port pair} [each_port_slacks $groups] {
+    puts $channel [list port $port $pair]
+  }
   close $channel
   puts "views: block slacks in $block_file"
   exit
@@ -83,6 +103,7 @@ if {![file exists $block_file]} {
   error "views: $block_file is missing, so the block side has not run"
 }
 set block {}
+set block_ports {}
 set channel [open $block_file]
 foreach line [split [read $channel] \n] {
   if {$line eq ""} continue
@@ -91,14 +112,16 @@ foreach line [split [read $channel] \n] {
     set reference [list $first $second]
   } elseif {$kind eq "slack" && [llength $first] == 3 && ($second eq "" || [string is double -strict $second])} {
     dict set block $first $second
+  } elseif {$kind eq "port" && [llength $second] == 2} {
+    dict set block_ports $first $second
   } else {
     close $channel
     error "views: unexpected line in $block_file: $line"
   }
 }
 close $channel
-if {![info exists reference] || ![dict size $block]} {
-  error "views: $block_file lacks the reference or the slacks"
+if {![info exists reference] || ![dict size $block] || ![dict size $block_ports]} {
+  error "views: $block_file lacks the reference, the group slacks or the port slacks"
 }
 lassign $reference early late
 
@@ -146,8 +169,33 @@ proc set_input_delay {args} {
 proc set_output_delay {args} {
   uplevel 1 [list block_set_output_delay {*}[shifted output $args]]
 }
+
+# Hold the mode's pins at the top as the block holds them. The model has no gates inside to hold, so the tool may
+# warn about each held pin of the instance. Allow those warnings only, and stop on any other.
+set held {}
+rename set_case_analysis block_set_case_analysis
+proc set_case_analysis {value objects} {
+  foreach object $objects {
+    lappend ::held [get_full_name $object]
+  }
+  uplevel 1 [list block_set_case_analysis $value $objects]
+}
 set ::clock_tree_built 1
-read_constraints $views/qrd_$mode.sdc
+with_output_to_variable messages { read_sdc $views/qrd_$mode.sdc }
+puts -nonewline $messages
+foreach line [split $messages \n] {
+  if {![regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $line]} continue
+  set pins {}
+  foreach port $held {
+    if {[string first "u_qrd/$port" $line] >= 0} {
+      lappend pins $port
+    }
+  }
+  if {![string match {*WARNING*} $line] || ![llength $pins]} {
+    error "views: $views/qrd_$mode.sdc is not clean in the top: $line"
+  }
+  puts "views: [join $pins {, }] held constant at the top by case analysis"
+}
 
 # Drive every input as the port limits do.
 set channel [open signoff/qrd.limits.toml]
@@ -186,6 +234,51 @@ foreach key [dict keys $block] {
     puts "views: FAIL [join $key] is timed in the block only"
     incr faults
   }
+}
+
+# Compare every port on its own, so that a missing or wrong arc behind a group's worst port shows as well.
+set compared 0
+set worst {0.0 {}}
+set port_faults 0
+set model_ports [each_port_slacks $groups]
+dict for {port pair} $model_ports {
+  if {![dict exists $block_ports $port]} {
+    puts "views: FAIL port $port is timed in the model only"
+    incr port_faults
+    continue
+  }
+  foreach check {setup hold} slack $pair reference_slack [dict get $block_ports $port] {
+    if {$slack eq "INF" && $reference_slack eq "INF"} continue
+    if {$slack eq "INF" || $reference_slack eq "INF"} {
+      puts "views: FAIL port $port $check is timed in the [expr {$slack eq "INF" ? "block" : "model"}] only"
+      incr port_faults
+      continue
+    }
+    set difference [expr {$slack - $reference_slack}]
+    incr compared
+    if {abs($difference) > abs([lindex $worst 0])} {
+      set worst [list $difference "$port $check"]
+    }
+    if {abs($difference) > $tolerance} {
+      incr port_faults
+      if {$port_faults <= 10} {
+        puts [format "views: FAIL port %s %s is %.1f ps off, block %.1f, model %.1f" $port $check $difference \
+          $reference_slack $slack]
+      }
+    }
+  }
+}
+foreach port [dict keys $block_ports] {
+  if {![dict exists $model_ports $port]} {
+    puts "views: FAIL port $port is timed in the block only"
+    incr port_faults
+  }
+}
+puts [format "views: %d port checks compared one by one, the largest difference %.1f ps (%s)" $compared \
+  [lindex $worst 0] [lindex $worst 1]]
+if {$port_faults} {
+  puts "views: FAIL [expr {$port_faults == 1 ? "one port check" : "$port_faults port checks"}] off"
+  incr faults $port_faults
 }
 if {$faults} {
   error "views: FAIL at $corner, $faults faults"

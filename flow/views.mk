@@ -2,6 +2,8 @@
 
 .PHONY: handoff check-views
 
+include sim/netlist_x.mk
+
 VIEWS = $(FLOW_DIR)/views
 VIEW_FILES = $(addprefix $(VIEWS)/,qrd.gds qrd.lef qrd.v qrd_SS.lib qrd_FF.lib qrd_SS.spef qrd_FF.spef qrd_func.sdc qrd_shift.sdc)
 VIEW_INPUTS = $(FLOW_DIR)/final.odb $(VIEWS)/qrd_func.sdc flow/handoff.tcl $(FLOW_COMMON)
@@ -54,11 +56,18 @@ $(VIEWS)/qrd_SS.lib $(VIEWS)/qrd_SS.spef $(VIEWS)/qrd.lef &: $(VIEW_INPUTS)
 $(VIEWS)/qrd_FF.lib $(VIEWS)/qrd_FF.spef &: $(VIEW_INPUTS)
 	$(call view_session,FF)
 
-# The abstract must match the final layout, and each corner's model the block's port timing. An abstract of
-# another outline must fail, so must one that still obstructs M9 over the supply pins, and so must the slow model
-# standing in for the fast one.
+# The abstract must match the final layout, and each corner's model the block's port timing in both modes. An
+# abstract of another outline must fail, so must one that still obstructs M9 over the supply pins, the slow model
+# standing in for the fast one, and in shift mode a model without the hold arc of one scan input.
+#
+# One model a corner serves both modes. Shift mode holds only scan_en, and the scan flops check their data pin
+# whatever their enable, so a model written under the shift constraints lacks just the two scan_en arcs, which
+# the top's own case analysis removes as well.
 VIEW_CHECK = $(FLOW_DIR)/views_check
-VIEW_TIMING = $(PNR_ENV) VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECK) MODE=func MODE_SDC=$(FUNC_SDC)
+VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+VIEW_TIMING = $(PNR_ENV) VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECK)
+REMOVED_ARC_PIN = scan_in[0]
+REMOVED_CHECK = hold
 VIEW_LAYOUT = --def $(FLOW_DIR)/final.def --tech $(ASAP7)/lef/asap7_tech_1x_201209.lef
 OTHER_SIZE = s/^  SIZE .*/  SIZE 180.36 BY 120.24 ;/
 
@@ -81,19 +90,41 @@ check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_ti
 	fi; \
 	grep -q '^views: FAIL the abstract obstructs M9' $(VIEW_CHECK)/m9_blocked.log || { tail -n 5 $(VIEW_CHECK)/m9_blocked.log; exit 1; }; \
 	grep -h '^views: FAIL the abstract obstructs M9' $(VIEW_CHECK)/m9_blocked.log | sed 's/^views: FAIL /views: M9 obstruction caught, /'
-	@for corner in SS FF; do \
-	  for side in block model; do \
-	    log=$(VIEW_CHECK)/timing_$${side}_$$corner.log; \
-	    CORNER=$$corner SIDE=$$side MODEL_LIB=$(VIEWS)/qrd_$$corner.lib $(VIEW_TIMING) $(PNR_RUN) -log $$log \
-	      checks/views_timing.tcl > /dev/null 2>&1 || { grep -h '^views:\|^Error' $$log; exit 1; }; \
-	    grep -h '^views:' $$log; \
+	@for pair in $(VIEW_MODES); do \
+	  mode=$${pair%%:*}; \
+	  for corner in SS FF; do \
+	    for side in block model; do \
+	      log=$(VIEW_CHECK)/timing_$${side}_$${mode}_$$corner.log; \
+	      start=$$(date +%s); \
+	      CORNER=$$corner SIDE=$$side MODE=$$mode MODE_SDC=$${pair#*:} MODEL_LIB=$(VIEWS)/qrd_$$corner.lib $(VIEW_TIMING) \
+	        $(PNR_RUN) -log $$log checks/views_timing.tcl > /dev/null 2>&1 || { grep -h '^views:\|^Error' $$log; exit 1; }; \
+	      grep -h '^views:' $$log; \
+	      echo "views: $$side side of $$mode mode at $$corner done in $$(( $$(date +%s) - start )) s"; \
+	    done; \
 	  done; \
 	done
 	@log=$(VIEW_CHECK)/timing_slow_as_fast.log; \
-	if CORNER=FF SIDE=model MODEL_LIB=$(VIEWS)/qrd_SS.lib $(VIEW_TIMING) $(PNR_RUN) -log $$log \
+	if CORNER=FF SIDE=model MODE=func MODE_SDC=$(FUNC_SDC) MODEL_LIB=$(VIEWS)/qrd_SS.lib $(VIEW_TIMING) $(PNR_RUN) -log $$log \
 	    checks/views_timing.tcl > /dev/null 2>&1; then \
 	  echo "views: the slow model passed as the fast one"; exit 1; \
 	fi; \
 	grep -q '^views: FAIL .* differs by' $$log || { tail -n 20 $$log; exit 1; }; \
 	echo "views: slow model as the fast one caught, $$(grep -c '^views: FAIL .* differs by' $$log) checks off, the output hold ones:"; \
 	grep -h '^views: FAIL .* output hold differs by' $$log | sed 's/^views: FAIL /views:   /'
+	@awk -v pin='pin("$(REMOVED_ARC_PIN)")' -v arc='$(REMOVED_CHECK)_rising' ' \
+	  index($$0, pin) { inside = 1 } \
+	  inside && /^ *timing\(\) *\{/ { group = $$0 "\n"; depth = 1; next } \
+	  depth { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	    if (depth == 0) { if (group ~ "timing_type : " arc ";") { removed++; inside = 0 } else printf "%s", group }; next } \
+	  inside && /^ *\} *$$/ { inside = 0 } \
+	  { print } \
+	  END { exit removed != 1 }' $(VIEWS)/qrd_SS.lib > $(VIEW_CHECK)/arc_removed.lib \
+	  || { echo "views: $(VIEWS)/qrd_SS.lib has no single $(REMOVED_CHECK) arc on $(REMOVED_ARC_PIN)"; exit 1; }
+	@log=$(VIEW_CHECK)/timing_arc_removed.log; \
+	if CORNER=SS SIDE=model MODE=shift MODE_SDC=$(SHIFT_SDC) MODEL_LIB=$(VIEW_CHECK)/arc_removed.lib $(VIEW_TIMING) \
+	    $(PNR_RUN) -log $$log checks/views_timing.tcl > /dev/null 2>&1; then \
+	  echo "views: a model without the $(REMOVED_CHECK) arc of $(REMOVED_ARC_PIN) passed in shift mode"; exit 1; \
+	fi; \
+	grep -qF 'views: FAIL port $(REMOVED_ARC_PIN) $(REMOVED_CHECK) is timed in the block only' $$log || { tail -n 20 $$log; exit 1; }; \
+	echo "views: model without the $(REMOVED_CHECK) arc of $(REMOVED_ARC_PIN) caught in shift mode:"; \
+	grep -h '^views: FAIL' $$log | sed 's/^views: FAIL /views:   /'
