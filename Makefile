@@ -6,13 +6,14 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function xcheck signoff ci ci-steps clean
+.PHONY: all program check-program check-schedule bench function eco1-function xcheck signoff ci ci-steps clean
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
 include sim/soak.mk
+include flow/eco1.mk
 
 # static program of the sequencer
 PROGRAM_FILES := scripts/schedule/program.lst rtl/qrd_program_pkg.sv rtl/qrd_fields_pkg.sv
@@ -48,6 +49,10 @@ bench:
 function:
 	signoff run signoff/qrd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the same on the patched copy of the first ECO
+eco1-function: eco1-src
+	signoff run signoff/qrd_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
+
 # four-state runs: no output is unknown once reset has acted, malformed tones and bursts included
 XCHECK_RUNS := test=reset,seed=7 test=random,seed=1 test=config,seed=3 test=malformed,seed=9
 
@@ -65,16 +70,17 @@ xcheck:
 
 # the whole sign-off of the final layout, with the own checks beside it
 SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
-  handoff check-views soak
+  handoff check-views xcheck-netlist soak
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(SIGNOFF_CHECKS)
+signoff: gds $(SIGNOFF_CHECKS) eco1-checks $(ECO1_SIGNOFF_CHECKS)
 	signoff run signoff/qrd.toml $(SIGNOFF_FLAGS) --out build/signoff/full
+	signoff run signoff/qrd_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/eco1
 
 # what CI runs on every landing, one target a step
-CI_STEPS := check-program check-schedule xcheck function place check-floorplan check-slvt check-regfile equiv equiv-placed early
+CI_STEPS := check-program check-schedule xcheck function eco1-function place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
 ci-steps:
 	@echo $(CI_STEPS)

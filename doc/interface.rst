@@ -87,6 +87,18 @@ configuration beat. Every configuration beat starts the count again from 1, even
 it repeats the values in force, so a configuration beat inside a burst ends that
 burst without a flag.
 
+From release 1.2 the first tone of each burst carries ``first_of_burst`` in its
+trailer. That is the first tone after reset, the first tone after a configuration
+beat (after a run of configuration beats, the tone after the last of them) and the
+tone after each tone with ``end_of_burst``. Under ``tone_count`` N above zero these are
+tones 1, N+1, 2N+1 and so on, and with N = 1 every tone carries both flags. Under
+``tone_count`` 0 only the first tone carries it, however long the stream. The flag
+exists because the detector resets its per-burst state at the first tone of a burst
+and cannot find that tone from ``end_of_burst`` alone after a reset of this block,
+after a configuration beat, which it never sees, or under ``tone_count`` 0. The
+16-bit burst position wraps under ``tone_count`` 0, so the flag is not derived from
+it: tone 65,537 after reset, with no configuration beat, has no flag.
+
 Malformed packets
   Any other packet is malformed: an estimate with fewer or more than eight beats, a
   tone in which a later beat has ``tuser`` high, or a ``tuser`` beat without
@@ -102,6 +114,9 @@ Malformed packets
   A malformed packet whose first beat has ``tuser`` high is accepted beat by beat
   and dropped whole. It gets no sequence number, changes no configuration and counts
   once in the dropped-packet count of the trailer, at its last beat.
+
+  A malformed tone at the first place of a burst carries ``first_of_burst``, as one
+  at the last place carries ``end_of_burst``. A dropped packet changes neither flag.
 
 Output stream
 -------------
@@ -148,7 +163,9 @@ Bits      Field                 Meaning
 [8]       ``end_of_burst``      the tone was the last of its burst
 [9]       ``invalid``           the tone was malformed, and F, Qa and the order are
                                 those of H = 0
-[15:10]   reserved              zero
+[10]      ``first_of_burst``    the tone was the first of its burst (release 1.2;
+                                zero in release 1.1)
+[15:11]   reserved              zero
 [31:16]   ``sequence``          sequence number of the tone
 [47:32]   ``dropped``           packets dropped since the previous trailer (malformed
                                 packets whose first beat has ``tuser`` high),
@@ -203,7 +220,7 @@ Requests that meet
 ==================================================  =========================================================
 Case                                                Outcome
 ==================================================  =========================================================
-Configuration beat with no tone since the          The new beat takes the place of the newest entry, which
+Configuration beat with no tone since the           The new beat takes the place of the newest entry, which
 previous one                                        would apply to no tone. Any number of configuration
                                                     beats in a row thus leave one entry, and the last one
                                                     applies.

@@ -294,6 +294,43 @@ Plusarg                         Expectation
 You pass them through make, for example
 ``make soak-burst SOAK_ARGS=+soak_expect_burst=545``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``first_of_burst`` at trailer bit 10 as a functional ECO, so the
+released bench and model stay as they are and test release 1.1. Their release 1.2
+copies are ``eco/tb.patch`` and ``eco/model.patch``, which ``make eco1-src`` applies in
+``build/eco1/src`` with the RTL patch. ``eco/design.json`` describes the patched copy.
+Its twelve runs are those above, with ``+test=burst_start +seed=12`` in place of the
+second ``mixed`` seed. The patched model keeps its own burst state, with the position
+in an unbounded integer, and sets bit 10 on every trailer it predicts, so every run
+checks the flag.
+
+=========================  =================================================================
+Run                        What it does and checks
+=========================  =================================================================
+``+test=burst_start``      Directed cases, each with its own planned flags beside the model:
+                           ``tone_count`` 0 from reset with a tone in the first cycle after
+                           reset; ``tone_count`` 0, then 1, then 0; a configuration beat
+                           inside a burst, with tones queued and at an idle block; beats
+                           one tone apart; runs of configuration beats (the flag only after
+                           the last); malformed tones of each kind at a burst's first place;
+                           dropped packets before a first tone and inside a burst; a reset
+                           in mid-burst with a tone half received; a one-cycle reset
+=========================  =================================================================
+
+In the patched copy ``soak_wrap`` runs from reset with no configuration beat, so under
+``tone_count`` 0. It checks that tone 1 has the flag, that tone 65,537 (sequence number 0
+again) and every other tone do not, and that no tone has ``end_of_burst``. Its ``SOAK``
+line adds the number of trailers with the flag. ``make soak-eco1`` runs the three long
+runs on the patched copy, ``make xcheck-eco1`` the four-state runs and ``burst_start``,
+and ``make check-eco1-bug`` shows that ``burst_start`` and ``soak_wrap`` fail on a copy
+whose flag is taken from the burst position (``tests/cases/eco1_first_of_burst_bug.patch``).
+That copy also fails 10 of the 12 sign-off runs. A flag taken from the position that a
+start sees (``start_position`` zero) would differ from the design only at tone 65,537, and
+only the long run catches that.
+``make eco1-function`` runs the sign-off bench, coverage and mutants on the patched copy.
+
 Not checked
 -----------
 

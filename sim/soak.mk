@@ -1,6 +1,7 @@
 # Long runs of the testbench
 
 SOAK_DIR := build/soak
+SOAK_DESIGN := design.json
 SOAK_RUNS := burst wrap dropped
 SOAK_SEED_burst := 21
 SOAK_SEED_wrap := 22
@@ -17,9 +18,11 @@ soak: $(SOAK_RUNS:%=soak-%)
 soak-files:
 	@mkdir -p $(SOAK_DIR)
 	@date +%s > $(SOAK_DIR)/start
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(SOAK_DIR)/files.f
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(SOAK_DESIGN)'))['files']))" > $(SOAK_DIR)/files.f
 	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v sim/ICGx8DC_ASAP7_75t_L.v \
-	  model/qrd_model_pkg.sv model/qrd_reference_pkg.sv tb/qrd_tb.sv >> $(SOAK_DIR)/files.f
+	  >> $(SOAK_DIR)/files.f
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(SOAK_DESIGN)'))['bench']['files']))" \
+	  >> $(SOAK_DIR)/files.f
 
 # A run passes only with exit status 0 and the PASS line. A time-out ends with status 124.
 $(SOAK_RUNS:%=soak-%): soak-%: soak-files
@@ -38,7 +41,9 @@ $(SOAK_RUNS:%=soak-%): soak-%: soak-files
 	fi; \
 	awk -v run=$* -v seconds=$$seconds '/^SOAK / { \
 	  printf "soak: %s passed in %d s, %d tones, %d wraps, %d bursts, ", run, seconds, $$3, $$5, $$7; \
-	  printf "%d dropped packets sent, largest dropped count %d\n", $$9, $$11 }' \
+	  printf "%d dropped packets sent, largest dropped count %d", $$9, $$11; \
+	  if (NF >= 13) printf ", %d first of burst", $$13; \
+	  printf "\n" }' \
 	  $(SOAK_DIR)/$*.log > $(SOAK_DIR)/$*.summary; \
 	[ -s $(SOAK_DIR)/$*.summary ] || { echo "soak: $* printed no SOAK line"; exit 1; }; \
 	cat $(SOAK_DIR)/$*.summary
