@@ -160,3 +160,28 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - medium
      - The outline stays frozen; the lower utilization is the expected result, and ``make check-floorplan`` keeps only its upper bound (a netlist too large for the outline)
      - ``make check-floorplan`` on the release 1.1 netlist, still seen to fail on another outline and on an oversized netlist
+   * - DR-30
+     - The burst position ``position_q`` is 16 bits and wraps under ``tone_count`` 0, so a first-of-burst flag taken from position zero would mark tone 65,537 after reset, about 6 ms into the stream
+     - high
+     - A one-bit register in ``qrd_in`` records an open burst; the flag is raised where a configuration takes effect or no burst is open (Tones and configuration)
+     - patched long run ``soak_wrap`` under ``tone_count`` 0 (tone 65,537 has no flag), patched bench ``burst_start``
+   * - DR-31
+     - Trailer bit 10 reaches the output memories' ``wdata_in`` through no register, so a patch of the new registers' cones alone leaves the pins on the gate that drives zero, and the sweep then removes the new registers as unread
+     - high
+     - Every compare point whose function changes is a patch endpoint, ``wdata_in[10]`` of both output memories included, driven ahead of their existing hold buffers (Functional ECO)
+     - sign-off ``equiv`` of ``qrd_eco1`` (the ECO netlist against the resynthesized patched RTL), ``gatesim`` of ``qrd_eco1`` and the patched bench
+   * - DR-32
+     - The nearest leaf clock net of a new register can be behind one of the RTL's clock gates, which would miss the context write while the gate is shut
+     - medium
+     - Each new register takes the clock net of its twin (``context_end_of_burst[k]``, ``out_end_of_burst``), never the nearest leaf
+     - sign-off ``equiv`` of ``qrd_eco1`` (clocks compared register by register), patched bench ``reset`` and ``burst_start``
+   * - DR-33
+     - The frozen layout's exceptions named only the new registers, but the gate that drove zero into bit 10 loses its only load and is removed, which the frozen check counts on placement
+     - medium
+     - The ECO stage lists every added register and removed cell with its reason, and the configuration's exceptions are that list
+     - sign-off ``frozen`` of ``qrd_eco1``, ``make check-eco1-list`` (seen to fail on a configuration without one exception)
+   * - DR-34
+     - A patch that copies whole cones back to register outputs duplicates the start decode, the configuration tag compare and the context enables, about 88 cells against 60 allowed
+     - medium
+     - The cones are cut at database nets that carry the same function, found by signatures and proven over their support, not by name (Functional ECO)
+     - sign-off goal ``cells_added`` of ``qrd_eco1``; the release 1.2 run record counts the patch by kind

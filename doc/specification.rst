@@ -198,6 +198,16 @@ trailer's ``invalid`` bit. The configuration FIFO holds ``sqrt_alpha`` and
 force gives the end-of-burst flag at each multiple of ``tone_count``. It returns to
 zero when a new entry takes force.
 
+Release 1.2 adds the trailer's ``first_of_burst`` bit (``interface.rst``). A one-bit
+register in ``qrd_in`` records that a burst is open. Reset clears it, every start sets
+it, and a start that ends a burst clears it again. A start carries the flag where a
+configuration entry takes force or no burst is open. The flag cannot come from the
+burst position, because that 16-bit count wraps under ``tone_count`` 0 and would mark
+tone 65,537 (DR-30). The flag is stored in the context beside ``end_of_burst``, in one
+register for each of the eight contexts, registered on the output write path beside
+``out_end_of_burst`` and placed at bit 10 of the trailer word, which goes to the output
+memories' write data through no further register (DR-31).
+
 Memories
 ~~~~~~~~
 
@@ -529,6 +539,42 @@ are legalized, every net that reaches one of them loses its wires, and increment
 global and detailed routing wire these nets again among the others. A design that
 already meets both margins passes the stage unchanged.
 
+Functional ECO
+--------------
+
+Release 1.2 is made as a functional ECO on the routed database of release 1.1,
+because release 1.1 was frozen when the change was asked for. The RTL, the model and
+the testbench of release 1.1 stay as they are, and ``make`` still rebuilds that
+release. The changes are patches in ``eco/``, which ``make eco1-src`` applies to a copy
+in ``build/eco1/src``. The patched RTL is synthesized with the release's settings into
+the reference netlist of the ECO.
+
+No tool derives a functional patch, so ``scripts/eco_patch.py`` finds it by function.
+Register and macro names match between the reference and the database, gate and net
+names do not. The script compares every register input, macro input and output of the
+two netlists by random-simulation signatures and proves each difference. Exactly the
+ten new registers and bit 10 of both output memories' write data may change; any
+other difference stops the ECO. It copies the fan-in cone of each of these endpoints
+from the reference, and cuts the cone at every net for which the database has a net
+of the same function, proven over the net's support (DR-34). The memory pins are
+driven ahead of their existing hold buffers, and the gate that drove zero into bit 10
+loses its last load and is removed (DR-33).
+
+The layout stage (``flow/eco1_patch.tcl``, ``flow/eco1_route.tcl``) starts from
+release 1.1's final database and keeps a database after each step. Every base cell is
+locked while the new cells are placed in free sites next to the cells on their nets.
+Each new register is a scan flip-flop on the clock net and the scan-enable net of its
+twin (``context_end_of_burst[k]``, ``out_end_of_burst``, and a bit of the burst
+position for ``burst_open_q``), never on the nearest leaf, which can be behind a clock
+gate (DR-32). The new registers join the scan chain whose link passes closest to
+them, and the chains stay within 10% of each other. Only the nets whose pins changed
+lose their wires, and incremental global and detailed routing wire them again. The
+release's post-route hold repair, extraction, GDS merge and views then run unchanged
+on the ECO's folder. ``signoff/qrd_eco1.toml`` freezes release 1.1's final layout
+(ports, placement, pins, pin order, outline and clock tree) with the new registers
+and removed cells as exceptions, taken from the stage's own list
+(``build/eco1/reports/eco1_cells.txt``, compared by ``make check-eco1-list``).
+
 RTL freeze
 ----------
 
@@ -547,3 +593,9 @@ Release 1.1 changes the wrapper ``qrd_sram_1r1w`` and its eight instances in
 report of the release 1.0 layout: 63.2 mW of the block's 93.4 mW are in the macros,
 45.8 mW of them on clock edges that the macros ignore (Memory clock gating). No other
 RTL file changes.
+
+Release 1.2 changes ``qrd_in``, ``qrd_seq``, ``qrd_out`` and ``qrd.sv`` through
+``eco/rtl.patch``, for the trailer's ``first_of_burst`` bit. The reason is the
+detector's request to find the first tone of a burst after a reset, after a
+configuration beat and under ``tone_count`` 0 (DR-30, DR-31). It is made as a
+functional ECO (Functional ECO), so ``rtl/`` stays as released.
