@@ -222,10 +222,39 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Repair slew and load on the new nets only: the patch's cells come from a netlist sized without wires, and the base
+# cells and nets are kept out of the repair's reach. New buffers are legalized like the other new cells.
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![string match eco1_* [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design -verbose
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_places [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"
+      && ![string match FILLER_* [$inst getName]]} {
+    lappend added $inst
+  }
+}
 
 # Stop if a base cell moved or changed.
 set moved 0
