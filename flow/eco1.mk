@@ -12,7 +12,7 @@ ECO1_ENV = FLOW_DIR=$(ECO1_DIR) ECO_BASE=$(ECO1_BASE) ECO_PATCH=$(ECO1_DIR)/patc
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) DESIGN_FILES="$(ECO1_FILES)" \
   -o $(ECO1_NETLIST) -o $(ECO1_DIR)/7_detail_route.odb -o $(ECO1_DIR)/scan_chains.txt
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-checks check-eco1-list
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-checks check-eco1-list check-eco1-patch
 
 # Copy the released RTL, model and testbench, and apply the ECO's patches to the copy.
 eco1-src: $(ECO1_SRC)/patched.ok
@@ -82,10 +82,29 @@ check-eco1-list: eco1 checks/eco_list.py signoff/qrd_eco1.toml
 	fi; \
 	grep -h 'is not excepted' $(ECO1_DIR)/short_except.log | sed 's/^eco-list: FAIL /eco-list: missing exception caught, /'
 
+# The patch search must patch the small hand-made pair through its hold buffer, and must stop on a reference in which
+# one gate of an unrelated cone has another function.
+ECO1_CHECK_PATCH = $(ECO1_DIR)/check_patch
+
+check-eco1-patch: $(ECO1_DIR)/patch.json tests/cases/eco_patch_swap_gate.py
+	@mkdir -p $(ECO1_CHECK_PATCH)
+	@python3 scripts/eco_patch.py --reference tests/cases/eco_patch_small_ref.v --database tests/cases/eco_patch_small_db.v \
+	  --liberty $(EQUIV_LIBS) --expect 'reg:u_a.r_*' --out $(ECO1_CHECK_PATCH)/small.json > $(ECO1_CHECK_PATCH)/small.log 2>&1 \
+	  || { tail -n 20 $(ECO1_CHECK_PATCH)/small.log; echo "eco_patch: the small pair failed"; exit 1; }
+	@grep -q '"instance": "hold1"' $(ECO1_CHECK_PATCH)/small.json || { echo "eco_patch: the small pair's hold buffer was not rewired"; exit 1; }
+	@grep -h '^eco_patch: [0-9]' $(ECO1_CHECK_PATCH)/small.log | tail -n 1 | sed 's/^eco_patch: /eco_patch: small pair, /'
+	@python3 tests/cases/eco_patch_swap_gate.py $(ECO1_NETLIST) $(ECO1_CHECK_PATCH)/swapped.v > $(ECO1_CHECK_PATCH)/swap.log
+	@if python3 scripts/eco_patch.py --reference $(ECO1_CHECK_PATCH)/swapped.v --database $(ECO1_BASE)/final.v \
+	    --liberty $(EQUIV_LIBS) --out $(ECO1_CHECK_PATCH)/swapped.json > $(ECO1_CHECK_PATCH)/swapped.log 2>&1; then \
+	  echo "eco_patch: a reference with another gate changed passed"; exit 1; \
+	fi; \
+	grep -q 'unexpected change' $(ECO1_CHECK_PATCH)/swapped.log || { tail -n 20 $(ECO1_CHECK_PATCH)/swapped.log; exit 1; }; \
+	grep -h -m 1 'unexpected change' $(ECO1_CHECK_PATCH)/swapped.log | sed 's/^ */eco_patch: changed gate caught, /'
+
 # the release's own checks on the ECO's layout
 ECO1_LAYOUT_CHECKS := check-regfile-final check-scan-shift check-clock handoff check-views
 
-eco1-checks: eco1 check-eco1-list
+eco1-checks: eco1 check-eco1-list check-eco1-patch
 	python3 checks/slvt_share.py $(ECO1_DIR)/final.def
 	@$(ECO1_MAKE) equiv $(ECO1_LAYOUT_CHECKS)
 	@$(ECO1_MAKE) XCHECK_DESIGN=$(ECO1_DESIGN) xcheck-netlist
