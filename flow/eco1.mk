@@ -12,7 +12,7 @@ ECO1_ENV = FLOW_DIR=$(ECO1_DIR) ECO_BASE=$(ECO1_BASE) ECO_PATCH=$(ECO1_DIR)/patc
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) DESIGN_FILES="$(ECO1_FILES)" \
   -o $(ECO1_NETLIST) -o $(ECO1_DIR)/7_detail_route.odb -o $(ECO1_DIR)/scan_chains.txt
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-checks check-eco1-list check-eco1-patch
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-checks check-eco1-list check-eco1-patch eco1-picture
 
 # Copy the released RTL, model and testbench, and apply the ECO's patches to the copy.
 eco1-src: $(ECO1_SRC)/patched.ok
@@ -170,3 +170,12 @@ check-eco1-bug: $(ECO1_SRC)/patched.ok $(ECO1_BUG)
 	  || { tail -n 5 $$log; echo "check-eco1-bug: soak_wrap did not fail on the flag"; exit 1; }
 	@grep -m 1 'ERROR' $(ECO1_BUG_DIR)/soak_wrap.log | sed 's/^/check-eco1-bug: caught: /'
 	@echo "check-eco1-bug: both runs caught the broken copy"
+
+# picture of the ECO's routed layout, drawn by OpenROAD without a display
+eco1-picture: runs/eco1_routed.png
+
+runs/eco1_routed.png: $(ECO1_DIR)/final.def flow/picture.tcl
+	@mkdir -p runs
+	DEF=$< PNG=$@ RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(ECO1_DIR)/logs/picture_routed.log 2>&1 || { tail -n 20 $(ECO1_DIR)/logs/picture_routed.log; exit 1; }
+	@echo "picture: $@"
