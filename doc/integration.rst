@@ -8,10 +8,12 @@ streams, clock pin, reset and scan ports, so this guide describes one instance,
 and you repeat its placement, supply, clock and test connections for the other
 three.
 
-This guide is for release 1.1. Its figures come from the whole sign-off run with
-``--record`` recorded in ``runs/2026-12-20-release-1.1.rst``, on the layout that the
-scripts of commit ``46db16d`` built, and from the own checks run on the same
-layout. Each table names its source. The outline, pins and straps follow from
+This guide is for release 1.2, a functional ECO on the routed layout of release
+1.1 that adds the trailer's ``first_of_burst`` bit (Release 1.2 below). Its figures
+come from the whole sign-off run of the ECO's layout (``qrd_eco1``) with ``--record``,
+recorded in ``runs/2026-12-20-release-1.2.rst``, on the layout that commit
+``5135d8b`` builds, and from the own checks run on the same layout. Each table names
+its source. The outline, pins and straps follow from
 ``flow/settings.tcl``, ``flow/floorplan.tcl`` and ``flow/power_grid.tcl``, hold for
 every layout in the frozen outline, and are the same as in release 1.0. The eight
 memories are the kit's ``fakeregfile`` abstract models, which have a typical timing
@@ -23,8 +25,10 @@ a memory. Every figure that rests on them is marked as an estimate.
 Views
 -----
 
-No GDS, netlist or SPEF is committed. You build the views from the repository
-into ``build/flow/views/``.
+No GDS, netlist or SPEF is committed. You build the views of release 1.2 from the
+repository into ``build/eco1/views/`` with ``make eco1-checks``, which builds release
+1.1's layout, applies the ECO and checks the views. ``make handoff`` builds release
+1.1's views into ``build/flow/views/``.
 
 ====================  ===========================================================
 Command               Result
@@ -52,7 +56,8 @@ The GDS holds each memory as an empty cell named after its master
 (``fakeregfile_64x64`` or ``fakeregfile_128x64``), because the kit has no layout
 for them. Your GDS merge must supply their layouts. For gate-level simulation the
 memory models are in ``sim/``. Scan stitching writes the order of every chain to
-``build/flow/scan_chains.txt``, which your test tool can read beside ``qrd.v``.
+``build/eco1/scan_chains.txt`` for release 1.2, which your test tool can read beside
+``qrd.v``.
 
 Outline and pins
 ----------------
@@ -124,8 +129,8 @@ Sign-off fed each net at those M9 straps and measured the drop below them at
 ====  ==================================  ==================  ======================================
 Rail  Drop in the block (estimate)        Left for your grid  Run
 ====  ==================================  ==================  ======================================
-VDD   1.28% (9.0 mV) at ``u_col_mem0``    1.72% (12.0 mV)     2026-12-20-release-1.1, sign-off ``ir``
-VSS   1.18% (8.3 mV) at ``u_col_mem1``    1.82% (12.7 mV)     2026-12-20-release-1.1, sign-off ``ir``
+VDD   1.29% (9.0 mV) at ``u_col_mem0``    1.71% (12.0 mV)     2026-12-20-release-1.2, sign-off ``ir``
+VSS   1.18% (8.3 mV) at ``u_col_mem1``    1.82% (12.7 mV)     2026-12-20-release-1.2, sign-off ``ir``
 ====  ==================================  ==================  ======================================
 
 The block draws 58.1 mW at TT on the workload, about 83 mA at 0.7 V, so the four
@@ -137,10 +142,10 @@ Group                          mW         Notes
 =============================  =========  ===========================================================
 Memories                       29.91      Liberty on the workload 13.91 (0.55 to 3.44 a memory), plus
                                           2 mW each specified for the cell array
-Flip-flops                     10.43
+Flip-flops                     10.44
 Logic                          14.07
 Clock tree                     3.69
-Total                          58.09      release 1.0: 93.38
+Total                          58.11      release 1.1: 58.09, release 1.0: 93.38
 =============================  =========  ===========================================================
 
 The 16 memory clock gates draw 0.10 mW between them. The memories' share rests on
@@ -268,23 +273,27 @@ Scan
 ----
 
 Every flip-flop is an ``SDFH`` scan flip-flop in one of eight chains, each from
-``scan_in[k]`` to ``scan_out[k]``. The chains are balanced to one flip-flop.
+``scan_in[k]`` to ``scan_out[k]``. The chains are balanced within 1%: release 1.1
+stitched 872 or 873 flip-flops a chain, and the ECO joined its ten registers to the
+links that pass closest to them.
 
 ======  ==========  ==================  =======================
 Chain   Flip-flops  Inverts end to end  Run
 ======  ==========  ==================  =======================
-0 to 6  872 each    no                  2026-12-20-release-1.1
-7       873         yes                 2026-12-20-release-1.1
+0, 1    873 each    yes                 2026-12-20-release-1.2
+2       880         no                  2026-12-20-release-1.2
+3 to 6  872 each    no                  2026-12-20-release-1.2
+7       873         yes                 2026-12-20-release-1.2
 ======  ==========  ==================  =======================
 
 You shift with ``scan_en`` high and ``core_clk`` at 100 MHz (10 ns), one
-flip-flop a cycle, so a full load takes 873 cycles. Clock gates take ``scan_en``
+flip-flop a cycle, so a full load takes 880 cycles. Clock gates take ``scan_en``
 on their test enable, so every gated flip-flop shifts. The ``SDFH`` cell has
 only an inverted output, and each flip-flop passes that output to the next scan
 input. The data is therefore inverted at every flip-flop of a chain, and a chain
 of odd length inverts from ``scan_in`` to ``scan_out``. The shift simulation of
 the final netlist (``make check-scan-shift``) passed through all eight chains on
-the layout of 2026-12-20-release-1.1.
+the layout of 2026-12-20-release-1.2.
 
 You can bring all 32 chains of the four instances to the tester, or join
 ``scan_out[k]`` of one instance to ``scan_in[k]`` of the next, which gives seven
@@ -296,3 +305,14 @@ clock-to-output delay.
 In functional mode you hold ``scan_en`` low, and ``scan_out`` has no defined
 value. ``scan_en`` is timed there like reset, with 470 ps, so your scan-enable
 network must meet that budget at every instance.
+
+Release 1.2
+-----------
+
+Trailer bit 10 is ``first_of_burst`` (``interface.rst``): the first tone after
+reset, after a configuration beat and after each end-of-burst tone carries it.
+Release 1.1 drives the bit to zero, so a detector that reads it must take release
+1.2's views. Nothing else at the ports changes: the outline, pins, straps, port
+budgets and the clock tree are release 1.1's, which sign-off's ``frozen`` check
+holds. The ECO added 35 cells and removed one, and the figures above moved by at most
+0.02 mW and 0.1 ps. Scan chains 0 to 2 grew by ten flip-flops between them.

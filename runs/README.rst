@@ -5,34 +5,36 @@ One row per run that reached a layout stage, newest last. Times in ps at SS with
 ideal clocks before the clock tree; area in um2 of placed cells and macros. A
 record of each run that decided something stands beside this table.
 
-==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
-Date        Run                     Stage reached     WNS     TNS     Hold    Overflow  DRC    Area     Record
-==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
-2026-12-19  first placement         global place      -35.8   -84.8   +20.1   n/a       n/a    11,057   ``2026-12-19-first-placement.rst``
-2026-12-19  first placement         detailed place    +14.0   0.0     +35.1   n/a       n/a    11,052   ``2026-12-19-first-placement.rst``
-2026-12-20  first route             clock tree        +18.2   0.0     +5.6    n/a       n/a    11,190   ``2026-12-20-first-route.rst``
-2026-12-20  first route             global route      +16.4   0.0     +6.9    0         n/a    11,291   ``2026-12-20-first-route.rst``
-2026-12-20  first route             detailed route    +22.3   0.0     +6.7    0         0      11,291   ``2026-12-20-first-route.rst``
-2026-12-20  M7 over SRAMs           detailed route    +12.5   0.0     +2.8    0         0      n/a      ``2026-12-20-first-signoff.rst``
-2026-12-20  tones, density 0.62     global route      +9.3    0.0     +5.6    157       n/a    11,441   ``2026-12-20-review-fixes.rst``
-2026-12-20  tones, density 0.56     global place      +11.9   0.0     +20.5   n/a       n/a    11,057   ``2026-12-20-review-fixes.rst``
-2026-12-20  tones, density 0.56     clock tree        +17.8   0.0     +4.9    n/a       n/a    11,329   ``2026-12-20-review-fixes.rst``
-2026-12-20  tones, density 0.56     global route      +10.6   0.0     +5.1    1         n/a    11,448   ``2026-12-20-review-fixes.rst``
-2026-12-20  tones, density 0.56     detailed route    +14.6   0.0     +3.2    1         0      11,448   ``2026-12-20-review-fixes.rst``
-2026-12-20  ECO, default repair     ECO               +14.9   0.0     +11.5   1         0      11,510   ``2026-12-20-eco-hold.rst``
-2026-12-20  ECO, missed ends only   ECO               +14.6   0.0     +9.0    1         0      11,453   ``2026-12-20-eco-hold.rst``
-2026-12-20  release 1.0, clean      ECO               +14.6   0.0     +9.0    1         0      11,453   ``2026-12-20-release-1.0.rst``
-2026-12-20  1.1 gates ICGx4_R        ECO               +23.5   0.0     +9.2    1         0      n/a      ``2026-12-20-release-1.1.rst``
-2026-12-20  1.1 gates ICGx8DC_L      ECO               +16.1   0.0     +9.0    1         0      n/a      ``2026-12-20-release-1.1.rst``
-2026-12-20  1.1 effort max           global route      +9.7    0.0     +5.7    9         n/a    n/a      ``2026-12-20-release-1.1.rst``
-2026-12-20  1.1 effort max, 10 trk   ECO               +14.0   0.0     +9.1    9         0      n/a      ``2026-12-20-release-1.1.rst``
-2026-12-20  1.1 two-state netlist    ECO               +13.8   0.0     +9.1    2         0      n/a      ``2026-12-20-release-1.1.rst``
-2026-12-20  1.1 branch a macro       ECO               +14.5   0.0     +6.7    1         0      n/a      ``2026-12-20-release-1.1.rst``
-2026-12-20  1.1 branch at x16        ECO               +22.2   0.0     +9.1    4         0      n/a      ``2026-12-20-release-1.1.rst``
-2026-12-20  1.1 scan enable split    ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
-2026-12-20  release 1.1, clean       ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
-2026-12-20  release 1.1 release run  ECO               +25.1   0.0     +9.1    4         0      10,933   ``2026-12-20-release-1.1.rst``
-==========  ======================  ================  ======  ======  ======  ========  =====  =======  ==================================
+==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
+Date        Run                      Stage reached   WNS    TNS    Hold   Overflow  DRC  Area    Record
+==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
+2026-12-19  first placement          global place    -35.8  -84.8  +20.1  n/a       n/a  11,057  ``2026-12-19-first-placement.rst``
+2026-12-19  first placement          detailed place  +14.0  0.0    +35.1  n/a       n/a  11,052  ``2026-12-19-first-placement.rst``
+2026-12-20  first route              clock tree      +18.2  0.0    +5.6   n/a       n/a  11,190  ``2026-12-20-first-route.rst``
+2026-12-20  first route              global route    +16.4  0.0    +6.9   0         n/a  11,291  ``2026-12-20-first-route.rst``
+2026-12-20  first route              detailed route  +22.3  0.0    +6.7   0         0    11,291  ``2026-12-20-first-route.rst``
+2026-12-20  M7 over SRAMs            detailed route  +12.5  0.0    +2.8   0         0    n/a     ``2026-12-20-first-signoff.rst``
+2026-12-20  tones, density 0.62      global route    +9.3   0.0    +5.6   157       n/a  11,441  ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56      global place    +11.9  0.0    +20.5  n/a       n/a  11,057  ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56      clock tree      +17.8  0.0    +4.9   n/a       n/a  11,329  ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56      global route    +10.6  0.0    +5.1   1         n/a  11,448  ``2026-12-20-review-fixes.rst``
+2026-12-20  tones, density 0.56      detailed route  +14.6  0.0    +3.2   1         0    11,448  ``2026-12-20-review-fixes.rst``
+2026-12-20  ECO, default repair      ECO             +14.9  0.0    +11.5  1         0    11,510  ``2026-12-20-eco-hold.rst``
+2026-12-20  ECO, missed ends only    ECO             +14.6  0.0    +9.0   1         0    11,453  ``2026-12-20-eco-hold.rst``
+2026-12-20  release 1.0, clean       ECO             +14.6  0.0    +9.0   1         0    11,453  ``2026-12-20-release-1.0.rst``
+2026-12-20  1.1 gates ICGx4_R        ECO             +23.5  0.0    +9.2   1         0    n/a     ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 gates ICGx8DC_L      ECO             +16.1  0.0    +9.0   1         0    n/a     ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 effort max           global route    +9.7   0.0    +5.7   9         n/a  n/a     ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 effort max, 10 trk   ECO             +14.0  0.0    +9.1   9         0    n/a     ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 two-state netlist    ECO             +13.8  0.0    +9.1   2         0    n/a     ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 branch a macro       ECO             +14.5  0.0    +6.7   1         0    n/a     ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 branch at x16        ECO             +22.2  0.0    +9.1   4         0    n/a     ``2026-12-20-release-1.1.rst``
+2026-12-20  1.1 scan enable split    ECO             +25.1  0.0    +9.1   4         0    10,933  ``2026-12-20-release-1.1.rst``
+2026-12-20  release 1.1, clean       ECO             +25.1  0.0    +9.1   4         0    10,933  ``2026-12-20-release-1.1.rst``
+2026-12-20  release 1.1 release run  ECO             +25.1  0.0    +9.1   4         0    10,933  ``2026-12-20-release-1.1.rst``
+2026-12-20  1.2 ECO, copied sizes    functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
+2026-12-20  1.2 ECO, new nets fixed  functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
+==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
 that stop at the ECO were judged there by the clock report and, for the gated
@@ -40,4 +42,6 @@ layouts, by partial sign-off runs; their area was not kept. Overflow and DRC hav
 figure before global and detailed routing; the DRC count is the router's. An
 overflow of 1 at density 0.56 is one track over the pin-access reserve on an edge
 with free tracks. The ECO rows are timed on extracted wires, and their area adds the
-ECO's cells to that of detailed routing.
+ECO's cells to that of detailed routing. The functional ECO rows run from release
+1.1's final database; their global routing is incremental and reports no overflow,
+and their area adds the patch's 5.9 um2 to release 1.1's.
