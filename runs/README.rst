@@ -34,6 +34,7 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  release 1.1 release run  ECO             +25.1  0.0    +9.1   4         0    10,933  ``2026-12-20-release-1.1.rst``
 2026-12-20  1.2 ECO, copied sizes    functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
 2026-12-20  1.2 ECO, new nets fixed  functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
+2026-12-20  release 1.2 release run  functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
