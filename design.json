@@ -52,7 +52,7 @@
       "+test=malformed +seed=9",
       "+test=workload",
       "+test=mixed +seed=11",
-      "+test=mixed +seed=12"
+      "+test=burst_start +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

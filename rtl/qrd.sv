@@ -44,6 +44,7 @@ module qrd
   logic [15:0] start_sequence;
   logic [15:0] start_sqrt_alpha;
   logic        start_end_of_burst;
+  logic        start_first_of_burst;
   logic        start_invalid;
   logic        release_estimate;
   logic        drop_take;
@@ -66,6 +67,7 @@ module qrd
     .start_sequence        (start_sequence),
     .start_sqrt_alpha      (start_sqrt_alpha),
     .start_end_of_burst    (start_end_of_burst),
+    .start_first_of_burst  (start_first_of_burst),
     .start_invalid         (start_invalid),
     .slot_release          (release_estimate),
     .drop_take             (drop_take),
@@ -259,6 +261,7 @@ module qrd
   logic                  out_write_trailer;
   logic [15:0]           out_sequence;
   logic                  out_end_of_burst;
+  logic                  out_first_of_burst;
   logic                  out_invalid;
   logic [7:0]            out_order;
   logic                  packet_done;
@@ -270,6 +273,7 @@ module qrd
     .start_sequence       (start_sequence),
     .start_sqrt_alpha     (start_sqrt_alpha),
     .start_end_of_burst   (start_end_of_burst),
+    .start_first_of_burst (start_first_of_burst),
     .start_invalid        (start_invalid),
     .packet_slot_free     (packet_slot_free),
     .start                (start),
@@ -339,6 +343,7 @@ module qrd
     .out_write_trailer    (out_write_trailer),
     .out_sequence         (out_sequence),
     .out_end_of_burst     (out_end_of_burst),
+    .out_first_of_burst   (out_first_of_burst),
     .out_invalid          (out_invalid),
     .out_order            (out_order),
     .packet_done          (packet_done)
@@ -498,6 +503,7 @@ module qrd
     .out_write_trailer        (out_write_trailer),
     .out_sequence             (out_sequence),
     .out_end_of_burst         (out_end_of_burst),
+    .out_first_of_burst       (out_first_of_burst),
     .out_invalid              (out_invalid),
     .out_order                (out_order),
     .drop_count               (drop_count),

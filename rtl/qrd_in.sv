@@ -17,6 +17,7 @@ module qrd_in (
   output logic [15:0] start_sequence,
   output logic [15:0] start_sqrt_alpha,
   output logic        start_end_of_burst,
+  output logic        start_first_of_burst,
   output logic        start_invalid,
   input  logic        slot_release,
   input  logic        drop_take,
@@ -85,6 +86,7 @@ module qrd_in (
   settings_t        start_settings;
   logic [15:0]      position_q;
   logic [15:0]      start_position;
+  logic             burst_open_q;
 
   // Buffer the stream
   assign tail = buffer_valid_q[head_q] ? !head_q : head_q;
@@ -313,6 +315,17 @@ module qrd_in (
       position_q <= '0;
     else if (start)
       position_q <= start_end_of_burst ? 16'd0 : start_position + 16'd1;
+  end
+
+  // Release 1.2: a burst starts where a configuration takes effect or no burst is open; the open burst is
+  // recorded in one bit, since the position wraps under tone_count 0
+  assign start_first_of_burst = head_applies || !burst_open_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      burst_open_q <= 1'b0;
+    else if (start)
+      burst_open_q <= !start_end_of_burst;
   end
 
 endmodule

@@ -33,6 +33,7 @@ module qrd_out (
   input  logic                out_write_trailer,
   input  logic [15:0]         out_sequence,
   input  logic                out_end_of_burst,
+  input  logic                out_first_of_burst,
   input  logic                out_invalid,
   input  logic [7:0]          out_order,
   input  logic [15:0]         drop_count,
@@ -136,7 +137,8 @@ module qrd_out (
   end
 
   logic [63:0] trailer;
-  assign trailer = {16'd0, drop_count, out_sequence, 6'd0, out_invalid, out_end_of_burst, out_order};
+  assign trailer = {16'd0, drop_count, out_sequence, 5'd0, out_first_of_burst, out_invalid, out_end_of_burst,
+                    out_order};
   assign drop_take = out_write_valid && out_write_trailer;
 
   assign out_memory_write_enable = {out_write_valid && out_write_memory, out_write_valid && !out_write_memory};

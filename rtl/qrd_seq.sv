@@ -13,6 +13,7 @@ module qrd_seq
   input  logic [15:0]            start_sequence,
   input  logic [15:0]            start_sqrt_alpha,
   input  logic                   start_end_of_burst,
+  input  logic                   start_first_of_burst,
   input  logic                   start_invalid,
   input  logic                   packet_slot_free,
   output logic                   start,
@@ -91,6 +92,7 @@ module qrd_seq
   output logic                   out_write_trailer,
   output logic [15:0]            out_sequence,
   output logic                   out_end_of_burst,
+  output logic                   out_first_of_burst,
   output logic                   out_invalid,
   output logic [7:0]             out_order,
   output logic                   packet_done
@@ -126,6 +128,7 @@ module qrd_seq
   logic [7:0][15:0]       context_sequence;
   logic [7:0][15:0]       context_sqrt_alpha;
   logic [7:0]             context_end_of_burst;
+  logic [7:0]             context_first_of_burst;
   logic [7:0]             context_invalid;
   logic [7:0][3:0][1:0]   context_order;
 
@@ -145,6 +148,7 @@ module qrd_seq
       context_sequence[next_frame] <= start_sequence;
       context_sqrt_alpha[next_frame] <= start_sqrt_alpha;
       context_end_of_burst[next_frame] <= start_end_of_burst;
+      context_first_of_burst[next_frame] <= start_first_of_burst;
       context_invalid[next_frame] <= start_invalid;
     end
   end
@@ -423,6 +427,7 @@ module qrd_seq
     out_write_trailer <= out_row[OUT_WRITE_TRAILER];
     out_sequence <= out_row_sequence;
     out_end_of_burst <= context_end_of_burst[out_context];
+    out_first_of_burst <= context_first_of_burst[out_context];
     out_invalid <= context_invalid[out_context];
     out_order <= context_order[out_context];
     release_estimate <= release_row[RELEASE_VALID] && context_active[context_of(frame, release_row[RELEASE_PHASE +: 3])]
