@@ -6,14 +6,14 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function eco1-function xcheck signoff ci ci-steps clean
+.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug signoff ci ci-steps clean
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
 include sim/soak.mk
-include flow/eco1.mk
+include flow/functional_eco.mk
 
 # static program of the sequencer
 PROGRAM_FILES := scripts/schedule/program.lst rtl/qrd_program_pkg.sv rtl/qrd_fields_pkg.sv
@@ -49,12 +49,8 @@ bench:
 function:
 	signoff run signoff/qrd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the same on the patched copy of the first ECO
-eco1-function: eco1-src
-	signoff run signoff/qrd_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
-
-# four-state runs: no output is unknown once reset has acted, malformed tones and bursts included
-XCHECK_RUNS := test=reset,seed=7 test=random,seed=1 test=config,seed=3 test=malformed,seed=9
+# four-state runs: no output is unknown once reset has acted, malformed tones and bursts and first_of_burst included
+XCHECK_RUNS := test=reset,seed=7 test=random,seed=1 test=config,seed=3 test=malformed,seed=9 test=burst_start,seed=12
 
 xcheck:
 	@mkdir -p build/xcheck
@@ -68,19 +64,49 @@ xcheck:
 	  echo "xcheck: $$run passed in four states"; \
 	done
 
+# A copy that takes first_of_burst from the registered burst position must fail the directed run and the wrap.
+FOB_BUG := tests/cases/first_of_burst_bug.patch
+FOB_BUG_DIR := build/fob_bug
+
+# Run one test on the broken copy, which must fail on the flag: test, seed, simulator command
+define fob_bug_run
+@echo "check-first-of-burst-bug: $(1) on the broken copy"
+@log=$(FOB_BUG_DIR)/$(1).log; \
+if $(3) -f $(FOB_BUG_DIR)/files.f --top qrd_tb +test=$(1) +seed=$(2) +period_ns=0.94 > $$log 2>&1; then \
+  echo "check-first-of-burst-bug: $(1) passed on the broken copy"; exit 1; \
+fi; \
+grep -q '^BENCH FAIL' $$log && grep -q 'ERROR.*first_of_burst' $$log \
+  || { tail -n 5 $$log; echo "check-first-of-burst-bug: $(1) did not fail on the flag"; exit 1; }; \
+grep -m 1 'ERROR.*first_of_burst' $$log | sed 's/^/check-first-of-burst-bug: caught: /'
+endef
+
+check-first-of-burst-bug: $(FOB_BUG) design.json
+	@rm -rf $(FOB_BUG_DIR)
+	@mkdir -p $(FOB_BUG_DIR)/src
+	@cp -r rtl model tb $(FOB_BUG_DIR)/src/
+	@patch -d $(FOB_BUG_DIR)/src -p1 --forward --no-backup-if-mismatch -s < $(FOB_BUG) \
+	  || { echo "check-first-of-burst-bug: $(FOB_BUG) does not apply"; exit 1; }
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(FOB_BUG_DIR)/files.f
+	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v sim/ICGx8DC_ASAP7_75t_L.v \
+	  >> $(FOB_BUG_DIR)/files.f
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(FOB_BUG_DIR)/files.f
+	@sed -i -E 's#^(rtl|model|tb)/#$(FOB_BUG_DIR)/src/\1/#' $(FOB_BUG_DIR)/files.f
+	$(call fob_bug_run,burst_start,12,$(SIM_RUN) --seed 1)
+	$(call fob_bug_run,soak_wrap,22,timeout $(SOAK_TIMEOUT) $(SIM_LONG_RUN))
+	@echo "check-first-of-burst-bug: both runs caught the broken copy"
+
 # the whole sign-off of the final layout, with the own checks beside it
 SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
-  handoff check-views xcheck-netlist soak
+  handoff check-views xcheck-netlist soak check-first-of-burst-bug
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(SIGNOFF_CHECKS) eco1-checks $(ECO1_SIGNOFF_CHECKS)
+signoff: gds $(SIGNOFF_CHECKS)
 	signoff run signoff/qrd.toml $(SIGNOFF_FLAGS) --out build/signoff/full
-	signoff run signoff/qrd_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/eco1
 
 # what CI runs on every landing, one target a step
-CI_STEPS := check-program check-schedule xcheck function eco1-function place check-floorplan check-slvt check-regfile equiv equiv-placed early
+CI_STEPS := check-program check-schedule xcheck function place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -27,14 +27,6 @@ MERGED_LINES = 3000
 SOLVER_SECONDS_SWEEP = 1
 SOLVER_SECONDS = 60
 
-DEFAULT_EXPECT = (
-    "reg:u_in.burst_open_q*",
-    "reg:u_seq.context_first_of_burst[*",
-    "reg:u_seq.out_first_of_burst*",
-    "mem:u_out_mem0.macro.u_macro/wdata_in[10]",
-    "mem:u_out_mem1.macro.u_macro/wdata_in[10]",
-)
-
 START = time.time()
 
 
@@ -1635,13 +1627,13 @@ def main():
     parser.add_argument("--database", required=True, help="netlist of the routed database")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell")
     parser.add_argument("--out", required=True, help="patch for the layout stage (JSON)")
-    parser.add_argument("--prefix", default="eco1", help="prefix of the new cells and nets")
-    parser.add_argument("--expect", nargs="*", default=list(DEFAULT_EXPECT),
+    parser.add_argument("--prefix", default="eco", help="prefix of the new cells and nets")
+    parser.add_argument("--expect", nargs="+", required=True,
                         help="compare points the ECO may change (* matches any text)")
     parser.add_argument("--constant", nargs="*", default=["scan_en=0"], help="inputs held in functional mode")
     parser.add_argument("--unchecked-output", nargs="*", default=["scan_out"],
                         help="outputs left out of the comparison (the scan chain's, 0 in the reference)")
-    parser.add_argument("--twin-rule", nargs="*", default=["first_of_burst=end_of_burst"],
+    parser.add_argument("--twin-rule", nargs="*", default=[],
                         help="OLD=NEW: a new register takes the clock net of the register named with NEW for OLD")
     parser.add_argument("--seed", default="1", help="seed of the simulation patterns")
     args = parser.parse_args()

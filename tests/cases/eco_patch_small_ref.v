@@ -1,16 +1,19 @@
-module small(clk, a, b, c, scan_en, y);
+module small(clk, a, b, c, scan_en, y, z);
   input clk;
   input a;
   input b;
   input c;
   input scan_en;
   output y;
+  output z;
   wire d_old;
   wire d_new;
   wire q_new;
   wire new_n;
   wire either;
   wire old_n;
+  wire keep_d;
+  wire keep_n;
   DFFHQNx1_ASAP7_75t_R \u_a.r_old$_DFF_P_  (
     .QN(old_n),
     .CLK(clk),
@@ -43,5 +46,19 @@ module small(clk, a, b, c, scan_en, y);
   INVx1_ASAP7_75t_R _5_ (
     .Y(y),
     .A(old_n)
+  );
+  DFFHQNx1_ASAP7_75t_R \u_b.r_keep$_DFF_P_  (
+    .QN(keep_n),
+    .CLK(clk),
+    .D(keep_d)
+  );
+  AND2x2_ASAP7_75t_R _6_ (
+    .Y(keep_d),
+    .A(b),
+    .B(c)
+  );
+  INVx1_ASAP7_75t_R _7_ (
+    .Y(z),
+    .A(keep_n)
   );
 endmodule

@@ -24,8 +24,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("out")
-    parser.add_argument("--register", default=r"\g_lane[1].u_lane.u_rotator_a.y_out[9]$_DFF_P_",
-                        help="register whose data cone holds the gate to change")
+    parser.add_argument("--register", required=True, help="register whose data cone holds the gate to change")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 set out $::env(FLOW_DIR)
 
-read_db $out/eco1_3_global_route.odb
+read_db $out/eco_3_global_route.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -21,7 +21,7 @@ check_placement -verbose
 check_supplies
 
 # Route the nets without wires among the others, and mend what the router leaves.
-detailed_route -output_drc $out/reports/eco1_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 set markers [mend_route]
 set opens [count_wiring_faults]
 puts "route: $markers router violations, $opens wiring faults after the ECO's detailed routing"
