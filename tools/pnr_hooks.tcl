@@ -3,8 +3,11 @@
 # Global route with overflow allowed, so that the congestion report is written, and return the overflow. The router's
 # GRT-9010 note tells whether every overflowing edge still has free tracks beyond the pin-access reserve.
 proc route_overflow {label} {
+  # The router writes the report only when some edge overflows, so drop the last run's first.
+  set report $::out/reports/6_congestion_$label.rpt
+  file delete -force $report
   with_output_to_variable messages {
-    global_route -allow_congestion -congestion_report_file $::out/reports/6_congestion_$label.rpt -verbose
+    global_route -allow_congestion -congestion_report_file $report -verbose
   }
   puts -nonewline $messages
   set overflow ""
