@@ -129,28 +129,9 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Put the input stream on the west edge and the output stream on the east edge, between the macros there.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
-  }
-  return $names
-}
-set west_low [expr {[lindex [dict get $boxes in1] 3] + $macro_halo}]
-set west_high [expr {[lindex [dict get $boxes in0] 1] - $macro_halo}]
-set east_low [expr {[lindex [dict get $boxes out1] 3] + $macro_halo}]
-set east_high [expr {[lindex [dict get $boxes out0] 1] - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:$east_low-$east_high
-
-# Put clock, reset and scan in the middle of the south edge.
-set south_low [expr {$core_mid - $south_pin_span / 2.0}]
-set south_high [expr {$core_mid + $south_pin_span / 2.0}]
-set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n scan_en scan_in* scan_out*}] \
-  -region bottom:$south_low-$south_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Place every signal pin where release 1.2 has it, so that this block's abstract drops into the top in its place.
+# Release 1.2's pins took the input stream to the middle of the west edge, the output stream to the middle of the east
+# edge, and clock, reset and scan to a 12 um window in the middle of the south edge.
+source flow/pins.tcl
 
 write_db $out/2_1_floorplan.odb

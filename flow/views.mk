@@ -128,3 +128,43 @@ check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_ti
 	grep -qF 'views: FAIL port $(REMOVED_ARC_PIN) $(REMOVED_CHECK) is timed in the block only' $$log || { tail -n 20 $$log; exit 1; }; \
 	echo "views: model without the $(REMOVED_CHECK) arc of $(REMOVED_ARC_PIN) caught in shift mode:"; \
 	grep -h '^views: FAIL' $$log | sed 's/^views: FAIL /views:   /'
+
+# Abstract against release 1.2's pins
+#
+# The abstract drops into the top in place of release 1.2's, so its outline, pins, their order, kinds and shapes
+# must match the table taken from release 1.2's abstract. A copy with one pin shifted by one track must fail, and
+# so must a copy with the first two pins in swapped order.
+.PHONY: check-abstract
+
+ABSTRACT_PINS = tests/cases/release_1.2_abstract_pins.txt
+ABSTRACT_COMPARE = python3 checks/abstract_pins.py --compare $(ABSTRACT_PINS) --lef
+# The pin sits on M4 at the east edge, so the shift runs in y along the edge by one M4 track.
+MOVED_PIN = m_axis_tdata[0]
+MOVED_SHIFT = 0.144
+
+check-abstract: $(VIEWS)/qrd.lef $(ABSTRACT_PINS) checks/abstract_pins.py
+	@mkdir -p $(VIEW_CHECK)
+	$(ABSTRACT_COMPARE) $(VIEWS)/qrd.lef
+	@awk -v pin='$(MOVED_PIN)' -v shift=$(MOVED_SHIFT) ' \
+	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" && !moved { $$3 = sprintf("%.3f", $$3 + shift); $$5 = sprintf("%.3f", $$5 + shift); moved = 1 } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } \
+	  { print } \
+	  END { exit !moved }' $(VIEWS)/qrd.lef > $(VIEW_CHECK)/moved_pin.lef \
+	  || { echo "abstract: $(VIEWS)/qrd.lef has no shape of $(MOVED_PIN)"; exit 1; }
+	@if $(ABSTRACT_COMPARE) $(VIEW_CHECK)/moved_pin.lef > $(VIEW_CHECK)/moved_pin.log 2>&1; then \
+	  echo "abstract: an abstract with $(MOVED_PIN) moved passed"; exit 1; \
+	fi; \
+	grep -qF 'abstract: FAIL pin $(MOVED_PIN) ' $(VIEW_CHECK)/moved_pin.log || { tail -n 5 $(VIEW_CHECK)/moved_pin.log; exit 1; }; \
+	grep -hF 'abstract: FAIL pin $(MOVED_PIN) ' $(VIEW_CHECK)/moved_pin.log | sed 's/^abstract: FAIL /abstract: moved pin caught, /'
+	@awk '$$1 == "PIN" && pins < 2 { inside = 1; pins++ } \
+	  inside { block[pins] = block[pins] $$0 "\n"; \
+	    if ($$1 == "END" && NF == 2) { inside = 0; if (pins == 2) printf "%s%s", block[2], block[1] }; next } \
+	  { print } \
+	  END { exit pins != 2 }' $(VIEWS)/qrd.lef > $(VIEW_CHECK)/swapped_pins.lef \
+	  || { echo "abstract: $(VIEWS)/qrd.lef has fewer than two pins"; exit 1; }
+	@if $(ABSTRACT_COMPARE) $(VIEW_CHECK)/swapped_pins.lef > $(VIEW_CHECK)/swapped_pins.log 2>&1; then \
+	  echo "abstract: an abstract with two pins swapped in order passed"; exit 1; \
+	fi; \
+	grep -q '^abstract: FAIL pin order differs' $(VIEW_CHECK)/swapped_pins.log || { tail -n 5 $(VIEW_CHECK)/swapped_pins.log; exit 1; }; \
+	grep -h '^abstract: FAIL pin order differs' $(VIEW_CHECK)/swapped_pins.log | sed 's/^abstract: FAIL /abstract: swapped pins caught, /'
