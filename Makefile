@@ -97,7 +97,8 @@ check-first-of-burst-bug: $(FOB_BUG) design.json
 
 # the whole sign-off of the final layout, with the own checks beside it
 SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
-  handoff check-views xcheck-netlist soak check-first-of-burst-bug
+  handoff check-views check-abstract xcheck-netlist soak check-first-of-burst-bug check-spares spare-report check-eco-patch \
+  check-eco-list
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -106,7 +107,8 @@ signoff: gds $(SIGNOFF_CHECKS)
 	signoff run signoff/qrd.toml $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # what CI runs on every landing, one target a step
-CI_STEPS := check-program check-schedule xcheck function place check-floorplan check-slvt check-regfile equiv equiv-placed early
+CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list place check-floorplan check-slvt check-regfile \
+  equiv equiv-placed early
 
 ci-steps:
 	@echo $(CI_STEPS)

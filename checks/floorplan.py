@@ -273,6 +273,26 @@ def check_utilization(design, core, masters, netlist, settings):
         placed += master["size"][0] * master["size"][1]
     print(f"floorplan: utilization {100 * placed / core_area:.1f}% as placed, taps and buffers included")
 
+    # spare islands
+    spares = {cell: component for cell, component in design["components"].items() if cell.startswith("spare_")}
+    if not spares:
+        fail("the placed design holds no spare cell")
+        return
+    spare_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
+                     for component in spares.values())
+    islands = {cell.split("_")[1] for cell in spares}
+    print(f"floorplan: {len(spares)} spare cells in {len(islands)} islands, {spare_area:.1f} um2 "
+          f"({100 * spare_area / placed:.2f}% of the placed area)")
+    print(f"floorplan: utilization {100 * (placed - spare_area) / core_area:.1f}% as placed without the spares")
+    unplaced = [cell for cell, component in spares.items() if component["status"] != "FIXED"]
+    if unplaced:
+        fail(f"{len(unplaced)} spare cells are not fixed, such as {unplaced[0]}")
+    strips = [blockage["box"] for blockage in design["blockages"] if blockage["soft"]]
+    inside = [cell for cell, component in spares.items() if component["x"] is not None
+              and any(overlap(strip, placed_box(component, masters[component["master"]]["size"])) for strip in strips)]
+    if inside:
+        fail(f"{len(inside)} spare cells lie in a pin-side strip, such as {inside[0]}")
+
 
 def check_macros(design, core, masters, settings):
     halo = number(settings, "macro_halo")

@@ -1,6 +1,7 @@
 # qrd clock tree
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/corners.tcl
 set out $::env(FLOW_DIR)
 
@@ -183,4 +184,5 @@ foreach corner {SS FF} {
 }
 report_timing_summary $out/reports/5_clock_tree
 
+check_spares 5_clock_tree $out/spares.txt
 write_db $out/5_clock_tree.odb

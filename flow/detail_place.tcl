@@ -1,10 +1,11 @@
 # qrd detailed placement
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/kit.tcl
 set out $::env(FLOW_DIR)
 
-read_db $out/3_global_place.odb
+read_db $out/3_spare_cells.odb
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
@@ -38,4 +39,5 @@ check_supplies
 estimate_parasitics -placement
 report_timing_summary $out/reports/4_detail_place
 
+check_spares 4_detail_place $out/spares.txt
 write_db $out/4_detail_place.odb

@@ -1,6 +1,7 @@
 # qrd detailed routing
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/corners.tcl
 set out $::env(FLOW_DIR)
 
@@ -33,6 +34,7 @@ set markers [mend_route]
 set opens [count_wiring_faults]
 puts "route: $markers router violations, $opens wiring faults after detailed routing"
 
+check_spares 7_detail_route $out/spares.txt
 write_db $out/7_detail_route.odb
 if {$markers > 0 || $opens > 0} {
   error "route: $markers router violations and $opens wiring faults are left"

@@ -1,6 +1,7 @@
 # qrd post-route ECO
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/corners.tcl
 set out $::env(FLOW_DIR)
 
@@ -129,6 +130,7 @@ set markers [mend_route]
 set opens [count_wiring_faults]
 puts "route: $markers router violations, $opens wiring faults after the ECO's detailed routing"
 
+check_spares 7_eco $out/spares.txt
 write_db $out/7_eco.odb
 if {$markers > 0 || $opens > 0} {
   error "route: $markers router violations and $opens wiring faults are left after the ECO"

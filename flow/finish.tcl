@@ -1,12 +1,14 @@
 # qrd final views and timing
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/corners.tcl
 set out $::env(FLOW_DIR)
 
 read_db $out/7_eco.odb
 
 # Write the views before extraction, which drops the router's patches.
+check_spares final $out/spares.txt
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/final.v

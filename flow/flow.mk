@@ -23,7 +23,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
   $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 export EQUIV_LIBS
 
-.PHONY: synth floorplan place stitch cts route droute eco final gds check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
+.PHONY: synth floorplan place stitch cts route droute eco final gds check-spares spare-report congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
 
 # Run one layout stage, keep its log and print its time.
 define pnr_stage
@@ -31,7 +31,7 @@ define pnr_stage
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); \
 	$(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log $(2) > /dev/null 2>&1 || { tail -n 40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
-	grep -h '^timing:\|^floorplan: die\|^floorplan: starting\|^scan: [0-9]\|^clock:\|^route:\|^eco:' $(FLOW_DIR)/logs/$(1).log || true; \
+	grep -h '^timing:\|^spares: [0-9e]\|^floorplan: corner\|^floorplan: die\|^floorplan: starting\|^scan: [0-9]\|^clock:\|^route:\|^eco:' $(FLOW_DIR)/logs/$(1).log || true; \
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -49,7 +49,7 @@ $(NETLIST): $(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 
 floorplan: $(FLOW_DIR)/2_3_scan.odb
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
 	$(call pnr_stage,2_1_floorplan,flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_2_power_grid.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/power_grid.tcl
@@ -63,7 +63,11 @@ place: $(FLOW_DIR)/placed.def $(FLOW_DIR)/reports/modes.ok
 $(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/2_3_scan.odb flow/global_place.tcl
 	$(call pnr_stage,3_global_place,flow/global_place.tcl)
 
-$(FLOW_DIR)/4_detail_place.odb: $(FLOW_DIR)/3_global_place.odb flow/detail_place.tcl
+# spare cell islands at fixed places, and their list, which every later stage compares
+$(FLOW_DIR)/3_spare_cells.odb $(FLOW_DIR)/spares.txt &: $(FLOW_DIR)/3_global_place.odb flow/spare_cells.tcl flow/spares.tcl
+	$(call pnr_stage,3_spare_cells,flow/spare_cells.tcl)
+
+$(FLOW_DIR)/4_detail_place.odb: $(FLOW_DIR)/3_spare_cells.odb flow/detail_place.tcl
 	$(call pnr_stage,4_detail_place,flow/detail_place.tcl)
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/4_detail_place.odb flow/write_placed.tcl
@@ -261,4 +265,42 @@ trial-synthesis:
 	  LANES=$$lanes DESIGN_TOP=$(DESIGN_TOP) SDC=$(FUNC_SDC) $(call SYNTH_RUN,$$dir/run.json) $$dir/synth $$files > $$dir/synth.log 2>&1 \
 	    || { tail -n 20 $$dir/synth.log; exit 1; }; \
 	  echo "trial: LANES=$$lanes $$(head -1 $$dir/schedule.log | cut -d, -f2) $$(grep -h '^cells\|^registers\|^area' $$dir/synth/results.txt | tr '\n' ' ')"; \
+	done
+
+# The spare list must match the final database, and a copy with one spare moved by a site must fail.
+MOVED_SPARE = spare_00_nand1
+
+check-spares: $(FLOW_DIR)/final.def $(FLOW_DIR)/spares.txt checks/spare_list.tcl flow/spares.tcl
+	@SPARE_DB=$(FLOW_DIR)/final.odb $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/spare_list.log checks/spare_list.tcl \
+	  > /dev/null 2>&1 || { grep -h '^spares:\|^Error' $(FLOW_DIR)/logs/spare_list.log; exit 1; }
+	@grep -h '^spares:' $(FLOW_DIR)/logs/spare_list.log
+	@if SPARE_DB=$(FLOW_DIR)/final.odb MOVE_SPARE=$(MOVED_SPARE) $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/spare_list_moved.log \
+	    checks/spare_list.tcl > /dev/null 2>&1; then \
+	  echo "spares: the copy with $(MOVED_SPARE) moved passed"; exit 1; \
+	fi; \
+	grep -q '^spares: FAIL $(MOVED_SPARE) is ' $(FLOW_DIR)/logs/spare_list_moved.log \
+	  || { grep -h '^spares:\|^Error' $(FLOW_DIR)/logs/spare_list_moved.log; exit 1; }; \
+	grep -h '^spares: FAIL $(MOVED_SPARE) is ' $(FLOW_DIR)/logs/spare_list_moved.log | sed 's/^spares: FAIL /spares: moved spare caught, /'
+
+# every spare with its kind, Vt, place, clock leaf, area and power at the typical corner
+spare-report: $(FLOW_DIR)/reports/spares.rpt
+
+$(FLOW_DIR)/reports/spares.rpt: $(FLOW_DIR)/final.def flow/spare_report.tcl
+	@CORNER=TT $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/spare_report.log flow/spare_report.tcl > /dev/null 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/spare_report.log; exit 1; }
+	@grep -h '^spares:' $(FLOW_DIR)/logs/spare_report.log
+
+# Route the final global routing again with a 35% reserve, and count the crowded edges over the north-east corner of
+# u_col_mem2. An empty report means that no edge overflowed.
+PROBE_RESERVE ?= 0.35
+CORNER_WINDOW = 66 28 86 42
+
+congestion-probe: $(FLOW_DIR)/6_global_route.odb flow/congestion_probe.tcl checks/congestion_corner.py
+	@PROBE_DB=$< PROBE_RESERVE=$(PROBE_RESERVE) $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/6_congestion_probe.log \
+	  flow/congestion_probe.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/6_congestion_probe.log; exit 1; }
+	@grep -h '^route:' $(FLOW_DIR)/logs/6_congestion_probe.log
+	@for report in first final probe; do \
+	  file=$(FLOW_DIR)/reports/6_congestion_$$report.rpt; \
+	  if [ -f $$file ]; then python3 checks/congestion_corner.py $$file --window $(CORNER_WINDOW) --label $$report || exit 1; \
+	  else echo "congestion: $$report: no report, so no edge overflowed"; fi; \
 	done

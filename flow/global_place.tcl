@@ -10,7 +10,21 @@ check_constraints $out/reports/3_constraints.rpt
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Cap the cell density round the inner corners of the column memories while the cells spread. The memories block M2
+# to M4, the read data of the north pair leaves at these corners, and the crossbar's nets turn round them, so at the
+# placement density their routes used up the pin-access reserve there.
+set caps {}
+foreach box [column_corners] {
+  lappend caps [create_blockage -region $box -max_density $corner_density]
+  puts [format "floorplan: corner %.1f %.1f %.1f %.1f held to %d%% density in global placement" {*}$box $corner_density]
+}
+
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+
+# Lift the caps, so that legalization and repair see only the halos and strips.
+foreach cap $caps {
+  odb::dbBlockage_destroy $cap
+}
 
 # timing at global placement
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # qrd global routing
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/corners.tcl
 set out $::env(FLOW_DIR)
 
@@ -56,16 +57,12 @@ foreach corner {SS FF} {
     [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 report_timing_summary $out/reports/6_global_route
-write_db $out/6_global_route.odb
+check_spares 6_global_route $out/spares.txt
 
-# Stop ahead of detailed routing on any overflow that is left, except a few tracks that only eat into the pin-access
-# reserve on edges that still have free tracks. Detailed routing must then end without a violation. Release 1.1's
-# netlist leaves 9 such edges, one track each on M2 and M4 above the north-east corner of u_col_mem2, and detailed
-# routing wires them with no violation.
-set overflow_allowed 10
-if {$overflow > 0 && !($overflow_within_tracks && $overflow <= $overflow_allowed)} {
-  error "route: global routing leaves $overflow overflow, so detailed routing is not started"
-}
+# Stop ahead of detailed routing on any overflow. Keep that database under another name, so that make does not take it
+# for the stage's result.
 if {$overflow > 0} {
-  puts "route: $overflow tracks over the reserve on edges with free tracks, left to detailed routing"
+  write_db $out/6_global_route_overflow.odb
+  error "route: global routing leaves $overflow tracks of overflow, so detailed routing is not started"
 }
+write_db $out/6_global_route.odb

@@ -74,5 +74,31 @@ proc check_supplies {} {
   }
 }
 
+# Boxes round the inner corners of the column memories, where their pin side meets the channel between the north
+# and south pairs: x0 y0 x1 y1 in um, one a macro.
+proc column_corners {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  lassign $::corner_reach across into along
+  set boxes {}
+  foreach index {0 1 2 3} {
+    set inst [$block findInst u_col_mem$index.macro.u_macro]
+    set box [$inst getBBox]
+    set lx [expr {double([$box xMin]) / $dbu}]
+    set ly [expr {double([$box yMin]) / $dbu}]
+    set ux [expr {double([$box xMax]) / $dbu}]
+    set uy [expr {double([$box yMax]) / $dbu}]
+    set x [expr {[$inst getOrient] in {MY R180} ? $ux : $lx}]
+    if {$ly > $middle} {
+      lappend boxes [list [expr {$x - $across}] [expr {$ly - $into}] [expr {$x + $across}] [expr {$ly + $along}]]
+    } else {
+      lappend boxes [list [expr {$x - $across}] [expr {$uy - $along}] [expr {$x + $across}] [expr {$uy + $into}]]
+    }
+  }
+  return $boxes
+}
+
 # routing hooks of the layout tool
 source $::env(PNR_HOOKS)

@@ -1,6 +1,7 @@
 # qrd scan stitching
 
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/kit.tcl
 set out $::env(FLOW_DIR)
 
@@ -246,5 +247,6 @@ check_supplies
 estimate_parasitics -placement
 report_timing_summary $out/reports/4_scan_stitch
 
+check_spares 4_scan_stitch $out/spares.txt
 write_db $out/4_scan_stitch.odb
 write_def $out/stitched.def

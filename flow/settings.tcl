@@ -21,10 +21,7 @@ set hold_buffers_per_pin 2
 set hold_fill 0.5
 set column_gap 24.0
 
-# pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set south_pin_span 12.0
+# pins: frozen at release 1.2's places in flow/pins.tcl
 
 # power grid
 set strap_m5 {0.12 5.4 0.3}
@@ -49,7 +46,17 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 set placement_density 0.56
 set placement_seed 1
+# density cap round the inner corners of the column memories in global placement: half-width across the pin edge,
+# depth into the channel and length along the macro, in um
+set corner_reach {8.0 8.0 6.0}
+set corner_density 35
 set port_buffer BUFx4_ASAP7_75t_R
+
+# spare cell islands: a grid over the core, each island two rows of 4.32 um, every cell within spare_reach of one, and
+# none on the inner corners of the column memories
+set spare_grid {9 5}
+set spare_island_width 4.32
+set spare_reach 20.0
 set tie_separation 1.08
 set setup_margin 0
 
