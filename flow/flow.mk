@@ -23,7 +23,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
   $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 export EQUIV_LIBS
 
-.PHONY: synth floorplan place stitch cts route droute eco final gds check-spares spare-report congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
+.PHONY: synth floorplan place stitch cts route droute eco final gds check-spares spare-report spare-table check-spare-table congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
 
 # Run one layout stage, keep its log and print its time.
 define pnr_stage
@@ -235,7 +235,15 @@ early: $(FLOW_DIR)/placed.def
 flow-ci: place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
 # small pictures of the placed and the routed design, drawn by OpenROAD without a display
-picture: runs/placed.png runs/routed.png
+picture: runs/placed.png runs/routed.png runs/spares_routed.png
+
+# the routed layout with the spare islands framed, drawn by KLayout from the GDS
+runs/spares_routed.png: $(FLOW_DIR)/final.gds $(FLOW_DIR)/spares.txt flow/picture_spares.py
+	@mkdir -p runs
+	klayout -zz -r flow/picture_spares.py -rd gds=$(FLOW_DIR)/final.gds -rd spares=$(FLOW_DIR)/spares.txt \
+	  -rd def_file=$(FLOW_DIR)/final.def -rd top=$(DESIGN_TOP) -rd out=$@ > $(FLOW_DIR)/logs/picture_spares.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture_spares.log; exit 1; }
+	@grep -h '^picture:' $(FLOW_DIR)/logs/picture_spares.log
 
 runs/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	@mkdir -p runs
@@ -304,3 +312,15 @@ congestion-probe: $(FLOW_DIR)/6_global_route.odb flow/congestion_probe.tcl check
 	  if [ -f $$file ]; then python3 checks/congestion_corner.py $$file --window $(CORNER_WINDOW) --label $$report || exit 1; \
 	  else echo "congestion: $$report: no report, so no edge overflowed"; fi; \
 	done
+
+# the spare table of the integration guide, and its check against the layout
+SPARE_TABLE_SOURCE = make spare-report on the layout of release 1.3
+
+spare-table: $(FLOW_DIR)/reports/spares.rpt scripts/spare_table.py
+	python3 scripts/spare_table.py $< doc/spares.rst --source "$(SPARE_TABLE_SOURCE)"
+
+check-spare-table: $(FLOW_DIR)/reports/spares.rpt scripts/spare_table.py
+	@python3 scripts/spare_table.py $< $(FLOW_DIR)/spares.rst --source "$(SPARE_TABLE_SOURCE)"
+	@cmp -s doc/spares.rst $(FLOW_DIR)/spares.rst || { diff doc/spares.rst $(FLOW_DIR)/spares.rst | head -n 10; \
+	  echo "spares: doc/spares.rst differs from the layout's spare report; run make spare-table"; exit 1; }
+	@echo "spares: doc/spares.rst matches the layout's spare report"
