@@ -179,9 +179,34 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - The frozen layout's exceptions named only the new registers, but the gate that drove zero into bit 10 loses its only load and is removed, which the frozen check counts on placement
      - medium
      - The ECO stage lists every added register and removed cell with its reason, and the configuration's exceptions are that list
-     - sign-off ``frozen`` of ``qrd_eco1``, ``make check-eco1-list`` (seen to fail on a configuration without one exception)
+     - sign-off ``frozen`` of ``qrd_eco1`` and ``make check-eco1-list`` in release 1.2; ``make check-eco-list`` on its small case from release 1.3 (seen to fail on a configuration without one exception)
    * - DR-34
      - A patch that copies whole cones back to register outputs duplicates the start decode, the configuration tag compare and the context enables, about 88 cells against 60 allowed
      - medium
      - The cones are cut at database nets that carry the same function, found by signatures and proven over their support, not by name (Functional ECO)
      - sign-off goal ``cells_added`` of ``qrd_eco1``; the release 1.2 run record counts the patch by kind
+   * - DR-35
+     - Spare flip-flops with the clock tied low and left off the chains give each chain about eleven flip-flops that never shift, or 90 scan flip-flops that ``scan_en`` does not reach, and ``check_setup`` reports each tied clock pin as unclocked, which stops ``make place``
+     - high
+     - Spare flip-flops are ordinary sinks of the ungated clock and ordinary links of the chains, with only their data input tied low (Spare cells)
+     - ``make place`` (the mode check runs ``check_setup`` on the placed design in CI), ``make check-scan-shift`` and ``make check-floorplan`` on the release 1.3 layout; no check of the flow reports the tied data pins, so no filter is needed
+   * - DR-36
+     - The tie fanout repair at detailed placement replaces each tied pin's tie cell, which would add about 1,200 tie cells off the spare list and delete the 90 listed ones; a dont_touch flip-flop stops the clock tree builder
+     - medium
+     - Spare gates, tie cells and tie nets are dont_touch, spare flip-flops are fixed only; the list written when the spares are made is compared after every later stage, which stops on any change (Spare cells)
+     - the comparison in each layout stage from ``4_detail_place`` to ``final``, and ``make check-spares``, which fails on a copy with ``spare_00_nand1`` moved by one site
+   * - DR-37
+     - Release 1.2's patch used AO32, OA332, OA211, OAI21 and OR2 cells and an SLVT AO32x2 as memory-pin driver, none of which a metal-only change can add, resize or move to another Vt
+     - medium
+     - The island gates are LVT, one buffer in each island is the SLVT ``BUFx4f`` for a pair of memory pins, and mapping a patch onto NAND, NOR, AOI22, OAI22 and inverters is the next ECO's work (Spare cells)
+     - ``make spare-report`` (kind, Vt, place and clock leaf of every spare) and the spare table in ``integration.rst``
+   * - DR-38
+     - After the fold, the ECO tools apply ``eco/rtl.patch`` to a copy of ``rtl/`` that already holds the change, so even the patch search's check on its small pair stops with "does not apply"
+     - medium
+     - The patch source, expected compare points, twin rules and sign-off configuration are settings of ``flow/functional_eco.mk``, and the tools' own checks read only ``tests/cases``
+     - ``make check-eco-patch`` and ``make check-eco-list`` in CI and in ``make signoff`` on the release 1.3 commit
+   * - DR-39
+     - The nine crowded edges came from an intermediate netlist; release 1.1's released layout left four tracks in the reserve over that corner, so an allowance of five passes the corner unchanged
+     - low
+     - The allowance is zero, so global routing stops on any overflow, and the crossbar between the column memories is held to 50% density during global placement (Scan, clock tree and routing); the corner's edges are counted in the congestion reports before and after
+     - ``make route`` of release 1.3 (no overflow), and the congestion counts in the release 1.3 run record

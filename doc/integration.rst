@@ -8,14 +8,15 @@ streams, clock pin, reset and scan ports, so this guide describes one instance,
 and you repeat its placement, supply, clock and test connections for the other
 three.
 
-This guide is for release 1.2, a functional ECO on the routed layout of release
-1.1 that adds the trailer's ``first_of_burst`` bit (Release 1.2 below). Its figures
-come from the whole sign-off run of the ECO's layout (``qrd_eco1``) with ``--record``,
-recorded in ``runs/2026-12-20-release-1.2.rst``, on the layout that commit
-``5135d8b`` builds, and from the own checks run on the same layout. Each table names
-its source. The outline, pins and straps follow from
-``flow/settings.tcl``, ``flow/floorplan.tcl`` and ``flow/power_grid.tcl``, hold for
-every layout in the frozen outline, and are the same as in release 1.0. The eight
+This guide is for release 1.3, a new base with release 1.2's function, the
+trailer's ``first_of_burst`` bit included, laid out anew in the same outline with
+45 islands of spare cells (Release 1.3 below). Its figures come from the whole
+sign-off run of the release 1.3 layout with ``--record``, recorded in
+``runs/2026-12-20-release-1.3.rst``, and from the own checks run on the same layout.
+Each table names its source. The outline and straps follow from
+``flow/settings.tcl``, ``flow/floorplan.tcl`` and ``flow/power_grid.tcl`` and are the
+same as in release 1.0, and the pins stand where release 1.2 has them
+(``flow/pins.tcl``). The eight
 memories are the kit's ``fakeregfile`` abstract models, which have a typical timing
 view only and no layout. Their power is what their Liberty charges on the
 workload, mostly on the edges of their clock pins, plus 2 mW each that the
@@ -25,10 +26,11 @@ a memory. Every figure that rests on them is marked as an estimate.
 Views
 -----
 
-No GDS, netlist or SPEF is committed. You build the views of release 1.2 from the
-repository into ``build/eco1/views/`` with ``make eco1-checks``, which builds release
-1.1's layout, applies the ECO and checks the views. ``make handoff`` builds release
-1.1's views into ``build/flow/views/``.
+No GDS, netlist or SPEF is committed. You build the views of release 1.3 from the
+repository into ``build/flow/views/`` with ``make handoff``, and ``make check-views
+check-abstract`` checks them. The abstract has release 1.2's outline, pins, pin order
+and supply pins, so it drops into your top in place of release 1.2's; only its
+obstructions may differ.
 
 ====================  ===========================================================
 Command               Result
@@ -56,8 +58,7 @@ The GDS holds each memory as an empty cell named after its master
 (``fakeregfile_64x64`` or ``fakeregfile_128x64``), because the kit has no layout
 for them. Your GDS merge must supply their layouts. For gate-level simulation the
 memory models are in ``sim/``. Scan stitching writes the order of every chain to
-``build/eco1/scan_chains.txt`` for release 1.2, which your test tool can read beside
-``qrd.v``.
+``build/flow/scan_chains.txt``, which your test tool can read beside ``qrd.v``.
 
 Outline and pins
 ----------------
@@ -73,11 +74,11 @@ Die   176.58 x 117.72 (20,787 um2)  (0, 0) and (176.58, 117.72)        3,270 x 4
 Core  172.26 x 113.40 (19,534 um2)  (2.16, 2.16) and (174.42, 115.56)  3,190 x 420
 ====  ============================  =================================  ============
 
-Every signal pin lies on the die edge, in one of three windows that
-the floorplan sets. The west window lies between the two input memories
-and the east window between the two output memories, each 1.08 um clear of them.
-The south window is 12 um wide and centred on the core. The exact pin positions
-are in ``qrd.lef``.
+Every signal pin lies on the die edge, in one of three windows. The west window
+lies between the two input memories and the east window between the two output
+memories, each 1.08 um clear of them. The south window is 12 um wide and centred on
+the core. The exact pin positions are in ``qrd.lef`` and are release 1.2's, which
+``flow/pins.tcl`` fixes and ``make check-abstract`` compares shape by shape.
 
 ==================================================  =============  ======  =====================
 Pins                                                Edge           Layer   Window (um)
@@ -129,23 +130,24 @@ Sign-off fed each net at those M9 straps and measured the drop below them at
 ====  ==================================  ==================  ======================================
 Rail  Drop in the block (estimate)        Left for your grid  Run
 ====  ==================================  ==================  ======================================
-VDD   1.29% (9.0 mV) at ``u_col_mem0``    1.71% (12.0 mV)     2026-12-20-release-1.2, sign-off ``ir``
-VSS   1.18% (8.3 mV) at ``u_col_mem1``    1.82% (12.7 mV)     2026-12-20-release-1.2, sign-off ``ir``
+VDD   1.28% (8.9 mV) at ``u_col_mem0``    1.72% (12.1 mV)     2026-12-20-release-1.3, sign-off ``ir``
+VSS   1.16% (8.2 mV) at ``u_col_mem1``    1.84% (12.8 mV)     2026-12-20-release-1.3, sign-off ``ir``
 ====  ==================================  ==================  ======================================
 
-The block draws 58.1 mW at TT on the workload, about 83 mA at 0.7 V, so the four
-instances draw about 232 mW and 332 mA. Sign-off's power groups add up to the
+The block draws 58.3 mW at TT on the workload, about 83 mA at 0.7 V, so the four
+instances draw about 233 mW and 333 mA. Sign-off's power groups add up to the
 total; leakage (1.16 mW) is counted within them.
 
 =============================  =========  ===========================================================
 Group                          mW         Notes
 =============================  =========  ===========================================================
-Memories                       29.91      Liberty on the workload 13.91 (0.55 to 3.44 a memory), plus
-                                          2 mW each specified for the cell array
-Flip-flops                     10.44
+Memories                       29.86      Liberty on the workload 13.86, plus 2 mW each specified for
+                                          the cell array
+Flip-flops                     10.63      the 90 spare flip-flops about 0.19 of it (``make
+                                          spare-report``)
 Logic                          14.07
-Clock tree                     3.69
-Total                          58.11      release 1.1: 58.09, release 1.0: 93.38
+Clock tree                     3.78
+Total                          58.34      release 1.2: 58.11, release 1.0: 93.38
 =============================  =========  ===========================================================
 
 The 16 memory clock gates draw 0.10 mW between them. The memories' share rests on
@@ -167,23 +169,24 @@ as they stand.
 ======  ===================  ====================  =========  =======  ===========
 Corner  Mean, sharp edge     Mean, ``BUFx4`` pin   Range      Skew     Memories
 ======  ===================  ====================  =========  =======  ===========
-SS      198.5 ps             224.8 ps              214 - 243  28.9 ps  222 - 239
-FF      117.6 ps             127.8 ps              120 - 139  18.8 ps  129 - 138
+SS      189.9 ps             212.1 ps              205 - 228  22.9 ps  206 - 224
+FF      112.9 ps             121.9 ps              114 - 137  23.4 ps  122 - 136
 ======  ===================  ====================  =========  =======  ===========
 
 The insertion delay counts from the ``core_clk`` pin to the flip-flops' clock
 pins. With a sharp edge at the pin it is the figure that ``make handoff`` prints
 and that the Liberty views hold. With the pin driven by a ``BUFx4_ASAP7_75t_R``,
-as the block was timed, the slower edge adds about 26 ps at SS and 10 ps at FF,
+as the block was timed, the slower edge adds about 22 ps at SS and 9 ps at FF,
 and the other columns are measured that way by ``make check-clock``. Each of the 16
 memory clock pins has its own clock gate (``ICGx8DC_ASAP7_75t_L``, in the wrapper
 ``qrd_sram_1r1w``), placed beside the pin and fed from a net one level above the
 leaves. The gate opens only in cycles in which the memory reads or writes, and is
-held open in reset and in scan shift. The memory pins are reached from 3 ps before
-to 14 ps after the flip-flops' mean at SS and 1 to 10 ps after it at FF, which the
-clock report lists pin by pin. The figures come from the layout of 2026-12-20-release-1.1. In
-that run the sign-off ``clocks`` check measured 27.9 ps of clock skew and 17.9 ps of
-port-register skew at SS, against 47 ps allowed.
+held open in reset and in scan shift. The memory pins are reached from 6 ps before
+to 12 ps after the flip-flops' mean at SS and from 1 ps before to 14 ps after it at
+FF, which the clock report lists pin by pin. The figures come from the layout of
+2026-12-20-release-1.3. In that run the sign-off ``clocks`` check measured 23.7 ps
+of clock skew and 16.3 ps of port-register skew at SS, against 47 ps allowed. The 90
+spare flip-flops hang on the ordinary leaves of the tree.
 
 Port timing
 -----------
@@ -225,9 +228,9 @@ than that mean arrival, and an output may change as early as it.
 =================  ======  ========  ===========================================
 Check              Corner  Slack     Run
 =================  ======  ========  ===========================================
-Setup, functional  SS      +31.4 ps  2026-12-20-release-1.1, sign-off ``slack``
-Setup, shift       SS      +7.72 ns  2026-12-20-release-1.1, sign-off ``slack``
-Hold, both modes   FF      +8.5 ps   2026-12-20-release-1.1, sign-off ``slack``
+Setup, functional  SS      +20.4 ps  2026-12-20-release-1.3, sign-off ``slack``
+Setup, shift       SS      +7.73 ns  2026-12-20-release-1.3, sign-off ``slack``
+Hold, both modes   FF      +8.6 ps   2026-12-20-release-1.3, sign-off ``slack``
 =================  ======  ========  ===========================================
 
 Hold margin
@@ -236,9 +239,8 @@ Hold margin
 A block timed inside a flat top has been seen to read hold 4 to 6 ps worse than
 when it is timed alone, so the block must keep at least +6 ps of hold slack at
 FF, after the 10 ps hold uncertainty. The layout's ECO stage repairs hold to
-9 ps on the extracted wires, and sign-off measured +8.5 ps at FF in both modes
-(2026-12-20-release-1.1), on a scan hop inside a lane from one flip-flop into the
-next one's scan input. The shortest paths inside the block are such scan hops, where the skew
+9 ps on the extracted wires, and sign-off measured +8.6 ps at FF in both modes
+(2026-12-20-release-1.3). The shortest paths inside the block are such scan hops, where the skew
 between two neighbouring leaves of the tree counts in full. If you time the
 instances flat, the block leaves you at least 2 ps beyond the 6 ps seen
 elsewhere, and you should still check hold at FF on the paths inside them.
@@ -273,31 +275,30 @@ Scan
 ----
 
 Every flip-flop is an ``SDFH`` scan flip-flop in one of eight chains, each from
-``scan_in[k]`` to ``scan_out[k]``. The chains are balanced within 1%: release 1.1
-stitched 872 or 873 flip-flops a chain, and the ECO joined its ten registers to the
-links that pass closest to them.
+``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by place and hold 884 or
+885 flip-flops each, the 90 spare flip-flops among them (ten a chain, twenty in
+chain 3).
 
-======  ==========  ==================  =======================
-Chain   Flip-flops  Inverts end to end  Run
-======  ==========  ==================  =======================
-0, 1    873 each    yes                 2026-12-20-release-1.2
-2       880         no                  2026-12-20-release-1.2
-3 to 6  872 each    no                  2026-12-20-release-1.2
-7       873         yes                 2026-12-20-release-1.2
-======  ==========  ==================  =======================
+==========  ==========  ==================  =======================
+Chain       Flip-flops  Inverts end to end  Run
+==========  ==========  ==================  =======================
+0, 2, 5     884 each    no                  2026-12-20-release-1.3
+1, 3, 4, 6  885 each    yes                 2026-12-20-release-1.3
+7           885         yes                 2026-12-20-release-1.3
+==========  ==========  ==================  =======================
 
 You shift with ``scan_en`` high and ``core_clk`` at 100 MHz (10 ns), one
-flip-flop a cycle, so a full load takes 880 cycles. Clock gates take ``scan_en``
+flip-flop a cycle, so a full load takes 885 cycles. Clock gates take ``scan_en``
 on their test enable, so every gated flip-flop shifts. The ``SDFH`` cell has
 only an inverted output, and each flip-flop passes that output to the next scan
 input. The data is therefore inverted at every flip-flop of a chain, and a chain
 of odd length inverts from ``scan_in`` to ``scan_out``. The shift simulation of
 the final netlist (``make check-scan-shift``) passed through all eight chains on
-the layout of 2026-12-20-release-1.2.
+the layout of 2026-12-20-release-1.3.
 
 You can bring all 32 chains of the four instances to the tester, or join
-``scan_out[k]`` of one instance to ``scan_in[k]`` of the next, which gives seven
-chains of 3,488 flip-flops and chain 7 of 3,492. A joined connection is timed at
+``scan_out[k]`` of one instance to ``scan_in[k]`` of the next, which gives chains of
+3,536 or 3,540 flip-flops. A joined connection is timed at
 the top in shift mode with 2,000 ps on each side, and its hold is met only if
 the two instances are clocked together within the driving instance's
 clock-to-output delay.
@@ -306,13 +307,41 @@ In functional mode you hold ``scan_en`` low, and ``scan_out`` has no defined
 value. ``scan_en`` is timed there like reset, with 470 ps, so your scan-enable
 network must meet that budget at every instance.
 
-Release 1.2
+Release 1.3
 -----------
 
 Trailer bit 10 is ``first_of_burst`` (``interface.rst``): the first tone after
 reset, after a configuration beat and after each end-of-burst tone carries it.
-Release 1.1 drives the bit to zero, so a detector that reads it must take release
-1.2's views. Nothing else at the ports changes: the outline, pins, straps, port
-budgets and the clock tree are release 1.1's, which sign-off's ``frozen`` check
-holds. The ECO added 35 cells and removed one, and the figures above moved by at most
-0.02 mW and 0.1 ps. Scan chains 0 to 2 grew by ten flip-flops between them.
+Release 1.1 drives the bit to zero, and release 1.2 added it as a functional ECO.
+Release 1.3 is a new layout of the same function in the same outline, with the
+same pins, pin order and supply pins, so its abstract replaces release 1.2's in
+place. Its views are all new: the cells, wires, clock tree, chains and timing
+models differ from release 1.2's, and the figures above are release 1.3's.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.2      Release 1.3
+=====================================  ===============  ===============
+Setup at SS, functional                +31.4 ps         +20.4 ps
+Hold at FF, both modes                 +8.5 ps          +8.6 ps
+Power on the workload, TT              58.11 mW         58.34 mW
+Static drop, VDD and VSS               1.29%, 1.18%     1.28%, 1.16%
+Mean clock insertion at SS, BUFx4 pin  224.8 ps         212.1 ps
+Scan chains                            872 to 880       884 to 885
+=====================================  ===============  ===============
+
+Spare cells
+~~~~~~~~~~~
+
+The core holds 45 islands of spare cells, so that a later change to the block can
+be made in the metal layers alone. Every island has the same 13 cells: two scan
+flip-flops on the ungated clock and in the chains with their data input tied low,
+two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1`` and an ``OAI22x1``,
+all LVT, one SLVT ``BUFx4f`` strong enough for a pair of memory pins, and a tie-low
+and a tie-high cell that hold every spare input, so no spare output toggles.
+Every standard cell lies within 15.6 um of an island. The 585 spare cells take
+74.8 um2 (0.71% of the placed area), leak 1.7 uW at TT, and the flip-flops draw
+about 0.19 mW of clock power (``make spare-report``). A fix that uses a spare
+flip-flop leaves it in its chain: only its data input and the loads of its output
+change, so the tree and the chains stay as they are.
+
+.. include:: spares.rst

@@ -87,10 +87,11 @@ configuration beat. Every configuration beat starts the count again from 1, even
 it repeats the values in force, so a configuration beat inside a burst ends that
 burst without a flag.
 
-From release 1.2 the first tone of each burst carries ``first_of_burst`` in its
-trailer. That is the first tone after reset, the first tone after a configuration
-beat (after a run of configuration beats, the tone after the last of them) and the
-tone after each tone with ``end_of_burst``. Under ``tone_count`` N above zero these are
+The first tone of each burst carries ``first_of_burst`` in its trailer. Release 1.2
+added the flag as a functional ECO, and from release 1.3 it is part of the block's RTL.
+The first tone of a burst is the first tone after reset, the first tone after a
+configuration beat (after a run of configuration beats, the tone after the last of
+them) and the tone after each tone with ``end_of_burst``. Under ``tone_count`` N above zero these are
 tones 1, N+1, 2N+1 and so on, and with N = 1 every tone carries both flags. Under
 ``tone_count`` 0 only the first tone carries it, however long the stream. The flag
 exists because the detector resets its per-burst state at the first tone of a burst
@@ -163,8 +164,8 @@ Bits      Field                 Meaning
 [8]       ``end_of_burst``      the tone was the last of its burst
 [9]       ``invalid``           the tone was malformed, and F, Qa and the order are
                                 those of H = 0
-[10]      ``first_of_burst``    the tone was the first of its burst (release 1.2;
-                                zero in release 1.1)
+[10]      ``first_of_burst``    the tone was the first of its burst (from release
+                                1.2; zero in release 1.1)
 [15:11]   reserved              zero
 [31:16]   ``sequence``          sequence number of the tone
 [47:32]   ``dropped``           packets dropped since the previous trailer (malformed

@@ -294,17 +294,15 @@ Plusarg                         Expectation
 You pass them through make, for example
 ``make soak-burst SOAK_ARGS=+soak_expect_burst=545``.
 
-Release 1.2
------------
+First of burst
+--------------
 
-Release 1.2 adds ``first_of_burst`` at trailer bit 10 as a functional ECO, so the
-released bench and model stay as they are and test release 1.1. Their release 1.2
-copies are ``eco/tb.patch`` and ``eco/model.patch``, which ``make eco1-src`` applies in
-``build/eco1/src`` with the RTL patch. ``eco/design.json`` describes the patched copy.
-Its twelve runs are those above, with ``+test=burst_start +seed=12`` in place of the
-second ``mixed`` seed. The patched model keeps its own burst state, with the position
-in an unbounded integer, and sets bit 10 on every trailer it predicts, so every run
-checks the flag.
+The trailer's ``first_of_burst`` bit came as release 1.2's functional ECO and is in
+the RTL, model and bench from release 1.3 on. The model keeps its own burst state,
+with the position in an unbounded integer, and sets bit 10 on every trailer it
+predicts, so every run checks the flag. Sign-off's twelve runs are those above, with
+``+test=burst_start +seed=12`` in place of the second ``mixed`` seed, which now runs
+with the long runs (``make soak-mixed12``).
 
 =========================  =================================================================
 Run                        What it does and checks
@@ -319,17 +317,25 @@ Run                        What it does and checks
                            in mid-burst with a tone half received; a one-cycle reset
 =========================  =================================================================
 
-In the patched copy ``soak_wrap`` runs from reset with no configuration beat, so under
-``tone_count`` 0. It checks that tone 1 has the flag, that tone 65,537 (sequence number 0
-again) and every other tone do not, and that no tone has ``end_of_burst``. Its ``SOAK``
-line adds the number of trailers with the flag. ``make soak-eco1`` runs the three long
-runs on the patched copy, ``make xcheck-eco1`` the four-state runs and ``burst_start``,
-and ``make check-eco1-bug`` shows that ``burst_start`` and ``soak_wrap`` fail on a copy
-whose flag is taken from the burst position (``tests/cases/eco1_first_of_burst_bug.patch``).
-That copy also fails 10 of the 12 sign-off runs. A flag taken from the position that a
-start sees (``start_position`` zero) would differ from the design only at tone 65,537, and
-only the long run catches that.
-``make eco1-function`` runs the sign-off bench, coverage and mutants on the patched copy.
+``soak_wrap`` runs from reset with no configuration beat, so under ``tone_count`` 0. It
+checks that tone 1 has the flag, that tone 65,537 (sequence number 0 again) and every
+other tone do not, and that no tone has ``end_of_burst``. Its ``SOAK`` line adds the
+number of trailers with the flag. ``make xcheck`` includes ``burst_start`` among the
+four-state runs, and ``make check-first-of-burst-bug`` shows that ``burst_start`` and
+``soak_wrap`` fail on a copy whose flag is taken from the burst position
+(``tests/cases/first_of_burst_bug.patch``). That copy also fails 10 of the 12 sign-off
+runs. A flag taken from the position that a start sees (``start_position`` zero) would
+differ from the design only at tone 65,537, and only the long run catches that.
+
+Spare cells
+-----------
+
+The spare flip-flops of release 1.3 load zero in functional mode and only feed the next
+link of their scan chain, so the bench on the final netlist (sign-off ``gatesim``)
+exercises them only as registers that hold zero. ``make check-scan-shift`` shifts
+through them with the rest of each chain. The spare gates are tied and have no load,
+so no simulation reaches them. Their places, masters and tie nets are held by the
+comparison with the spare list in every layout stage and by ``make check-spares``.
 
 Not checked
 -----------

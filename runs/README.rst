@@ -35,6 +35,11 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  1.2 ECO, copied sizes    functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
 2026-12-20  1.2 ECO, new nets fixed  functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
 2026-12-20  release 1.2 release run  functional ECO  +25.1  0.0    +9.1   n/a       0    10,939  ``2026-12-20-release-1.2.rst``
+2026-12-20  1.3 no cap, own pins     global route    +8.0   0.0    +6.0   8         n/a  11,006  ``2026-12-20-release-1.3.rst``
+2026-12-20  1.3 crossbar, 1.2 pins   global route    +7.9   0.0    +5.5   7         n/a  10,835  ``2026-12-20-release-1.3.rst``
+2026-12-20  1.3 no cap, 1.2 pins     global route    +18.8  0.0    +5.8   3         n/a  10,938  ``2026-12-20-release-1.3.rst``
+2026-12-20  1.3 corner caps          global route    +13.7  0.0    +5.3   0         n/a  10,894  ``2026-12-20-release-1.3.rst``
+2026-12-20  release 1.3              ECO             +13.5  0.0    +9.1   0         0    10,899  ``2026-12-20-release-1.3.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
@@ -45,4 +50,5 @@ overflow of 1 at density 0.56 is one track over the pin-access reserve on an edg
 with free tracks. The ECO rows are timed on extracted wires, and their area adds the
 ECO's cells to that of detailed routing. The functional ECO rows run from release
 1.1's final database; their global routing is incremental and reports no overflow,
-and their area adds the patch's 5.9 um2 to release 1.1's.
+and their area adds the patch's 5.9 um2 to release 1.1's. The release 1.3 rows stop on any
+overflow; the trials between them are in their record.
