@@ -96,7 +96,7 @@ check-first-of-burst-bug: $(FOB_BUG) design.json
 	@echo "check-first-of-burst-bug: both runs caught the broken copy"
 
 # the whole sign-off of the final layout, with the own checks beside it
-SIGNOFF_CHECKS := check-schedule xcheck check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
+SIGNOFF_CHECKS := check-schedule xcheck place check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
   handoff check-views check-abstract xcheck-netlist soak check-first-of-burst-bug check-spares check-spare-table congestion-probe \
   check-eco-patch check-eco-list
 

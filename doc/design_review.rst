@@ -163,8 +163,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
    * - DR-30
      - The burst position ``position_q`` is 16 bits and wraps under ``tone_count`` 0, so a first-of-burst flag taken from position zero would mark tone 65,537 after reset, about 6 ms into the stream
      - high
-     - A one-bit register in ``qrd_in`` records an open burst; the flag is raised where a configuration takes effect or no burst is open (Tones and configuration)
-     - patched long run ``soak_wrap`` under ``tone_count`` 0 (tone 65,537 has no flag), patched bench ``burst_start``
+     - A one-bit register in ``qrd_in`` records an open burst; the flag is raised where a configuration takes effect or no burst is open (Tones and configuration). Release 1.2 made it as a functional ECO; release 1.3 applies that RTL patch to ``rtl/`` exactly, an RTL change after freeze with release 1.2's ECO as its reason (RTL freeze)
+     - long run ``soak_wrap`` under ``tone_count`` 0 (tone 65,537 has no flag) and bench ``burst_start``, patched in release 1.2 and in the main bench from release 1.3; ``make check-first-of-burst-bug``
    * - DR-31
      - Trailer bit 10 reaches the output memories' ``wdata_in`` through no register, so a patch of the new registers' cones alone leaves the pins on the gate that drives zero, and the sweep then removes the new registers as unread
      - high
@@ -188,8 +188,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
    * - DR-35
      - Spare flip-flops with the clock tied low and left off the chains give each chain about eleven flip-flops that never shift, or 90 scan flip-flops that ``scan_en`` does not reach, and ``check_setup`` reports each tied clock pin as unclocked, which stops ``make place``
      - high
-     - Spare flip-flops are ordinary sinks of the ungated clock and ordinary links of the chains, with only their data input tied low (Spare cells)
-     - ``make place`` (the mode check runs ``check_setup`` on the placed design in CI), ``make check-scan-shift`` and ``make check-floorplan`` on the release 1.3 layout; no check of the flow reports the tied data pins, so no filter is needed
+     - Spare flip-flops are ordinary sinks of the ungated clock and ordinary links of the chains, with only their data input tied low; until the stitch their scan input reads their own output, because an open one is an unconstrained endpoint (Spare cells)
+     - ``make place`` (the mode check runs ``check_setup`` on the placed design, in CI and in ``make signoff``; it failed on the 90 open scan inputs of a first version), ``make check-scan-shift`` and ``make check-floorplan`` on the release 1.3 layout; no check of the flow reports the tied data pins, so no filter is needed
    * - DR-36
      - The tie fanout repair at detailed placement replaces each tied pin's tie cell, which would add about 1,200 tie cells off the spare list and delete the 90 listed ones; a dont_touch flip-flop stops the clock tree builder
      - medium

@@ -595,8 +595,10 @@ so no spare output toggles.
 The spare flip-flops are ordinary sinks of the ungated clock and ordinary links of
 the scan chains (DR-35). They are joined to ``core_clk`` before the clock tree is
 built and stitched by place with the other flip-flops, so a later fix that uses one
-changes neither the tree nor the chains. Their scan input is left open until the
-chains are stitched.
+changes neither the tree nor the chains. Until the chains are stitched, each spare
+flip-flop's scan input reads its own output: a pin on a dont_touch tie net cannot be
+moved to the chain, and an open input is an endpoint that the mode check of ``make
+place`` reports as unconstrained.
 
 ``flow/spare_cells.tcl`` makes the islands after global placement, fixed in place,
 and writes their list (``spares.txt``: master, place, orientation and the net of

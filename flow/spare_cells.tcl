@@ -126,12 +126,20 @@ foreach island $islands {
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin [[$iterm getMTerm] getName]
-        # The scan input stays open for the stitch, because a pin on a dont_touch tie net cannot be moved off it.
+        # Until the stitch, the scan input reads the flop's own output: a pin on a dont_touch tie net cannot be moved
+        # off it, and an open one is an unconstrained endpoint.
         if {[string match SDFH* [$master getName]]} {
           switch $pin {
             CLK { $iterm connect $clock }
             SE { $iterm connect $scan_enable }
             D { $iterm connect $low }
+            QN - SI {
+              set loop [$block findNet [$inst getName]_qn]
+              if {$loop eq "NULL"} {
+                set loop [odb::dbNet_create $block [$inst getName]_qn]
+              }
+              $iterm connect $loop
+            }
           }
         } elseif {$kind eq "tielo1"} {
           $iterm connect $low

@@ -108,10 +108,14 @@ cell lies within 15.6 um of one. The tie fanout repair of detailed placement lef
 dont_touch tie cells and nets alone, as did repair and the ECO stage, and every stage
 from ``4_detail_place`` to ``final`` printed ``keeps all 585 spare cells and 1800 pins
 as listed``. The stitch could not move a spare flip-flop's scan input off its
-dont_touch tie net (ODB-0372), so that input stays open until the stitch. No check of
-the flow reports the tied data pins: the mode check of ``make place``, the floorplan
-check, the equivalence runs and sign-off all passed with the spares in place, so no
-filter was written.
+dont_touch tie net (ODB-0372), so that input was first left open until the stitch.
+CI's run of ``make place`` on commit ``4fc1e99`` then failed: the mode check's
+``check_setup`` listed the 90 open scan inputs as unconstrained endpoints, and
+``make signoff`` had not run that check. Each spare flip-flop's scan input now reads
+its own output until the stitch, and ``make signoff`` runs ``make place``. No check of
+the flow reports the tied data pins: the mode check, the floorplan check, the
+equivalence runs and sign-off all pass with the spares in place, so no filter was
+written.
 
 ======  =====  ==========  ===========  ============  ===============
 Kind    Count  Area (um2)  Leakage, TT  Clock power   Vt
