@@ -131,23 +131,23 @@ Sign-off fed each net at those M9 straps and measured the drop below them at
 Rail  Drop in the block (estimate)        Left for your grid  Run
 ====  ==================================  ==================  ======================================
 VDD   1.28% (8.9 mV) at ``u_col_mem0``    1.72% (12.1 mV)     2026-12-20-release-1.3, sign-off ``ir``
-VSS   1.16% (8.2 mV) at ``u_col_mem1``    1.84% (12.8 mV)     2026-12-20-release-1.3, sign-off ``ir``
+VSS   1.23% (8.6 mV) near ``u_col_mem0``  1.77% (12.4 mV)     2026-12-20-release-1.3, sign-off ``ir``
 ====  ==================================  ==================  ======================================
 
-The block draws 58.3 mW at TT on the workload, about 83 mA at 0.7 V, so the four
-instances draw about 233 mW and 333 mA. Sign-off's power groups add up to the
-total; leakage (1.16 mW) is counted within them.
+The block draws 58.1 mW at TT on the workload, about 83 mA at 0.7 V, so the four
+instances draw about 232 mW and 332 mA. Sign-off's power groups add up to the
+total; leakage (1.14 mW) is counted within them.
 
 =============================  =========  ===========================================================
 Group                          mW         Notes
 =============================  =========  ===========================================================
 Memories                       29.86      Liberty on the workload 13.86, plus 2 mW each specified for
                                           the cell array
-Flip-flops                     10.63      the 90 spare flip-flops about 0.19 of it (``make
+Flip-flops                     10.46      the 90 spare flip-flops about 0.19 of it (``make
                                           spare-report``)
 Logic                          14.07
-Clock tree                     3.78
-Total                          58.34      release 1.2: 58.11, release 1.0: 93.38
+Clock tree                     3.68
+Total                          58.07      release 1.2: 58.11, release 1.0: 93.38
 =============================  =========  ===========================================================
 
 The 16 memory clock gates draw 0.10 mW between them. The memories' share rests on
@@ -169,23 +169,23 @@ as they stand.
 ======  ===================  ====================  =========  =======  ===========
 Corner  Mean, sharp edge     Mean, ``BUFx4`` pin   Range      Skew     Memories
 ======  ===================  ====================  =========  =======  ===========
-SS      189.9 ps             212.1 ps              205 - 228  22.9 ps  206 - 224
-FF      112.9 ps             121.9 ps              114 - 137  23.4 ps  122 - 136
+SS      185.3 ps             206.2 ps              195 - 220  25.3 ps  199 - 213
+FF      110.3 ps             118.9 ps              108 - 130  22.1 ps  117 - 128
 ======  ===================  ====================  =========  =======  ===========
 
 The insertion delay counts from the ``core_clk`` pin to the flip-flops' clock
 pins. With a sharp edge at the pin it is the figure that ``make handoff`` prints
 and that the Liberty views hold. With the pin driven by a ``BUFx4_ASAP7_75t_R``,
-as the block was timed, the slower edge adds about 22 ps at SS and 9 ps at FF,
+as the block was timed, the slower edge adds about 21 ps at SS and 9 ps at FF,
 and the other columns are measured that way by ``make check-clock``. Each of the 16
 memory clock pins has its own clock gate (``ICGx8DC_ASAP7_75t_L``, in the wrapper
 ``qrd_sram_1r1w``), placed beside the pin and fed from a net one level above the
 leaves. The gate opens only in cycles in which the memory reads or writes, and is
-held open in reset and in scan shift. The memory pins are reached from 6 ps before
-to 12 ps after the flip-flops' mean at SS and from 1 ps before to 14 ps after it at
+held open in reset and in scan shift. The memory pins are reached from 7 ps before
+to 7 ps after the flip-flops' mean at SS and from 2 ps before to 9 ps after it at
 FF, which the clock report lists pin by pin. The figures come from the layout of
-2026-12-20-release-1.3. In that run the sign-off ``clocks`` check measured 23.7 ps
-of clock skew and 16.3 ps of port-register skew at SS, against 47 ps allowed. The 90
+2026-12-20-release-1.3. In that run the sign-off ``clocks`` check measured 24.0 ps
+of clock skew and 12.6 ps of port-register skew at SS, against 47 ps allowed. The 90
 spare flip-flops hang on the ordinary leaves of the tree.
 
 Port timing
@@ -228,9 +228,9 @@ than that mean arrival, and an output may change as early as it.
 =================  ======  ========  ===========================================
 Check              Corner  Slack     Run
 =================  ======  ========  ===========================================
-Setup, functional  SS      +20.4 ps  2026-12-20-release-1.3, sign-off ``slack``
+Setup, functional  SS      +22.8 ps  2026-12-20-release-1.3, sign-off ``slack``
 Setup, shift       SS      +7.73 ns  2026-12-20-release-1.3, sign-off ``slack``
-Hold, both modes   FF      +8.6 ps   2026-12-20-release-1.3, sign-off ``slack``
+Hold, both modes   FF      +8.8 ps   2026-12-20-release-1.3, sign-off ``slack``
 =================  ======  ========  ===========================================
 
 Hold margin
@@ -239,7 +239,7 @@ Hold margin
 A block timed inside a flat top has been seen to read hold 4 to 6 ps worse than
 when it is timed alone, so the block must keep at least +6 ps of hold slack at
 FF, after the 10 ps hold uncertainty. The layout's ECO stage repairs hold to
-9 ps on the extracted wires, and sign-off measured +8.6 ps at FF in both modes
+9 ps on the extracted wires, and sign-off measured +8.8 ps at FF in both modes
 (2026-12-20-release-1.3). The shortest paths inside the block are such scan hops, where the skew
 between two neighbouring leaves of the tree counts in full. If you time the
 instances flat, the block leaves you at least 2 ps beyond the 6 ps seen
@@ -321,11 +321,11 @@ models differ from release 1.2's, and the figures above are release 1.3's.
 =====================================  ===============  ===============
 Figure                                 Release 1.2      Release 1.3
 =====================================  ===============  ===============
-Setup at SS, functional                +31.4 ps         +20.4 ps
-Hold at FF, both modes                 +8.5 ps          +8.6 ps
-Power on the workload, TT              58.11 mW         58.34 mW
-Static drop, VDD and VSS               1.29%, 1.18%     1.28%, 1.16%
-Mean clock insertion at SS, BUFx4 pin  224.8 ps         212.1 ps
+Setup at SS, functional                +31.4 ps         +22.8 ps
+Hold at FF, both modes                 +8.5 ps          +8.8 ps
+Power on the workload, TT              58.11 mW         58.07 mW
+Static drop, VDD and VSS               1.29%, 1.18%     1.28%, 1.23%
+Mean clock insertion at SS, BUFx4 pin  224.8 ps         206.2 ps
 Scan chains                            872 to 880       884 to 885
 =====================================  ===============  ===============
 

@@ -7,8 +7,8 @@ release 1.2 copies, and the ``qrd_eco1`` level is retired; release 1.2 builds fr
 commit ``5135d8b``. The layout adds 45 islands of spare cells and stops global
 routing on any overflow. The figures of release 1.2 below come from the release run
 of ``5135d8b`` (sign-off of ``qrd_eco1``); those of release 1.3 from the whole
-sign-off of ``qrd`` with ``--record`` on the layout of commit ``e2b02bf``, which
-commit ``4fc1e99`` records, and from the own checks on the same layout.
+sign-off of ``qrd`` with ``--record`` on the layout of commit ``f97067b``, and from
+the own checks on the same layout.
 
 Function
 --------
@@ -64,7 +64,9 @@ crossbar at 50% and routability target 0.9         release 1.2  2, then 2       
 routability target 0.85 alone                      release 1.2  9, then 6                +9.0 ps
 no cap                                             release 1.2  6, then 3                +18.8 ps
 crossbar at 50% and the four inner corners at 35%  release 1.2  0, then 0                +12.5 ps
-four inner corners at 35% (taken)                  release 1.2  0, then 0                +14.1 ps
+four inner corners at 35% (trial)                  release 1.2  0, then 0                +14.1 ps
+four inner corners at 35%, spares off the corners  release 1.2  0, then 0                +13.7 ps
+the same, spare scan inputs on their own output    release 1.2  0, then 0                +12.0 ps
 =================================================  ===========  =======================  ========
 
 Overflow is given after the first route and after repair; setup is the flow's at
@@ -82,9 +84,9 @@ Edges over the reserve                    Release 1.1    1.3, no cap    1.3, tak
 ========================================  =============  =============  ==============
 final global route, 25% reserve           4              3              0
   of them over ``u_col_mem2``'s corner    4              0              0
-probe with a 35% reserve                  216            135            0
+probe with a 35% reserve                  216            135            2
   of them over the corner (report)        36             0              0
-probe with a 45% reserve                  4,798          2,824          139
+probe with a 45% reserve                  4,798          2,824          8
   of them over the corner (report)        355            13             0
 ========================================  =============  =============  ==============
 
@@ -138,11 +140,14 @@ pins' share of the leaf nets (23 uW), from ``make spare-report`` at TT.
 Sign-off
 --------
 
-The whole sign-off of ``qrd`` with ``--record`` ended **SIGNOFF PASS**, 28 checks
-passing and nothing open, in 12 minutes on 8 threads. Its 13 figures replace the
-``qrd`` rows of ``runs/signoff.csv``; the rows of the retired ``qrd_eco1`` level were
-taken out. Every own check passed on the same layout: floorplan, SLVT, register file
-at SS and FF (setup +85.2 ps, hold +11.3 ps), scan shift through all eight chains,
+The first whole sign-off of ``qrd`` with ``--record``, on the layout of ``e2b02bf``
+(spare scan inputs open until the stitch), ended **SIGNOFF PASS** with 28 checks,
++20.4 ps of setup and 58.34 mW. After the fix above the layout changed a little, and
+the second, on the layout of ``f97067b``, ended **SIGNOFF PASS**, 28 checks passing
+and nothing open, in 12 minutes on 8 threads. Its 13 figures replace the ``qrd``
+rows of ``runs/signoff.csv``; the rows of the retired ``qrd_eco1`` level were taken
+out. Every own check passed on the same layout: floorplan, SLVT, register file at SS
+and FF (setup +77.1 ps, hold +9.2 ps), scan shift through all eight chains,
 clock report, views in both modes (within 3 ps), abstract against release 1.2's,
 spare list and table, four-state reset run, equivalence of the synthesized and the
 placed netlist, and the ECO tools' own cases.
@@ -151,31 +156,31 @@ placed netlist, and the ECO tools' own cases.
 Figure                                     Release 1.2                 Release 1.3
 =========================================  ==========================  ==========================
 Synthesized cells                          54,242                      54,242
-Placed cells (sign-off)                    61,904                      61,029
-Cell area                                  8,798.3 um2                 8,758.2 um2
+Placed cells (sign-off)                    61,904                      61,251
+Cell area                                  8,798.3 um2                 8,734.1 um2
 Sequential cells                           6,987                       7,077 (90 spares)
-Logic cells (multi-input)                  37,804                      37,833 (270 spares)
-Inverters, repair inverters                9,126, 3,060                9,563, 2,175
-Buffers, repair buffers, clock buffers     17, 4,013, 542              61 (45 spares), 3,499, 376
+Logic cells (multi-input)                  37,804                      37,748 (270 spares)
+Inverters, repair inverters                9,126, 3,060                9,506, 2,671
+Buffers, repair buffers, clock buffers     17, 4,013, 542              61 (45 spares), 3,391, 352
 Tie cells                                  284                         374 (90 spares)
-Utilization, routed (sign-off)             56.0%                       55.8%
+Utilization, routed (sign-off)             56.0%                       55.7%
 Utilization after stitching, with and      n/a                         54.2%, 53.8%
 without the spares (floorplan check)
-Wire length                                518,668 um                  467,722 um
-Vias                                       745,938                     709,957
-Setup, SS, functional / shift              +31.4 ps / +7.72 ns         +20.4 ps / +7.73 ns
-Setup, FF                                  +171.9 ps                   +180.2 ps
-Hold, SS / FF, both modes                  +20.2 / +8.5 ps             +16.2 / +8.6 ps
-Clock skew, port skew (SS)                 27.9 ps, 17.9 ps            23.7 ps, 16.3 ps
-Power, TT, workload                        58.11 mW                    58.34 mW
+Wire length                                518,668 um                  485,033 um
+Vias                                       745,938                     706,126
+Setup, SS, functional / shift              +31.4 ps / +7.72 ns         +22.8 ps / +7.73 ns
+Setup, FF                                  +171.9 ps                   +174.6 ps
+Hold, SS / FF, both modes                  +20.2 / +8.5 ps             +23.1 / +8.8 ps
+Clock skew, port skew (SS)                 27.9 ps, 17.9 ps            24.0 ps, 12.6 ps
+Power, TT, workload                        58.11 mW                    58.07 mW
   memories (estimate)                      29.91                       29.86
-  flip-flops                               10.44                       10.63
+  flip-flops                               10.44                       10.46
   logic                                    14.07                       14.07
-  clock tree                               3.69                        3.78
-  leakage, within the groups               1.16                        1.16
-Static drop, VDD / VSS (estimate)          1.29% / 1.18%               1.28% / 1.16%
+  clock tree                               3.69                        3.68
+  leakage, within the groups               1.16                        1.14
+Static drop, VDD / VSS (estimate)          1.29% / 1.18%               1.28% / 1.23%
 Scan chains                                873, 873, 880, 872 x4, 873  884 or 885 each (0.1%)
-SLVT share of final cells                  16.7%                       16.2%
+SLVT share of final cells                  16.7%                       16.6%
 =========================================  ==========================  ==========================
 
 Not checked

@@ -39,7 +39,9 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  1.3 crossbar, 1.2 pins   global route    +7.9   0.0    +5.5   7         n/a  10,835  ``2026-12-20-release-1.3.rst``
 2026-12-20  1.3 no cap, 1.2 pins     global route    +18.8  0.0    +5.8   3         n/a  10,938  ``2026-12-20-release-1.3.rst``
 2026-12-20  1.3 corner caps          global route    +13.7  0.0    +5.3   0         n/a  10,894  ``2026-12-20-release-1.3.rst``
-2026-12-20  release 1.3              ECO             +13.5  0.0    +9.1   0         0    10,899  ``2026-12-20-release-1.3.rst``
+2026-12-20  1.3 open spare inputs    ECO             +13.5  0.0    +9.1   0         0    10,818  ``2026-12-20-release-1.3.rst``
+2026-12-20  1.3 corner caps          global route    +12.0  0.0    +5.3   0         n/a  10,872  ``2026-12-20-release-1.3.rst``
+2026-12-20  release 1.3              ECO             +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.3.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows

@@ -1,14 +1,14 @@
 name,figure,value
 qrd,bench_cycles_per_decomposition,96
-qrd,cell_area_um2,8758.22
+qrd,cell_area_um2,8734.12
 qrd,core_area_um2,19534.3
 qrd,die_area_um2,20787
 qrd,excepted_endpoints,0
 qrd,exceptions,1
-qrd,hold_slack_ns,0.008594
+qrd,hold_slack_ns,0.008827
 qrd,period_ns,0.94
-qrd,power_mw,58.3394
-qrd,setup_slack_ns,0.020356
+qrd,power_mw,58.0726
+qrd,setup_slack_ns,0.022801
 qrd,synth_cells,54242
 qrd,timed_endpoints,37318
-qrd,wire_length_um,467722
+qrd,wire_length_um,485033
