@@ -183,6 +183,18 @@ Scan chains                                873, 873, 880, 872 x4, 873  884 or 88
 SLVT share of final cells                  16.7%                       16.6%
 =========================================  ==========================  ==========================
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``34c18a0``
+rebuilt the layout from the RTL and gave the same figures: the spare table, the
+abstract and the congestion counts matched, and every own check passed, the four long
+runs and the first-of-burst bug copy among them. The sign-off under the release bars
+ended **SIGNOFF PASS**, 29 checks passing (record 15 of 15) and nothing open, in 16
+minutes on 8 threads. CI (``.ci/run``, clean checkout, empty HOME) passed its 13 steps
+on the same commit in 6 minutes; on commit ``4fc1e99`` it had failed ``make place``,
+as above.
+
 Not checked
 -----------
 

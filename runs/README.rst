@@ -42,6 +42,7 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  1.3 open spare inputs    ECO             +13.5  0.0    +9.1   0         0    10,818  ``2026-12-20-release-1.3.rst``
 2026-12-20  1.3 corner caps          global route    +12.0  0.0    +5.3   0         n/a  10,872  ``2026-12-20-release-1.3.rst``
 2026-12-20  release 1.3              ECO             +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.3.rst``
+2026-12-20  release 1.3 release run  ECO             +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.3.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows

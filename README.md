@@ -13,8 +13,13 @@ This is release 1.3 of the block: release 1.2's function, trailer bit 10
 (`first_of_burst`) included, now in the RTL, laid out anew in the frozen outline with
 release 1.2's pins, 45 islands of spare cells for later metal-only changes, and a
 global route with no overflow (`doc/specification.rst`, Spare cells; Scan, clock tree
-and routing). The whole sign-off of its layout with `--record` ended SIGNOFF PASS with
-28 checks passing and nothing open (`runs/2026-12-20-release-1.3.rst`).
+and routing). Release 1.3 is commit `34c18a0`. The whole sign-off of its layout with
+`--record` ended SIGNOFF PASS with 28 checks passing and nothing open, and
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `34c18a0` rebuilt the
+layout with the same figures, passed every own check and ended SIGNOFF PASS under the
+release bars (29 checks, record 15 of 15) in 16 minutes on 8 threads
+(`runs/2026-12-20-release-1.3.rst`). CI passed on the same commit in 6 minutes. Later
+commits change documents only.
 
 Releases 1.2, 1.1 and 1.0 stay buildable from their commits `5135d8b`, `c14e718` and
 `d6b0d5a`, whose own READMEs give their figures; release 1.2 was a functional ECO on
