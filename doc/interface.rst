@@ -66,14 +66,16 @@ Configuration beat
   ========  ===================  ===========================================================
   Bits      Field                Meaning
   ========  ===================  ===========================================================
-  [15:0]    ``sqrt_alpha``       square root of the noise term, Q4.12, positive
+  [15:0]    ``sqrt_alpha``       square root of the noise term, Q4.12, 1 to 32767
   [31:16]   ``tone_count``       tones in a burst, unsigned; 0 gives no end-of-burst flag
   [63:32]   reserved             ignored
   ========  ===================  ===========================================================
 
 A configuration beat applies to every tone that follows it on the stream, up to the
-next configuration beat. Until the first configuration beat after reset,
-``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. Tones that arrive after reset and
+next configuration beat. From release 1.4 a configuration beat whose ``sqrt_alpha`` is
+zero or has bit 15 set is malformed and is dropped (see Malformed packets), so in this
+document a configuration beat means a kept one unless it is called dropped. Until the
+first configuration beat after reset, ``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. Tones that arrive after reset and
 before any configuration beat are therefore decomposed at once under these values,
 without an end-of-burst flag, and never wait for a configuration. The Euclidean norm
 of every row of H must be below 8. A larger row saturates a leader as the reference
@@ -115,6 +117,16 @@ Malformed packets
   A malformed packet whose first beat has ``tuser`` high is accepted beat by beat
   and dropped whole. It gets no sequence number, changes no configuration and counts
   once in the dropped-packet count of the trailer, at its last beat.
+
+  From release 1.4 a configuration beat whose ``sqrt_alpha`` is zero or has bit 15
+  set is malformed too, whatever its ``tone_count``. It is dropped whole: it enters no
+  configuration entry and replaces none, leaves the configuration in force as it was,
+  neither restarts nor ends the burst count, sets no ``first_of_burst`` and gets no
+  sequence number. It counts once in the dropped-packet count, as a dropped packet of
+  several beats does at its last beat. Such a beat waits for room in the
+  configuration FIFO exactly like a kept one, and is then taken and dropped. A
+  ``sqrt_alpha`` of 1 to 32767 is kept as before. Release 1.3 takes every
+  configuration beat into force, whatever its ``sqrt_alpha``.
 
   A malformed tone at the first place of a burst carries ``first_of_burst``, as one
   at the last place carries ``end_of_burst``. A dropped packet changes neither flag.
@@ -169,7 +181,8 @@ Bits      Field                 Meaning
 [15:11]   reserved              zero
 [31:16]   ``sequence``          sequence number of the tone
 [47:32]   ``dropped``           packets dropped since the previous trailer (malformed
-                                packets whose first beat has ``tuser`` high),
+                                packets whose first beat has ``tuser`` high, and
+                                from release 1.4 dropped configuration beats),
                                 saturating at 65535
 [63:48]   reserved              zero
 ========  ====================  ======================================================
@@ -240,6 +253,10 @@ Output memories full                                No decomposition starts unti
 A malformed tone between estimates                  Decomposed as H = 0 in its place, with ``invalid`` set.
 A dropped packet between tones                      The tones around it keep consecutive sequence numbers
                                                     and burst positions.
+A dropped configuration beat after a kept one,      The kept one applies to the next tone (release 1.4).
+with no tone between
+A dropped configuration beat while the              It waits for room with ``s_axis_tready`` low, like a kept
+configuration FIFO is full                          one, then is dropped and counted (release 1.4).
 Reset during traffic                                As in Reset. Nothing transfers during reset.
 ==================================================  =========================================================
 

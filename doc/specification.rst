@@ -198,6 +198,18 @@ trailer's ``invalid`` bit. The configuration FIFO holds ``sqrt_alpha`` and
 force gives the end-of-burst flag at each multiple of ``tone_count``. It returns to
 zero when a new entry takes force.
 
+Release 1.4 drops a configuration beat whose ``sqrt_alpha`` is zero or has bit 15 set
+(``interface.rst``). The zero test and the sign bit are taken as the beat enters the
+input buffer and kept in a flag beside each buffer entry, because the head's data
+reaches the take logic too late for the test. The beat is held at the head of the
+buffer until the configuration FIFO has room, exactly as a kept beat is, because the
+ready logic is unchanged. In the cycle in which it is taken, the flag keeps it out of
+the FIFO, so it neither fills nor replaces an entry and never reaches the burst count
+or the ``first_of_burst`` register. The drop is registered and reaches the
+dropped-packet counter one cycle later, both as an increment and in the value that a
+trailer's take of the count leaves behind. No dropped packet of several beats can end
+in that cycle, so the two never meet.
+
 The trailer's ``first_of_burst`` bit (``interface.rst``) is the block's behaviour
 from release 1.3 on. Release 1.2 added it as a functional ECO, and release 1.3 has
 it in the RTL. A one-bit
@@ -682,3 +694,12 @@ Release 1.3 applies ``eco/rtl.patch`` of release 1.2 to ``rtl/`` exactly and cha
 nothing else in the RTL. The reason is release 1.2's ECO: the change is folded into a
 new base, laid out anew in the same outline with spare cells. The model and testbench
 are release 1.2's patched copies.
+
+Release 1.4 drops configuration beats whose ``sqrt_alpha`` is zero or negative. The
+reason is the interface, which defines ``sqrt_alpha`` as positive: release 1.3 takes
+such a beat into force and decomposes the tones after it under a noise term that
+has no meaning. ``rtl/``, ``model/``, ``tb/`` and ``design.json`` stay release 1.3's,
+which keeps the old behaviour. Release 1.4 is the copy that ``make eco2-src`` patches
+with ``eco/rtl.patch`` (``qrd_in`` only), ``eco/model.patch`` and ``eco/tb.patch``
+into ``build/eco2/src``, described by ``eco/design.json``. It is made on release 1.3's
+masks as a metal-only change, so release 1.3 and release 1.4 share every base layer.

@@ -327,6 +327,110 @@ four-state runs, and ``make check-first-of-burst-bug`` shows that ``burst_start`
 runs. A flag taken from the position that a start sees (``start_position`` zero) would
 differ from the design only at tone 65,537, and only the long run catches that.
 
+Dropped configuration beats
+---------------------------
+
+Release 1.4 drops a configuration beat whose ``sqrt_alpha`` is zero or has bit 15 set
+(``interface.rst``). Release 1.3's RTL, model and bench in ``rtl/``, ``model/`` and
+``tb/`` keep the old behaviour. Release 1.4's model and bench are the patches
+``eco/model.patch`` and ``eco/tb.patch``, which ``make eco2-src`` applies with
+``eco/rtl.patch`` to a copy in ``build/eco2/src``. You run that copy with the files of
+``eco/design.json`` in place of ``design.json``, with the same twelve plusargs.
+
+The model adds ``qrd_model_config_kept``, which keeps ``sqrt_alpha`` 1 to 32767 only.
+The bench's model of the input stream drops any other configuration beat whole and
+counts it as dropped as soon as it is accepted, so the configuration, the burst count
+and the sequence number go on as if it had not been sent. ``push_config`` fails a run
+that would send a dropped value, so no run with random configurations sends one by
+chance. Dropped beats are sent only by ``push_rejected_config``, which also counts them
+as sent. ``push_malformed`` calls it for kind 6, with ``sqrt_alpha`` 0, 0x8000, 0xffff
+or a random value with bit 15 set. Every packet is still compared with the model under
+the ``sqrt_alpha`` that the bench expects, and a data mismatch names it.
+
+=======================  ==========================================================================
+Run                      Cases added in release 1.4
+=======================  ==========================================================================
+``+test=config``         After the bursts, six phases, each with its own planned flags and
+``+seed=3``              dropped count. ``sqrt_alpha`` 0, 0x8000 and 0xffff dropped between tones
+                         of a burst, then 1 and 32767 kept. A dropped beat inside a burst, queued
+                         behind its tones and at an idle block: the count goes on and the next
+                         tone has no ``first_of_burst``. A dropped beat right after a kept one
+                         with no tone between, queued and idle: the kept one applies to the next
+                         tone. A dropped beat behind two waiting entries (FIFO full): the second
+                         beat after it enters no earlier than five frames after the first of six
+                         busy tones, and no later than the packet of the first entry's tone. A
+                         reset while such a beat waits, then a dropped beat in the first cycle
+                         after reset: the tones after it have ``sqrt_alpha`` 1.0, ``tone_count``
+                         0 and a dropped count of 1 in all. A run of six dropped beats inside a
+                         burst, then a run of 800 that lasts while the trailers of the five
+                         tones before it are built, so that dropped beats meet a trailer's take
+                         of the count.
+``+test=malformed``      A dropped configuration beat after every fourth malformed packet, some
+``+seed=9``              right after a kept one, and a closing run of eight malformed packets,
+                         four of them dropped configuration beats. Of 53 malformed packets, 28
+                         are dropped (13 of them configuration beats) and 25 are tones. The
+                         dropped counts of all trailers add up to the 28 sent.
+=======================  ==========================================================================
+
+On release 1.4's copy all twelve runs end ``BENCH PASS``, in about 3 s together both
+in Verilator and in the simulator. On release 1.3's RTL with release 1.4's model and
+bench, ``config`` and ``malformed`` fail on the first tone after a dropped beat, whose
+packet is not that of the ``sqrt_alpha`` in force, and the other ten pass:
+
+==================  ===============  =================  ==================================================
+Run                 Release 1.4 RTL  Release 1.3 RTL    First error on release 1.3
+==================  ===============  =================  ==================================================
+``config``          pass             fail               packet 45 beat 0 under ``sqrt_alpha`` 3000
+``malformed``       pass             fail               packet 2 beat 0 under ``sqrt_alpha`` 3000
+other ten           pass             pass
+==================  ===============  =================  ==================================================
+
+Two bug copies and ten mutants are applied on top of the three patches, each in a
+folder of its own below ``build/eco2_function``. The make targets are in
+``sim/reject_checks.mk``. Each first runs ``config`` and ``malformed`` on release 1.4's
+own copy, which must pass, and fails when a copy cannot be simulated.
+
+=====================================  =================================================================
+Target                                 Broken copy and the error that must end ``config``
+=====================================  =================================================================
+``make check-reject-kept-bug``         ``tests/cases/reject_kept_bug.patch`` takes the dropped beat into
+                                       force. A packet's data must differ from the model
+                                       (``packet 45 beat 0: got ..., model ... under sqrt_alpha 3000``).
+``make check-reject-uncounted-bug``    ``tests/cases/reject_uncounted_bug.patch`` never counts it. The
+                                       dropped count must fall short (``sqrt_alpha values: trailers
+                                       report 0 dropped packets, 3 were dropped``).
+=====================================  =================================================================
+
+``make check-reject-mutants`` runs every patch in ``tests/cases/reject_mutants`` through
+``config`` and then ``malformed`` and prints its verdict. A mutant that survives fails
+the target unless ``tests/cases/reject_mutants/survivors.txt`` lists it with its reason.
+Nine of the ten are caught, all by ``config``:
+
+============================================  ==========================================  ==========================================
+Mutant                                        Change                                      Verdict
+============================================  ==========================================  ==========================================
+``m01_bit15_lost``                            buffer flag from the zero test only         caught, packet 46 beat 0 data
+``m02_zero_test_lost``                        buffer flag from bit 15 only                caught, packet 45 beat 0 data
+``m03_zero_bit0_lost``                        zero test on bits 15 to 1                   caught, 4 dropped reported, 3 sent
+``m04_zero_bit15_lost``                       zero test on bits 14 to 0                   survives (listed): equivalent, because
+                                                                                          bit 15 alone already drops 0x8000
+``m05_zero_test_inverted``                    drop on a nonzero ``sqrt_alpha``            caught, packet 0 beat 0 data
+``m06_flag_other_entry``                      flag read from the other buffer entry       caught, unknown value on an output (with
+                                                                                          registers started at 0, 3 dropped
+                                                                                          reported and 1 sent)
+``m07_reject_not_gated``                      drop without the configuration beat         caught, 229 dropped reported, 1 sent
+``m08_count_not_merged_clear``                drop left out where a trailer takes the     caught, 802 dropped reported, 807
+                                              count                                       dropped (one lost at each of five
+                                                                                          trailers in the run of 800)
+``m09_count_not_merged_increment``            drop left out of the increment              caught, 0 dropped reported, 3 dropped
+``m10_no_wait_for_room``                      dropped beat taken without FIFO room        caught, second beat after it entered
+                                                                                          at cycle 24013, before cycle 24432
+============================================  ==========================================  ==========================================
+
+Note that ``m08`` is caught only by the run of 800 dropped beats, because a shorter run
+never meets a trailer's take of the count. The bench cannot see in which cycle that
+happens, so a change of the design's timing could move the meeting out of the run.
+
 Spare cells
 -----------
 
