@@ -6,14 +6,28 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug signoff ci ci-steps clean
+.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug eco2-function eco2-xcheck \
+  eco2-checks signoff ci ci-steps clean
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
 include sim/soak.mk
+
+# Release 1.4: a metal-only ECO on release 1.3's layout, from the patched copy of the RTL, model and testbench
+ECO_DIR := build/eco2
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_DESIGN := eco/design.json
+ECO_CONFIG := signoff/qrd_eco2.toml
+METAL_ECO_DIR := $(ECO_DIR)
+METAL_ECO_PATCH := $(METAL_ECO_DIR)/spare_patch.json
+
 include flow/functional_eco.mk
+include sim/reject_checks.mk
+include flow/metal_eco.mk
+include flow/metal_eco_patch.mk
+include flow/metal_eco_route.mk
 
 # static program of the sequencer
 PROGRAM_FILES := scripts/schedule/program.lst rtl/qrd_program_pkg.sv rtl/qrd_fields_pkg.sv
@@ -52,14 +66,19 @@ function:
 # four-state runs: no output is unknown once reset has acted, malformed tones and bursts and first_of_burst included
 XCHECK_RUNS := test=reset,seed=7 test=random,seed=1 test=config,seed=3 test=malformed,seed=9 test=burst_start,seed=12
 
+XCHECK_RTL_DESIGN ?= design.json
+XCHECK_RTL_DIR ?= build/xcheck
+
 xcheck:
-	@mkdir -p build/xcheck
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > build/xcheck/files.f
+	@mkdir -p $(XCHECK_RTL_DIR)
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(XCHECK_RTL_DESIGN)'))['files']))" > $(XCHECK_RTL_DIR)/files.f
 	@printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v sim/ICGx8DC_ASAP7_75t_L.v \
-	  model/qrd_model_pkg.sv model/qrd_reference_pkg.sv tb/qrd_tb.sv >> build/xcheck/files.f
+	  >> $(XCHECK_RTL_DIR)/files.f
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(XCHECK_RTL_DESIGN)'))['bench']['files']))" \
+	  >> $(XCHECK_RTL_DIR)/files.f
 	@for run in $(XCHECK_RUNS); do \
-	  log=build/xcheck/$$run.log; \
-	  $(SIM_RUN) -f build/xcheck/files.f --top qrd_tb --seed 1 $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.94 > $$log 2>&1; \
+	  log=$(XCHECK_RTL_DIR)/$$run.log; \
+	  $(SIM_RUN) -f $(XCHECK_RTL_DIR)/files.f --top qrd_tb --seed 1 $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.94 > $$log 2>&1; \
 	  grep -q '^BENCH PASS' $$log || { tail -n 5 $$log; echo "xcheck: $$run FAILED"; exit 1; }; \
 	  echo "xcheck: $$run passed in four states"; \
 	done
@@ -95,6 +114,21 @@ check-first-of-burst-bug: $(FOB_BUG) design.json
 	$(call fob_bug_run,soak_wrap,22,timeout $(SOAK_TIMEOUT) $(SIM_LONG_RUN))
 	@echo "check-first-of-burst-bug: both runs caught the broken copy"
 
+# Release 1.4: the bench, coverage and mutants on the patched copy, and the four-state runs on it
+eco2-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function
+
+eco2-xcheck: eco-src
+	@$(MAKE) --no-print-directory xcheck XCHECK_RTL_DESIGN=$(ECO_DESIGN) XCHECK_RTL_DIR=$(ECO_DIR)/xcheck
+
+# Release 1.4: the metal-only ECO's own checks, and the release's checks on the ECO's layout
+ECO2_LAYOUT_CHECKS := check-regfile-final check-scan-shift check-clock handoff check-views check-abstract xcheck-netlist
+
+eco2-checks: eco2-xcheck check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds \
+    metal-eco-checks check-metal-eco-held check-mask-diff mask-diff metal-eco-picture
+	python3 checks/slvt_share.py $(METAL_ECO_DIR)/final.def
+	@$(METAL_ECO_MAKE) XCHECK_DESIGN=$(ECO_DESIGN) $(ECO2_LAYOUT_CHECKS)
+
 # the whole sign-off of the final layout, with the own checks beside it
 SIGNOFF_CHECKS := check-schedule xcheck place check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
   handoff check-views check-abstract xcheck-netlist soak check-first-of-burst-bug check-spares check-spare-table congestion-probe \
@@ -103,12 +137,14 @@ SIGNOFF_CHECKS := check-schedule xcheck place check-floorplan check-slvt check-r
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(SIGNOFF_CHECKS)
+signoff: gds $(SIGNOFF_CHECKS) eco2-checks
 	signoff run signoff/qrd.toml $(SIGNOFF_FLAGS) --out build/signoff/full
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco2
 
 # what CI runs on every landing, one target a step
-CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list place check-floorplan check-slvt check-regfile \
-  equiv equiv-placed early
+CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list eco2-xcheck eco2-function \
+  check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares \
+  check-mask-diff place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
 ci-steps:
 	@echo $(CI_STEPS)

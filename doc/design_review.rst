@@ -210,3 +210,13 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - low
      - The allowance is zero, so global routing stops on any overflow, and the crossbar between the column memories is held to 50% density during global placement (Scan, clock tree and routing); the corner's edges are counted in the congestion reports before and after
      - ``make route`` of release 1.3 (no overflow), and the congestion counts in the release 1.3 run record
+   * - DR-40
+     - Gating the configuration take and the drop term changes the next state of all 64 bits of the configuration entries, their 32 tag bits, the 2-bit count and the 16-bit dropped-packet counter (114 compare points); a copy of each changed register's cone needs over a hundred gates against the 32 gates of the four islands beside the input buffer, and the release 1.2 patch search also stops on the 90 spare flip-flops, compare points that only the database has
+     - high
+     - The patch re-drives only the database nets whose function alone changes (the configuration take and the drop term ahead of the buffer that carries it across the block), found by function, from patch logic that holds only the zero test, the sign bit and the merges (20 gates in spare kinds); every changed compare point must then equal the reference netlist, and the unused spare flip-flops are left out of that comparison; the patch is counted by kind against the near islands before any layout (Metal-only ECO)
+     - sign-off ``equiv`` of ``qrd_eco2`` against the resynthesized patched RTL, the patch search's own proof of all 8,341 compare points, ``make check-metal-eco-kinds`` (seen to fail on a patch with an AND2), the patch by kind and island in the release 1.4 run record, and the ``frozen`` figures (no cell added)
+   * - DR-41
+     - The release 1.2 layout stages remove and place fill, destroy swept cells, route the whole database again and end with the post-route repair, which adds hold buffers below its 9 ps margin while the base reads +8.8 ps at FF; the router also moves neighbouring wires and clock trunks whatever their FIXED or dont_touch setting, and a re-driven net that crosses the block would lose its whole wire
+     - medium
+     - The metal-only ECO has stages of its own: the rewiring stage edits connections only (used spares and their tie nets lose dont_touch for it and get it back after), fill and every base cell stay, the changed nets alone are routed on M2 to M5 in a scratch session from the DEF with every other net held as special wiring and spliced back, the drop term changes ahead of the buffer that drives the crossing net, and the timing repair is replaced by a check whose fixes may use spares only (Metal-only ECO)
+     - sign-off ``frozen`` of ``qrd_eco2`` with ``base_layers``, ``clock_tree`` and the held layers V5 to M9, with no exception; ``make check-metal-eco-spares`` (seen to fail on a used spare that moved) and the held-wiring check of the routing stage
