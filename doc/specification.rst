@@ -663,7 +663,93 @@ registers and removed cells as exceptions, taken from the stage's own list and
 compared by ``make check-eco-list``. In release 1.2 the stage added new cells; on
 release 1.3's base the next ECO maps its patch onto the spare islands instead, which
 these stages do not yet do. ``make check-eco-patch`` and ``make check-eco-list``
-run the tools on the small cases in ``tests/cases`` (DR-38).
+run the tools on the small cases in ``tests/cases`` (DR-38). From release 1.4 the
+settings in the ``Makefile`` name release 1.4's patches, so ``make eco-src`` and
+``make eco-synth`` build the copy and its reference netlist in ``build/eco2``.
+
+Metal-only ECO
+--------------
+
+Release 1.4 is made on release 1.3's final database, rebuilt by ``make`` from the
+committed files, with the spare islands and the metal and via layers alone. No cell
+is added, removed, moved, resized or changed in Vt, and fill stays. Its sign-off
+level is ``qrd_eco2`` (``signoff/qrd_eco2.toml``), whose reference netlist is the
+patched RTL synthesized with the release's settings (``build/eco2/synth/qrd.v``).
+
+The patch logic is written by hand in the spare kinds (``eco/config_reject.v``) and
+its connections are found by function (``eco/config_reject.json``). Gating the
+configuration take and the drop term changes 114 compare points: the 64 bits of the
+configuration entries, their 32 tag bits, the 2-bit count and the 16-bit
+dropped-packet counter. A copy of each changed register's cone would need over a
+hundred gates (DR-40), so the patch re-drives the two database nets whose function
+alone changes: the configuration take (five loads) and the drop term ahead of the
+buffer that carries it across the block to the counter at x = 147 um, so that the
+crossing net keeps its pins and its wire.
+
+=====================================  ===========================================  =====
+Part                                   Cells                                        Count
+=====================================  ===========================================  =====
+zero test and sign of the port's       7 NOR2, 1 inverter, 4 NAND2, 1 NOR2,         15
+``sqrt_alpha``                         1 OAI22 as a NOR2, 1 AOI22
+flag of each buffer entry              1 AOI22 select and 1 flip-flop an entry      4
+test of the head entry                 1 AOI22 select, 1 inverter                   2
+configuration take                     1 NAND2, 1 inverter                          2
+registered reject                      1 inverter, 1 OAI22 as a NOR2, 1 flip-flop   3
+drop term                              1 OAI22, 1 inverter                          2
+=====================================  ===========================================  =====
+
+The test is taken as a beat enters the input buffer and kept in a spare flip-flop
+beside each entry. The first patch tested the head of the buffer: the head's data
+drives the input memories' write pins and reaches the patch at 565 ps with a 185 ps
+slew, and the configuration entries then missed setup at SS by 350 ps. From the port
+the test has the whole cycle, and the head's flag is one AOI22 from a register. The
+reject is registered for the same reason: merged at once, the drop term missed by
+259 ps at the counter. A reject counted one cycle later changes only the split of
+drops between trailers, which the interface leaves open. At reset the drop term keeps
+its old value, because the counter's reset only overrides a drop that the take
+already gates with reset.
+
+``scripts/metal_eco_patch.py`` builds the patch. It compares every compare point of
+the reference and the database by simulation signatures and proofs, and stops on any
+change outside the configured registers. The unused spare flip-flops, which only the
+database has, are left out. It taps each input of the patch at the database net of
+that function with the fewest buffers before it and no wiring above M5, finds each
+re-driven net as the one whose new value mends changed compare points and breaks
+none, maps the three flip-flops of the patch onto the reference's three new
+registers, and assigns every gate to the nearest free spare of its kind. It then
+proves the patched netlist equal to the reference on all 8,344 compare points. A base
+gate that the patch leaves without a load would stay in place and be listed; this
+patch leaves none. ``make check-metal-eco-kinds`` counts the patch by kind against the
+four islands beside the input buffer (18, 27, 28 and 36) before any layout, and fails
+on a patch with a kind that no island holds.
+
+The layout has three stages of its own (DR-41), then the release's final stage, GDS
+merge and views:
+
+==================  ===============================  ================================================
+Stage               Script                           Work
+==================  ===============================  ================================================
+``7_rewire``        ``flow/metal_eco_rewire.tcl``    connects the used spares and moves the re-driven
+                                                     loads; every other cell keeps its master, place,
+                                                     orientation and status; the spare list marks
+                                                     each used spare with its new nets
+``7_route``         ``flow/metal_eco_route.tcl``     routes the changed nets on M2 to M5 in a scratch
+                                                     session from the DEF, every other net held as
+                                                     special wiring, and splices their wires into the
+                                                     rewired database; every held net is compared
+``7_eco``           ``flow/metal_eco_timing.tcl``    times both modes on extracted wires, setup at SS
+                                                     and hold at FF with 6 ps; no repair runs
+==================  ===============================  ================================================
+
+The used spares and their tie nets lose dont_touch for the rewiring and get it back
+after it. Every net whose pins change loses its wires: the new nets, the re-driven
+nets, the tapped nets, the tie nets that lose a pin and the used flip-flops' scan
+links, 62 nets in all. Because a rerouted net could not get back wiring above M5, the
+patch touches no net that has any. ``make mask-diff`` compares the GDS with release
+1.3's, layer by layer. The sign-off ``[frozen]`` table holds V5, M6, V6, M7, V7, M8, V8
+and M9 and keeps the base layers, ports, pins, pin order, outline and clock tree with
+no exception.
+
 
 RTL freeze
 ----------
@@ -702,4 +788,5 @@ has no meaning. ``rtl/``, ``model/``, ``tb/`` and ``design.json`` stay release 1
 which keeps the old behaviour. Release 1.4 is the copy that ``make eco2-src`` patches
 with ``eco/rtl.patch`` (``qrd_in`` only), ``eco/model.patch`` and ``eco/tb.patch``
 into ``build/eco2/src``, described by ``eco/design.json``. It is made on release 1.3's
-masks as a metal-only change, so release 1.3 and release 1.4 share every base layer.
+masks as a metal-only change (Metal-only ECO), so release 1.3 and release 1.4 share
+every base layer.
