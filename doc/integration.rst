@@ -8,12 +8,15 @@ streams, clock pin, reset and scan ports, so this guide describes one instance,
 and you repeat its placement, supply, clock and test connections for the other
 three.
 
-This guide is for release 1.3, a new base with release 1.2's function, the
-trailer's ``first_of_burst`` bit included, laid out anew in the same outline with
-45 islands of spare cells (Release 1.3 below). Its figures come from the whole
-sign-off run of the release 1.3 layout with ``--record``, recorded in
-``runs/2026-12-20-release-1.3.rst``, and from the own checks run on the same layout.
-Each table names its source. The outline and straps follow from
+This guide is for release 1.4, release 1.3's layout with a change in the metal and
+via layers alone: a configuration beat whose ``sqrt_alpha`` is zero or negative is
+dropped and counted (Release 1.4 below). Release 1.3 is a new base with release
+1.2's function, the trailer's ``first_of_burst`` bit included, laid out anew in the
+same outline with 45 islands of spare cells (Release 1.3 below). The figures come
+from the whole sign-off run of the release 1.4 layout (level ``qrd_eco2``) with
+``--record``, recorded in ``runs/2026-12-20-release-1.4.rst``, and from the own checks
+run on the same layout; where the ECO cannot change a figure, the release 1.3 run is
+named. Each table names its source. The outline and straps follow from
 ``flow/settings.tcl``, ``flow/floorplan.tcl`` and ``flow/power_grid.tcl`` and are the
 same as in release 1.0, and the pins stand where release 1.2 has them
 (``flow/pins.tcl``). The eight
@@ -26,10 +29,12 @@ a memory. Every figure that rests on them is marked as an estimate.
 Views
 -----
 
-No GDS, netlist or SPEF is committed. You build the views of release 1.3 from the
-repository into ``build/flow/views/`` with ``make handoff``, and ``make check-views
-check-abstract`` checks them. The abstract has release 1.2's outline, pins, pin order
-and supply pins, so it drops into your top in place of release 1.2's; only its
+No GDS, netlist or SPEF is committed. ``make eco2-checks`` builds release 1.3 into
+``build/flow/``, applies the release 1.4 ECO to it in ``build/eco2/`` and writes the
+release 1.4 views into ``build/eco2/views/``, with ``make check-views check-abstract``
+run on them. ``make handoff`` alone writes release 1.3's views into
+``build/flow/views/``. The abstract has release 1.2's outline, pins, pin order and
+supply pins, so it drops into your top in place of release 1.2's; only its
 obstructions may differ.
 
 ====================  ===========================================================
@@ -130,8 +135,8 @@ Sign-off fed each net at those M9 straps and measured the drop below them at
 ====  ==================================  ==================  ======================================
 Rail  Drop in the block (estimate)        Left for your grid  Run
 ====  ==================================  ==================  ======================================
-VDD   1.28% (8.9 mV) at ``u_col_mem0``    1.72% (12.1 mV)     2026-12-20-release-1.3, sign-off ``ir``
-VSS   1.23% (8.6 mV) near ``u_col_mem0``  1.77% (12.4 mV)     2026-12-20-release-1.3, sign-off ``ir``
+VDD   1.28% (8.9 mV) at ``u_col_mem0``    1.72% (12.1 mV)     2026-12-20-release-1.4, sign-off ``ir``
+VSS   1.23% (8.6 mV) near ``u_col_mem0``  1.77% (12.4 mV)     2026-12-20-release-1.4, sign-off ``ir``
 ====  ==================================  ==================  ======================================
 
 The block draws 58.1 mW at TT on the workload, about 83 mA at 0.7 V, so the four
@@ -146,8 +151,8 @@ Memories                       29.86      Liberty on the workload 13.86, plus 2 
 Flip-flops                     10.46      the 90 spare flip-flops about 0.19 of it (``make
                                           spare-report``)
 Logic                          14.07
-Clock tree                     3.68
-Total                          58.07      release 1.2: 58.11, release 1.0: 93.38
+Clock tree                     3.69
+Total                          58.08      release 1.3: 58.07, release 1.2: 58.11, release 1.0: 93.38
 =============================  =========  ===========================================================
 
 The 16 memory clock gates draw 0.10 mW between them. The memories' share rests on
@@ -184,8 +189,9 @@ leaves. The gate opens only in cycles in which the memory reads or writes, and i
 held open in reset and in scan shift. The memory pins are reached from 7 ps before
 to 7 ps after the flip-flops' mean at SS and from 2 ps before to 9 ps after it at
 FF, which the clock report lists pin by pin. The figures come from the layout of
-2026-12-20-release-1.3. In that run the sign-off ``clocks`` check measured 24.0 ps
-of clock skew and 12.6 ps of port-register skew at SS, against 47 ps allowed. The 90
+2026-12-20-release-1.3, whose clock tree release 1.4 keeps unchanged (sign-off
+``frozen``). On the release 1.4 layout the sign-off ``clocks`` check measured 23.9 ps
+of clock skew and 12.5 ps of port-register skew at SS, against 47 ps allowed. The 90
 spare flip-flops hang on the ordinary leaves of the tree.
 
 Port timing
@@ -228,9 +234,9 @@ than that mean arrival, and an output may change as early as it.
 =================  ======  ========  ===========================================
 Check              Corner  Slack     Run
 =================  ======  ========  ===========================================
-Setup, functional  SS      +22.8 ps  2026-12-20-release-1.3, sign-off ``slack``
-Setup, shift       SS      +7.73 ns  2026-12-20-release-1.3, sign-off ``slack``
-Hold, both modes   FF      +8.8 ps   2026-12-20-release-1.3, sign-off ``slack``
+Setup, functional  SS      +22.8 ps  2026-12-20-release-1.4, sign-off ``slack``
+Setup, shift       SS      +7.73 ns  2026-12-20-release-1.4, sign-off ``slack``
+Hold, both modes   FF      +8.8 ps   2026-12-20-release-1.4, sign-off ``slack``
 =================  ======  ========  ===========================================
 
 Hold margin
@@ -240,7 +246,8 @@ A block timed inside a flat top has been seen to read hold 4 to 6 ps worse than
 when it is timed alone, so the block must keep at least +6 ps of hold slack at
 FF, after the 10 ps hold uncertainty. The layout's ECO stage repairs hold to
 9 ps on the extracted wires, and sign-off measured +8.8 ps at FF in both modes
-(2026-12-20-release-1.3). The shortest paths inside the block are such scan hops, where the skew
+(2026-12-20-release-1.3, and unchanged in 2026-12-20-release-1.4, whose metal-only
+change is checked against 6 ps and not repaired). The shortest paths inside the block are such scan hops, where the skew
 between two neighbouring leaves of the tree counts in full. If you time the
 instances flat, the block leaves you at least 2 ps beyond the 6 ps seen
 elsewhere, and you should still check hold at FF on the paths inside them.
@@ -294,7 +301,8 @@ only an inverted output, and each flip-flop passes that output to the next scan
 input. The data is therefore inverted at every flip-flop of a chain, and a chain
 of odd length inverts from ``scan_in`` to ``scan_out``. The shift simulation of
 the final netlist (``make check-scan-shift``) passed through all eight chains on
-the layout of 2026-12-20-release-1.3.
+the layout of 2026-12-20-release-1.3 and again on that of release 1.4, whose three
+used spare flip-flops keep their places in the chains.
 
 You can bring all 32 chains of the four instances to the tester, or join
 ``scan_out[k]`` of one instance to ``scan_in[k]`` of the next, which gives chains of
@@ -306,6 +314,32 @@ clock-to-output delay.
 In functional mode you hold ``scan_en`` low, and ``scan_out`` has no defined
 value. ``scan_en`` is timed there like reset, with 470 ps, so your scan-enable
 network must meet that budget at every instance.
+
+Release 1.4
+-----------
+
+A configuration beat whose ``sqrt_alpha`` is zero or has bit 15 set is dropped
+whole and counted in the trailer's dropped-packet count (``interface.rst``). It waits
+for room in the configuration FIFO like a kept beat, and its count may reach the
+next trailer one cycle later than a dropped packet's would. Every other packet
+behaves as in release 1.3.
+
+The change uses 25 spare gates and three spare flip-flops in five islands west of the
+input buffer, and the metal and via layers M2 to M5 and V1 to V4 alone. No cell is
+added, removed, moved or resized, and the outline, pins, pin order, supply pins,
+clock tree and scan chains are release 1.3's. The abstract is therefore release
+1.3's, and the timing models differ only by what 62 rerouted nets change.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.3      Release 1.4
+=====================================  ===============  ===============
+Setup at SS, functional                +22.8 ps         +22.8 ps
+Hold at FF, both modes                 +8.8 ps          +8.8 ps
+Power on the workload, TT              58.07 mW         58.08 mW
+Static drop, VDD and VSS               1.28%, 1.23%     1.28%, 1.23%
+Masks changed from release 1.3         -                M2 to M5, V1 to V4
+Views against the layout               within 1.1 ps    within 1.1 ps
+=====================================  ===============  ===============
 
 Release 1.3
 -----------

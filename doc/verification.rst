@@ -431,6 +431,29 @@ Note that ``m08`` is caught only by the run of 800 dropped beats, because a shor
 never meets a trailer's take of the count. The bench cannot see in which cycle that
 happens, so a change of the design's timing could move the meeting out of the run.
 
+Metal-only ECO checks
+---------------------
+
+The ECO's own tools are checked on small cases in ``tests/cases``, in CI, and each is
+seen to fail on a bad one:
+
+===============================  ============================================  ==============================================
+Target                           Good case                                     Bad case that must fail
+===============================  ============================================  ==============================================
+``make check-metal-eco-kinds``   the release 1.4 patch against islands 18,     a patch with an ``AND2x2``, a kind that no
+                                 27, 28 and 36                                 island holds
+``make check-metal-eco-spares``  a spare list with three used spares           the same list with a used spare moved by a site
+``make check-mask-diff``         a kit cell against itself                     its copy with a box added on M8
+``make check-metal-eco-held``    the routed ECO against its rewired database   a copy with one held wire moved by a pitch
+===============================  ============================================  ==============================================
+
+``make eco2-checks`` runs them with the release's own checks on the ECO's layout: the
+spare list against release 1.3's and the patch, the held wiring, the masks, SLVT
+share, register-file timing, the scan shift, the clock report, the views and abstract,
+and the four-state runs on the patched RTL (``make eco2-xcheck``) and on the final
+netlist. The patch search proves the patched netlist equal to the reference before
+any layout, and sign-off ``equiv`` and ``rtl`` of ``qrd_eco2`` prove the routed one.
+
 Spare cells
 -----------
 

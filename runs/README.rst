@@ -43,6 +43,9 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  1.3 corner caps          global route    +12.0  0.0    +5.3   0         n/a  10,872  ``2026-12-20-release-1.3.rst``
 2026-12-20  release 1.3              ECO             +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.3.rst``
 2026-12-20  release 1.3 release run  ECO             +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.3.rst``
+2026-12-20  1.4 head test, at once   metal-only ECO  -259   n/a    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
+2026-12-20  1.4 head test, reg.      metal-only ECO  -350   n/a    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
+2026-12-20  release 1.4              metal-only ECO  +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
@@ -54,4 +57,6 @@ with free tracks. The ECO rows are timed on extracted wires, and their area adds
 ECO's cells to that of detailed routing. The functional ECO rows run from release
 1.1's final database; their global routing is incremental and reports no overflow,
 and their area adds the patch's 5.9 um2 to release 1.1's. The release 1.3 rows stop on any
-overflow; the trials between them are in their record.
+overflow; the trials between them are in their record. The metal-only ECO rows route the changed nets alone on
+release 1.3's final database and keep its area; their timing is the ECO's timing stage on extracted wires, and the
+first two trials stopped there.
