@@ -7,7 +7,7 @@ FRAME ?= 96
 SEED ?= 93
 
 .PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug eco2-function eco2-xcheck \
-  eco2-checks signoff ci ci-steps clean
+  eco2-soak eco2-checks signoff ci ci-steps clean
 
 all: place
 
@@ -121,10 +121,14 @@ eco2-function: eco-src
 eco2-xcheck: eco-src
 	@$(MAKE) --no-print-directory xcheck XCHECK_RTL_DESIGN=$(ECO_DESIGN) XCHECK_RTL_DIR=$(ECO_DIR)/xcheck
 
+# the long runs on the patched copy
+eco2-soak: eco-src
+	@$(MAKE) --no-print-directory soak SOAK_DESIGN=$(ECO_DESIGN) SOAK_DIR=$(ECO_DIR)/soak
+
 # Release 1.4: the metal-only ECO's own checks, and the release's checks on the ECO's layout
 ECO2_LAYOUT_CHECKS := check-regfile-final check-scan-shift check-clock handoff check-views check-abstract xcheck-netlist
 
-eco2-checks: eco2-xcheck check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds \
+eco2-checks: eco2-xcheck eco2-soak check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds \
     metal-eco-checks check-metal-eco-held check-mask-diff mask-diff metal-eco-picture
 	python3 checks/slvt_share.py $(METAL_ECO_DIR)/final.def
 	@$(METAL_ECO_MAKE) XCHECK_DESIGN=$(ECO_DESIGN) $(ECO2_LAYOUT_CHECKS)
