@@ -450,8 +450,8 @@ Target                           Good case                                     B
 ``make eco2-checks`` runs them with the release's own checks on the ECO's layout: the
 spare list against release 1.3's and the patch, the held wiring, the masks, SLVT
 share, register-file timing, the scan shift, the clock report, the views and abstract,
-and the four-state runs on the patched RTL (``make eco2-xcheck``) and on the final
-netlist. The patch search proves the patched netlist equal to the reference before
+the four-state runs on the patched RTL (``make eco2-xcheck``) and on the final
+netlist, and the four long runs on the patched copy (``make eco2-soak``). The patch search proves the patched netlist equal to the reference before
 any layout, and sign-off ``equiv`` and ``rtl`` of ``qrd_eco2`` prove the routed one.
 
 Spare cells

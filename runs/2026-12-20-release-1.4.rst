@@ -112,6 +112,22 @@ abstract                               release 1.2's          release 1.2's
 four-state netlist run                 passes                 passes
 =====================================  =====================  =====================
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of ``b6bba49`` in 36 minutes on 8 threads. It
+rebuilt release 1.3's final DEF and the ECO's final DEF byte for byte equal to the ones above, found the same patch,
+passed every own check of both levels, and ended:
+
+::
+
+    SIGNOFF PASS qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` 15 of 15 for each level. CI (``.ci/run`` on a clean checkout of ``8e44e8b`` with an empty home)
+passed 21 of 21 steps in 10 minutes. The long runs on the patched copy (``make eco2-soak``) were added after the release
+run and ran on their own: all four pass.
+
 Not run
 -------
 

@@ -46,6 +46,7 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  1.4 head test, at once   metal-only ECO  -259   n/a    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
 2026-12-20  1.4 head test, reg.      metal-only ECO  -350   n/a    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
 2026-12-20  release 1.4              metal-only ECO  +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
+2026-12-20  release 1.4 release run  metal-only ECO  +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows

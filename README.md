@@ -16,11 +16,17 @@ Metal-only ECO). The change uses 25 spare gates and three spare flip-flops, adds
 removes, moves and resizes no cell, reroutes 62 nets on M2 to M5, and changes the
 masks of M2 to M5 and V1 to V4 only. `rtl/`, `model/` and `tb/` stay release 1.3's;
 release 1.4 is their copy patched by `eco/*.patch`, signed off as the level
-`qrd_eco2` (`signoff/qrd_eco2.toml`). The whole sign-off of `qrd_eco2` with
-`--record`, on the layout of commit `8b61229` (recorded in `8e44e8b`), ended SIGNOFF
-PASS with 29 checks passing and nothing open (`runs/2026-12-20-release-1.4.rst`).
-`make signoff` builds release 1.3 and then the ECO from a clean checkout and signs off
-both levels.
+`qrd_eco2` (`signoff/qrd_eco2.toml`). Release 1.4 is commit `b6bba49`. The whole
+sign-off of `qrd_eco2` with `--record`, on the same layout (commit `8b61229`, recorded
+in `8e44e8b`), ended SIGNOFF PASS with 29 checks passing and nothing open, and
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `b6bba49` rebuilt release
+1.3 and the ECO with identical final DEFs, passed every own check, and ended SIGNOFF
+PASS under the release bars for `qrd` (29 checks, record 15 of 15) and then `qrd_eco2`
+(30 checks, record 15 of 15), in 36 minutes on 8 threads
+(`runs/2026-12-20-release-1.4.rst`). CI passed 21 of 21 steps on `8e44e8b` in 10
+minutes. Commit `6f11820` adds the long runs on the patched copy to `make eco2-checks`
+(`make eco2-soak`, run on its own: all four pass); later commits change documents
+only.
 
 Release 1.3 (`qrd`) is a new base with release 1.2's function, trailer bit 10
 (`first_of_burst`) included, laid out anew in the frozen outline with release 1.2's
@@ -62,7 +68,7 @@ own record. `runs/README.rst` lists every run.
 | DRC, LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs` |
 | Testbench, gate-level runs | every run passes | 12 of 12 on the patched copy, the dropped-beat cases in `config` and `malformed`; 24 of 24 gate-level | sign-off `bench`, `gatesim` |
 | Dropped configuration beats | caught when taken into force or not counted | both bug copies caught; 9 of 10 mutants of the new condition caught, the survivor equivalent and listed | `make check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants` |
-| Long runs | burst of 546, sequence wrap, dropped count at 65535, second `mixed` seed | 4 of 4 pass; under `tone_count` 0, tone 65,537 has no `first_of_burst` | `make soak` |
+| Long runs | burst of 546, sequence wrap, dropped count at 65535, second `mixed` seed | 4 of 4 pass on release 1.3's RTL and on the patched copy; under `tone_count` 0, tone 65,537 has no `first_of_burst` | `make soak eco2-soak` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 18 of 20 caught on the patched copy; 98.9% of lines, 97.0% of branches | sign-off `mutants`, `coverage` |
 | Equivalence | netlists equal to the RTL | synthesized and placed netlists, and the final netlist in sign-off | sign-off `equiv`, `rtl`; `make equiv equiv-placed` |
 | Hand-off views | Liberty within the block's port timing | within 1.1 ps at SS and FF in func and shift mode (3 ps allowed) | `make check-views` |
@@ -120,9 +126,9 @@ whole sign-off of `qrd`.
 
 Open: nothing is on a pending list. These remain as listed limits. The flat timing of
 four instances in a top has not been run, so the 6 ps hold margin rests on figures
-seen on other blocks. The long runs (`make soak`) run on release 1.3's RTL, not on
-the patched copy, do not combine the sequence wrap with backpressure, reset or
-dropped packets, and sign-off does not run them (`doc/verification.rst`). The netlist
+seen on other blocks. The long runs (`make soak`, and `make eco2-soak` on the patched
+copy) do not combine the sequence wrap with backpressure, reset or dropped packets,
+and sign-off does not run them (`doc/verification.rst`). The netlist
 is built for two-state simulation; the four-state reset run on the final netlist
 shows no unknown control output, but other outputs are not checked there
 (`tools/README.rst`). The three surviving sign-off mutants, the equivalent mutant of
@@ -160,7 +166,7 @@ names; `tools/README.rst` gives their versions and which tool runs each step.
 | `make congestion-probe` | the final global route again with a 35% reserve, and the edges over `u_col_mem2`'s corner |
 | `make check-eco-patch check-eco-list` | the functional-ECO tools on their small cases in `tests/cases` |
 | `make eco-src eco-synth` | release 1.4's patched copy in `build/eco2/src` and its reference netlist (the settings in the `Makefile`) |
-| `make eco2-function eco2-xcheck` | bench, coverage and mutants through sign-off, and the four-state runs, on the patched copy |
+| `make eco2-function eco2-xcheck eco2-soak` | bench, coverage and mutants through sign-off, the four-state runs and the long runs, on the patched copy |
 | `make check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants` | copies that take a dropped beat into force or forget to count it, and mutants of the new condition |
 | `make metal-eco-patch` | the metal-only patch found by function, mapped onto spares and proven (`scripts/metal_eco_patch.py`) |
 | `make metal-eco-rewire metal-eco-route metal-eco-timing metal-eco-layout` | the ECO's stages on release 1.3's final database, to the final layout and GDS in `build/eco2` |
