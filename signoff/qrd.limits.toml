@@ -54,6 +54,17 @@ name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.47]
 
+# scan ports in functional mode, timed as scan enable
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
 # drivers and loads of every port
 [[timing.port]]
 name = "*"
