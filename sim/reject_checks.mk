@@ -1,9 +1,6 @@
 # Bug copies and mutants of the dropped configuration beat
 
-ECO2_DIR = $(ECO_DIR)
-ECO2_PATCHES = $(ECO_PATCHES)
-ECO2_DESIGN = $(ECO_DESIGN)
-REJECT_DIR := build/eco2_function
+REJECT_DIR := build/reject
 REJECT_TIMEOUT ?= 120
 
 # runs that carry the dropped beats, as test,seed
@@ -14,24 +11,20 @@ REJECT_UNCOUNTED_BUG := tests/cases/reject_uncounted_bug.patch
 REJECT_MUTANTS := $(sort $(wildcard tests/cases/reject_mutants/*.patch))
 REJECT_SURVIVORS := tests/cases/reject_mutants/survivors.txt
 
-.PHONY: eco2-src reject-control check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants
+.PHONY: reject-control check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants
 
-# the release 1.4 copy of rtl/, model/ and tb/
-eco2-src:
-	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(ECO2_DIR) ECO_PATCHES="$(ECO2_PATCHES)" ECO_DESIGN=$(ECO2_DESIGN)
-
-# File list of the patched sources, read from another copy of them: folder, copy
+# File list of the design and its bench, with rtl/, model/ and tb/ read from a copy where one is given: folder, copy
 define reject_files
-$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO2_DESIGN)'))['files']))" > $(1)/files.f; \
+$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(1)/files.f; \
 printf '%s\n' sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v sim/ICGx8DC_ASAP7_75t_L.v \
   >> $(1)/files.f; \
-$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO2_DESIGN)'))['bench']['files']))" >> $(1)/files.f; \
-sed -i "s#^$(ECO2_DIR)/src/#$(2)/#" $(1)/files.f
+$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(1)/files.f; \
+$(if $(2),sed -i -E "s#^(rtl|model|tb)/#$(2)/\1/#" $(1)/files.f,true)
 endef
 
-# Copy the patched sources and apply one more patch: folder, patch, target
+# Copy rtl/, model/ and tb/ and apply one patch to the copy: folder, patch, target
 define reject_copy
-rm -rf $(1) && mkdir -p $(1)/src && cp -r $(ECO2_DIR)/src/rtl $(ECO2_DIR)/src/model $(ECO2_DIR)/src/tb $(1)/src/; \
+rm -rf $(1) && mkdir -p $(1)/src && cp -r rtl model tb $(1)/src/; \
 patch -d $(1)/src -p1 --forward --no-backup-if-mismatch -s < $(2) \
   || { echo "$(3): $(2) does not apply"; exit 1; }; \
 $(call reject_files,$(1),$(1)/src)
@@ -48,16 +41,16 @@ elif [ $$status != 124 ] && grep -q '^BENCH FAIL' $$log && grep -q 'ERROR' $$log
 else verdict=broken; fi
 endef
 
-# The runs must pass on the patched copy itself, or no verdict on a copy would mean anything.
-reject-control: eco2-src
+# The runs must pass on the sources themselves, or no verdict on a copy would mean anything.
+reject-control: design.json
 	@rm -rf $(REJECT_DIR)/control
 	@mkdir -p $(REJECT_DIR)/control
-	@$(call reject_files,$(REJECT_DIR)/control,$(ECO2_DIR)/src)
+	@$(call reject_files,$(REJECT_DIR)/control)
 	@for run in $(REJECT_RUNS); do \
 	  test=$${run%,*}; seed=$${run#*,}; \
 	  $(call reject_run,$(REJECT_DIR)/control,$$test,$$seed); \
-	  if [ $$verdict != pass ]; then tail -n 5 $$log; echo "reject: $$test fails on the patched copy"; exit 1; fi; \
-	  echo "reject: $$test passes on the patched copy"; \
+	  if [ $$verdict != pass ]; then tail -n 5 $$log; echo "reject: $$test fails on rtl/, model/ and tb/"; exit 1; fi; \
+	  echo "reject: $$test passes on rtl/, model/ and tb/"; \
 	done
 
 # A copy that takes the dropped beat into force must fail the config run on a packet's data.
