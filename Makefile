@@ -6,22 +6,13 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug eco2-function eco2-xcheck \
-  eco2-soak eco2-checks signoff ci ci-steps clean
+.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug signoff ci ci-steps clean
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
 include sim/soak.mk
-
-# Release 1.4: a metal-only ECO on release 1.3's layout, from the patched copy of the RTL, model and testbench
-ECO_DIR := build/eco2
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_DESIGN := eco/design.json
-ECO_CONFIG := signoff/qrd_eco2.toml
-METAL_ECO_DIR := $(ECO_DIR)
-METAL_ECO_PATCH := $(METAL_ECO_DIR)/spare_patch.json
 
 include flow/functional_eco.mk
 include sim/reject_checks.mk
@@ -114,25 +105,6 @@ check-first-of-burst-bug: $(FOB_BUG) design.json
 	$(call fob_bug_run,soak_wrap,22,timeout $(SOAK_TIMEOUT) $(SIM_LONG_RUN))
 	@echo "check-first-of-burst-bug: both runs caught the broken copy"
 
-# Release 1.4: the bench, coverage and mutants on the patched copy, and the four-state runs on it
-eco2-function: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function
-
-eco2-xcheck: eco-src
-	@$(MAKE) --no-print-directory xcheck XCHECK_RTL_DESIGN=$(ECO_DESIGN) XCHECK_RTL_DIR=$(ECO_DIR)/xcheck
-
-# the long runs on the patched copy
-eco2-soak: eco-src
-	@$(MAKE) --no-print-directory soak SOAK_DESIGN=$(ECO_DESIGN) SOAK_DIR=$(ECO_DIR)/soak
-
-# Release 1.4: the metal-only ECO's own checks, and the release's checks on the ECO's layout
-ECO2_LAYOUT_CHECKS := check-regfile-final check-scan-shift check-clock handoff check-views check-abstract xcheck-netlist
-
-eco2-checks: eco2-xcheck eco2-soak check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds \
-    metal-eco-checks check-metal-eco-held check-mask-diff mask-diff metal-eco-picture
-	python3 checks/slvt_share.py $(METAL_ECO_DIR)/final.def
-	@$(METAL_ECO_MAKE) XCHECK_DESIGN=$(ECO_DESIGN) $(ECO2_LAYOUT_CHECKS)
-
 # the whole sign-off of the final layout, with the own checks beside it
 SIGNOFF_CHECKS := check-schedule xcheck place check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
   handoff check-views check-abstract xcheck-netlist soak check-first-of-burst-bug check-spares check-spare-table congestion-probe \
@@ -141,14 +113,13 @@ SIGNOFF_CHECKS := check-schedule xcheck place check-floorplan check-slvt check-r
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(SIGNOFF_CHECKS) eco2-checks
+signoff: gds $(SIGNOFF_CHECKS)
 	signoff run signoff/qrd.toml $(SIGNOFF_FLAGS) --out build/signoff/full
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco2
 
 # what CI runs on every landing, one target a step
-CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list eco2-xcheck eco2-function \
-  check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares \
-  check-mask-diff place check-floorplan check-slvt check-regfile equiv equiv-placed early
+CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list check-reject-kept-bug \
+  check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
+  place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -1,6 +1,6 @@
 # Metal-only ECO on the spare cells of a routed database
 
-METAL_ECO_DIR ?= build/eco2
+METAL_ECO_DIR ?= build/metal_eco
 METAL_ECO_BASE ?= build/flow
 METAL_ECO_PATCH ?= $(METAL_ECO_DIR)/patch.json
 

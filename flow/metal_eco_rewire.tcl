@@ -94,7 +94,8 @@ foreach {spare master} $gates {
   dict set islands $island 1
 }
 
-# Check the new nets: named eco_* (or eco2_* and the like), absent from the database, and each one used by the patch.
+# Check the new nets: named eco_* (or with a numbered prefix, eco1_* and the like), absent from the database, and
+# each one used by the patch.
 proc new_net_name {name} {
   return [regexp {^eco[0-9]*_} $name]
 }

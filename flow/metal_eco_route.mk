@@ -1,6 +1,6 @@
 # Metal-only ECO: routing stage, held wiring, masks and picture
 
-METAL_ECO_DIR ?= build/eco2
+METAL_ECO_DIR ?= build/metal_eco
 METAL_ECO_BASE ?= build/flow
 METAL_ECO_TRIAL ?= build/metal_eco_trial
 

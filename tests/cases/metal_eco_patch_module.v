@@ -1,4 +1,4 @@
-// Release 1.4 patch logic in spare cell kinds
+// Patch logic in spare cell kinds: a configuration beat with a zero or negative sqrt_alpha is dropped
 
 module config_reject (data, load_0, load_0_n, load_1, load_1_n, head, head_n, reset, take, drop_n, take_kept,
   drop_n_kept);
