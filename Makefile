@@ -119,7 +119,7 @@ signoff: gds $(SIGNOFF_CHECKS)
 # what CI runs on every landing, one target a step
 CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list check-reject-kept-bug \
   check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
-  place check-floorplan check-slvt check-regfile equiv equiv-placed early
+  check-congestion-probe place check-floorplan check-slvt check-regfile equiv equiv-placed early
 
 ci-steps:
 	@echo $(CI_STEPS)

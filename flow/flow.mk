@@ -23,7 +23,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
   $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 export EQUIV_LIBS
 
-.PHONY: synth floorplan place stitch cts route droute eco final gds check-spares spare-report spare-table check-spare-table congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
+.PHONY: synth floorplan place stitch cts route droute eco final gds check-spares spare-report spare-table check-spare-table congestion-probe check-congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
 
 # Run one layout stage, keep its log and print its time.
 define pnr_stage
@@ -299,7 +299,7 @@ $(FLOW_DIR)/reports/spares.rpt: $(FLOW_DIR)/final.def flow/spare_report.tcl
 	@grep -h '^spares:' $(FLOW_DIR)/logs/spare_report.log
 
 # Route the final global routing again with a 35% reserve, and count the crowded edges over the north-east corner of
-# u_col_mem2. An empty report means that no edge overflowed.
+# u_col_mem2. A missing report passes only where the stage's log gives that route an overflow of 0.
 PROBE_RESERVE ?= 0.35
 CORNER_WINDOW = 66 28 86 42
 
@@ -308,10 +308,37 @@ congestion-probe: $(FLOW_DIR)/6_global_route.odb flow/congestion_probe.tcl check
 	  flow/congestion_probe.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/6_congestion_probe.log; exit 1; }
 	@grep -h '^route:' $(FLOW_DIR)/logs/6_congestion_probe.log
 	@for report in first final probe; do \
-	  file=$(FLOW_DIR)/reports/6_congestion_$$report.rpt; \
-	  if [ -f $$file ]; then python3 checks/congestion_corner.py $$file --window $(CORNER_WINDOW) --label $$report || exit 1; \
-	  else echo "congestion: $$report: no report, so no edge overflowed"; fi; \
+	  case $$report in probe) log=6_congestion_probe;; *) log=6_global_route;; esac; \
+	  python3 checks/congestion_corner.py $(FLOW_DIR)/reports/6_congestion_$$report.rpt --window $(CORNER_WINDOW) \
+	    --label $$report --log $(FLOW_DIR)/logs/$$log.log || exit 1; \
 	done
+
+# With no report, a log with an overflow of 0 must pass, and one with an overflow or without the route's line must fail.
+CONGESTION_CHECK = build/check_congestion
+CONGESTION_CASE_CLEAN := tests/cases/congestion_log_clean.txt
+CONGESTION_CASE_OVERFLOW := tests/cases/congestion_log_overflow.txt
+
+# Run the corner count on the missing report with a case log: label, log
+define congestion_case
+python3 checks/congestion_corner.py $(CONGESTION_CHECK)/missing.rpt --window $(CORNER_WINDOW) --label $(1) --log $(2)
+endef
+
+check-congestion-probe: checks/congestion_corner.py $(CONGESTION_CASE_CLEAN) $(CONGESTION_CASE_OVERFLOW)
+	@mkdir -p $(CONGESTION_CHECK)
+	@rm -f $(CONGESTION_CHECK)/missing.rpt
+	@for report in first final probe; do $(call congestion_case,$$report,$(CONGESTION_CASE_CLEAN)) || exit 1; done
+	@if $(call congestion_case,first,$(CONGESTION_CASE_OVERFLOW)) > $(CONGESTION_CHECK)/overflow.log 2>&1; then \
+	  echo "congestion: a log with overflow and no report passed"; exit 1; \
+	fi; \
+	grep -q '^congestion: FAIL first: no report, but .* gives an overflow of 3' $(CONGESTION_CHECK)/overflow.log \
+	  || { tail -n 5 $(CONGESTION_CHECK)/overflow.log; echo "congestion: the overflow was not caught"; exit 1; }; \
+	sed 's/^congestion: FAIL /congestion: overflow without report caught, /' $(CONGESTION_CHECK)/overflow.log
+	@if $(call congestion_case,probe,$(CONGESTION_CASE_OVERFLOW)) > $(CONGESTION_CHECK)/no_line.log 2>&1; then \
+	  echo "congestion: a log without the probe's line and no report passed"; exit 1; \
+	fi; \
+	grep -q '^congestion: FAIL probe: no report, and .* has 0 lines' $(CONGESTION_CHECK)/no_line.log \
+	  || { tail -n 5 $(CONGESTION_CHECK)/no_line.log; echo "congestion: the missing line was not caught"; exit 1; }; \
+	sed 's/^congestion: FAIL /congestion: missing line caught, /' $(CONGESTION_CHECK)/no_line.log
 
 # the spare table of the integration guide, and its check against the layout
 SPARE_TABLE_SOURCE = make spare-report on the layout of release 1.3
