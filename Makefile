@@ -6,7 +6,8 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug signoff ci ci-steps clean
+.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug signoff signoff-grade ci ci-steps \
+  clean
 
 all: place
 
@@ -105,21 +106,37 @@ check-first-of-burst-bug: $(FOB_BUG) design.json
 	$(call fob_bug_run,soak_wrap,22,timeout $(SOAK_TIMEOUT) $(SIM_LONG_RUN))
 	@echo "check-first-of-burst-bug: both runs caught the broken copy"
 
-# the whole sign-off of the final layout, with the own checks beside it
-SIGNOFF_CHECKS := check-schedule xcheck place check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock \
-  handoff check-views check-abstract xcheck-netlist soak check-first-of-burst-bug check-spares check-spare-table congestion-probe \
-  check-eco-patch check-eco-list
+# the whole sign-off of each grade's final layout, with the own checks beside it
+DESIGN_CHECKS := check-schedule xcheck soak check-first-of-burst-bug check-eco-patch check-eco-list check-reject-kept-bug \
+  check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
+  check-congestion-probe
+LAYOUT_CHECKS := place check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock handoff \
+  check-views check-abstract xcheck-netlist check-spares congestion-probe
+# The spare table of the integration guide is qrd's.
+LAYOUT_CHECKS_qrd := check-spare-table
+
+GRADES := qrd qrd_1g2
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(SIGNOFF_CHECKS)
-	signoff run signoff/qrd.toml $(SIGNOFF_FLAGS) --out build/signoff/full
+signoff: $(DESIGN_CHECKS)
+	@for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || exit 1; \
+	done
+
+signoff-grade: gds $(LAYOUT_CHECKS) $(LAYOUT_CHECKS_$(GRADE)) $(GRADE_DESIGN)
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE)
+
+# the fast grade's placement, equivalence and early sign-off, for CI
+%-qrd_1g2:
+	@$(MAKE) --no-print-directory GRADE=qrd_1g2 $*
 
 # what CI runs on every landing, one target a step
 CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list check-reject-kept-bug \
   check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
-  check-congestion-probe place check-floorplan check-slvt check-regfile equiv equiv-placed early
+  check-congestion-probe place check-floorplan check-slvt check-regfile equiv equiv-placed early \
+  place-qrd_1g2 check-regfile-qrd_1g2 equiv-qrd_1g2 equiv-placed-qrd_1g2 early-qrd_1g2
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -65,6 +65,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "grades/qrd.tcl",
       "constraints/func.sdc"
     ]
   },

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/kit.tcl
 set out $::env(FLOW_DIR)
 set views $::env(VIEW_DIR)
+set name $::env(VIEW_NAME)
 set work $::env(CHECK_DIR)
 set mode $::env(MODE)
 set side $::env(SIDE)
@@ -57,7 +58,7 @@ proc each_port_slacks {groups} {
 
 if {$side eq "block"} {
   read_db $out/final.odb
-  read_spef $views/qrd_$corner.spef
+  read_spef $views/${name}_$corner.spef
   report_tns > /dev/null
   set ::clock_tree_built 1
   read_constraints $::env(MODE_SDC)
@@ -127,13 +128,13 @@ lassign $reference early late
 
 # Instantiate the block in a top with the same ports.
 set model $::env(MODEL_LIB)
-read_lef $views/qrd.lef
+read_lef $views/$name.lef
 read_liberty $model
-set channel [open $views/qrd.v]
+set channel [open $views/$name.v]
 set header [read $channel 8000]
 close $channel
 if {![regexp {module qrd \(([^;]*)\);(.*?)\n\s*\n} $header -> ports declarations]} {
-  error "views: no module header in $views/qrd.v"
+  error "views: no module header in $views/$name.v"
 }
 set connections [lmap port [split $ports ,] {
   set port [string trim $port]
@@ -181,7 +182,7 @@ proc set_case_analysis {value objects} {
   uplevel 1 [list block_set_case_analysis $value $objects]
 }
 set ::clock_tree_built 1
-with_output_to_variable messages { read_sdc $views/qrd_$mode.sdc }
+with_output_to_variable messages { read_sdc $views/${name}_$mode.sdc }
 puts -nonewline $messages
 foreach line [split $messages \n] {
   if {![regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $line]} continue
@@ -192,17 +193,17 @@ foreach line [split $messages \n] {
     }
   }
   if {![string match {*WARNING*} $line] || ![llength $pins]} {
-    error "views: $views/qrd_$mode.sdc is not clean in the top: $line"
+    error "views: $views/${name}_$mode.sdc is not clean in the top: $line"
   }
   puts "views: [join $pins {, }] held constant at the top by case analysis"
 }
 
 # Drive every input as the port limits do.
-set channel [open signoff/qrd.limits.toml]
+set channel [open signoff/$name.limits.toml]
 set limits [read $channel]
 close $channel
 if {![regexp {\ndriver\s*=\s*"([^"]+)"} $limits -> driver]} {
-  error "views: signoff/qrd.limits.toml names no port driver"
+  error "views: signoff/$name.limits.toml names no port driver"
 }
 set_driving_cell -lib_cell $driver -pin Y [all_inputs]
 

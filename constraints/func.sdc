@@ -1,9 +1,9 @@
-# qrd functional mode (times in ps, loads in fF)
+# qrd functional mode (times in ps, loads in fF), with the numbers of the grade file read before it
 
 # core clock
-create_clock -name core_clk -period 940 [get_ports core_clk]
-set_clock_uncertainty -setup 28 [get_clocks core_clk]
-set_clock_uncertainty -hold 10 [get_clocks core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+set_clock_uncertainty -setup $uncertainty_setup [get_clocks core_clk]
+set_clock_uncertainty -hold $uncertainty_hold [get_clocks core_clk]
 
 # variation
 set_timing_derate -early 0.95
@@ -24,25 +24,25 @@ set outside [at_mean_arrival core_clk]
 
 # input stream
 set stream_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser}]
-set_input_delay {*}$outside -max 420 $stream_in
+set_input_delay {*}$outside -max $stream_in_budget $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
-set_output_delay {*}$outside -max 420 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $stream_in_budget [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # output stream
 set stream_out [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]
-set_output_delay {*}$outside -max 610 $stream_out
+set_output_delay {*}$outside -max $stream_out_budget $stream_out
 set_output_delay {*}$outside -min 0 $stream_out
-set_input_delay {*}$outside -max 610 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max $stream_out_budget [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # reset and scan enable
 set control [get_ports {core_rst_n scan_en}]
-set_input_delay {*}$outside -max 470 $control
+set_input_delay {*}$outside -max $control_budget $control
 set_input_delay {*}$outside -min 0 $control
 
 # Time the scan ports as the controls, because scan_en is free in this mode and chain paths are timed at speed.
-set_input_delay {*}$outside -max 470 [get_ports scan_in*]
+set_input_delay {*}$outside -max $control_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$outside -max $control_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,7 +1,7 @@
 # Functional ECO on a routed database
 
 ECO_DIR ?= build/functional_eco
-ECO_BASE ?= build/flow
+ECO_BASE ?= build/qrd
 
 # patches of rtl/, model/ and tb/ from the repository root, and the design file of the patched copy
 ECO_PATCHES ?=

@@ -19,7 +19,11 @@ foreach box [column_corners] {
   puts [format "floorplan: corner %.1f %.1f %.1f %.1f held to %d%% density in global placement" {*}$box $corner_density]
 }
 
-global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+set options {}
+if {$placement_routability} {
+  lappend options -routability_driven
+}
+global_placement -timing_driven {*}$options -density $placement_density -random_seed $placement_seed
 
 # Lift the caps, so that legalization and repair see only the halos and strips.
 foreach cap $caps {

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/kit.tcl
 set out $::env(FLOW_DIR)
 set views $::env(VIEW_DIR)
+set name $::env(VIEW_NAME)
 file mkdir $views
 
 read_db $out/final.odb
@@ -21,20 +22,20 @@ puts [format "handoff: registers clocked %.1f ps after a sharp edge at core_clk,
   [mean_clock_arrival core_clk] $corner]
 
 # Write the parasitics and the timing model of this corner alone.
-write_spef $views/qrd_$corner.spef
-write_timing_model -library_name qrd_$corner -cell_name qrd $views/qrd_$corner.lib
-puts "handoff: qrd_$corner.spef and qrd_$corner.lib written"
+write_spef $views/${name}_$corner.spef
+write_timing_model -library_name ${name}_$corner -cell_name $design_top $views/${name}_$corner.lib
+puts "handoff: ${name}_$corner.spef and ${name}_$corner.lib written"
 
 # Block the die on every layer in use up to M7, so that the top routes only over its own area there.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/qrd_bloated.lef
+  write_abstract_lef -bloat_occupied_layers $views/${name}_bloated.lef
 
   # Drop the obstructions on M8, M9, V7 and V8 that the tool writes. These layers hold only the VDD and VSS straps,
   # which are the block's pins, and the top runs its own straps over them on the same centre lines to join them.
-  set channel [open $views/qrd_bloated.lef]
+  set channel [open $views/${name}_bloated.lef]
   set lines [split [read $channel] \n]
   close $channel
-  file delete $views/qrd_bloated.lef
+  file delete $views/${name}_bloated.lef
   set kept {}
   set obstruction 0
   set skip 0
@@ -56,8 +57,8 @@ if {$corner eq "SS"} {
       lappend kept $line
     }
   }
-  set channel [open $views/qrd.lef w]
+  set channel [open $views/$name.lef w]
   puts -nonewline $channel [join $kept \n]
   close $channel
-  puts "handoff: qrd.lef written, obstructions on [join $dropped {, }] left out"
+  puts "handoff: $name.lef written, obstructions on [join $dropped {, }] left out"
 }

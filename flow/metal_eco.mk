@@ -1,7 +1,7 @@
 # Metal-only ECO on the spare cells of a routed database
 
 METAL_ECO_DIR ?= build/metal_eco
-METAL_ECO_BASE ?= build/flow
+METAL_ECO_BASE ?= build/qrd
 METAL_ECO_PATCH ?= $(METAL_ECO_DIR)/patch.json
 
 METAL_ECO_ENV = FLOW_DIR=$(METAL_ECO_DIR) ECO_BASE=$(METAL_ECO_BASE) ECO_PATCH=$(METAL_ECO_PATCH) SDC=$(FUNC_SDC)

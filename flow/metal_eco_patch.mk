@@ -1,7 +1,7 @@
 # Metal-only ECO: the patch on spare cells
 
 METAL_ECO_DIR ?= build/metal_eco
-METAL_ECO_BASE ?= build/flow
+METAL_ECO_BASE ?= build/qrd
 
 # patch settings (JSON): the patch logic in spare kinds, its taps, re-driven nets and near islands
 METAL_ECO_CONFIG ?=

@@ -1,7 +1,7 @@
 # Metal-only ECO: routing stage, held wiring, masks and picture
 
 METAL_ECO_DIR ?= build/metal_eco
-METAL_ECO_BASE ?= build/flow
+METAL_ECO_BASE ?= build/qrd
 METAL_ECO_TRIAL ?= build/metal_eco_trial
 
 # masks that the change must leave as the base has them

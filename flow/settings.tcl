@@ -44,7 +44,6 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
-set placement_density 0.56
 set placement_seed 1
 # density cap round the inner corners of the column memories in global placement: half-width across the pin edge,
 # depth into the channel and length along the macro, in um
@@ -58,7 +57,6 @@ set spare_grid {9 5}
 set spare_island_width 4.32
 set spare_reach 20.0
 set tie_separation 1.08
-set setup_margin 0
 
 # scan chains
 set scan_chains 8
@@ -88,3 +86,9 @@ set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R D
 
 # checks
 set regfile_storage {^u_regfile\..*storage_q}
+
+# the speed grade's period, budgets, Vt and placement settings
+if {![info exists ::env(GRADE_FILE)]} {
+  error "settings: GRADE_FILE names no grade file"
+}
+source $::env(GRADE_FILE)

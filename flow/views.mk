@@ -4,18 +4,21 @@
 
 include sim/netlist_x.mk
 
+# Each grade's views carry its name, and hold the cell qrd with the same abstract.
 VIEWS = $(FLOW_DIR)/views
-VIEW_FILES = $(addprefix $(VIEWS)/,qrd.gds qrd.lef qrd.v qrd_SS.lib qrd_FF.lib qrd_SS.spef qrd_FF.spef qrd_func.sdc qrd_shift.sdc)
-VIEW_INPUTS = $(FLOW_DIR)/final.odb $(VIEWS)/qrd_func.sdc flow/handoff.tcl $(FLOW_COMMON)
+VIEW_NAME = $(GRADE)
+V = $(VIEWS)/$(VIEW_NAME)
+VIEW_FILES = $(V).gds $(V).lef $(V).v $(V)_SS.lib $(V)_FF.lib $(V)_SS.spef $(V)_FF.spef $(V)_func.sdc $(V)_shift.sdc
+VIEW_INPUTS = $(FLOW_DIR)/final.odb $(V)_func.sdc flow/handoff.tcl $(FLOW_COMMON)
 
 handoff: $(VIEW_FILES)
 	@echo "handoff: views in $(VIEWS)"
 
-$(VIEWS)/qrd.gds: $(FLOW_DIR)/final.gds
+$(V).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/qrd.v: $(FLOW_DIR)/final.v
+$(V).v: $(FLOW_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -32,7 +35,7 @@ define TOP_DRIVER_NOTE
 endef
 export TOP_DRIVER_NOTE
 
-$(VIEWS)/qrd_%.sdc: constraints/%.sdc
+$(V)_%.sdc: $(FLOW_DIR)/%.sdc
 	@mkdir -p $(@D)
 	@awk '/^set_driving_cell/ { if (!noted++) print ENVIRON["TOP_DRIVER_NOTE"]; next } { print } \
 	  END { if (!noted) print ENVIRON["TOP_DRIVER_NOTE"] }' $< > $@
@@ -44,16 +47,16 @@ define view_session
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "handoff: $(1) views started"
 	@start=$$(date +%s); \
-	CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/qrd_func.sdc $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/handoff_$(1).log \
+	CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) VIEW_SDC=$(V)_func.sdc $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/handoff_$(1).log \
 	  flow/handoff.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/handoff_$(1).log; exit 1; }; \
 	grep -h '^handoff:' $(FLOW_DIR)/logs/handoff_$(1).log; \
 	echo "handoff: $(1) views done in $$(( $$(date +%s) - start )) s"
 endef
 
-$(VIEWS)/qrd_SS.lib $(VIEWS)/qrd_SS.spef $(VIEWS)/qrd.lef &: $(VIEW_INPUTS)
+$(V)_SS.lib $(V)_SS.spef $(V).lef &: $(VIEW_INPUTS)
 	$(call view_session,SS)
 
-$(VIEWS)/qrd_FF.lib $(VIEWS)/qrd_FF.spef &: $(VIEW_INPUTS)
+$(V)_FF.lib $(V)_FF.spef &: $(VIEW_INPUTS)
 	$(call view_session,FF)
 
 # The abstract must match the final layout, and each corner's model the block's port timing in both modes. An
@@ -65,7 +68,7 @@ $(VIEWS)/qrd_FF.lib $(VIEWS)/qrd_FF.spef &: $(VIEW_INPUTS)
 # the top's own case analysis removes as well.
 VIEW_CHECK = $(FLOW_DIR)/views_check
 VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
-VIEW_TIMING = $(PNR_ENV) VIEW_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECK)
+VIEW_TIMING = $(PNR_ENV) VIEW_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) CHECK_DIR=$(VIEW_CHECK)
 REMOVED_ARC_PIN = scan_in[0]
 REMOVED_CHECK = hold
 VIEW_LAYOUT = --def $(FLOW_DIR)/final.def --tech $(ASAP7)/lef/asap7_tech_1x_201209.lef
@@ -74,8 +77,8 @@ OTHER_SIZE = s/^  SIZE .*/  SIZE 180.36 BY 120.24 ;/
 check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_timing.tcl
 	@mkdir -p $(VIEW_CHECK)
 	@rm -f $(VIEW_CHECK)/block_*.txt
-	python3 checks/views.py --lef $(VIEWS)/qrd.lef $(VIEW_LAYOUT)
-	@sed '$(OTHER_SIZE)' $(VIEWS)/qrd.lef > $(VIEW_CHECK)/other_outline.lef
+	python3 checks/views.py --lef $(V).lef $(VIEW_LAYOUT)
+	@sed '$(OTHER_SIZE)' $(V).lef > $(VIEW_CHECK)/other_outline.lef
 	@if python3 checks/views.py --lef $(VIEW_CHECK)/other_outline.lef $(VIEW_LAYOUT) \
 	    > $(VIEW_CHECK)/other_outline.log 2>&1; then \
 	  echo "views: an abstract of another outline passed"; exit 1; \
@@ -83,7 +86,7 @@ check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_ti
 	grep -q '^views: FAIL the abstract.s outline' $(VIEW_CHECK)/other_outline.log || { tail -n 5 $(VIEW_CHECK)/other_outline.log; exit 1; }; \
 	grep -h '^views: FAIL the abstract.s outline' $(VIEW_CHECK)/other_outline.log | sed 's/^views: FAIL /views: other outline caught, /'
 	@awk '{ print } /^  OBS/ { inside = 1 } inside && /^ *RECT/ && !added { print "    LAYER M9 ;"; print; added = 1 }' \
-	  $(VIEWS)/qrd.lef > $(VIEW_CHECK)/m9_blocked.lef
+	  $(V).lef > $(VIEW_CHECK)/m9_blocked.lef
 	@if python3 checks/views.py --lef $(VIEW_CHECK)/m9_blocked.lef $(VIEW_LAYOUT) \
 	    > $(VIEW_CHECK)/m9_blocked.log 2>&1; then \
 	  echo "views: an abstract that obstructs M9 passed"; exit 1; \
@@ -96,7 +99,7 @@ check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_ti
 	    for side in block model; do \
 	      log=$(VIEW_CHECK)/timing_$${side}_$${mode}_$$corner.log; \
 	      start=$$(date +%s); \
-	      CORNER=$$corner SIDE=$$side MODE=$$mode MODE_SDC=$${pair#*:} MODEL_LIB=$(VIEWS)/qrd_$$corner.lib $(VIEW_TIMING) \
+	      CORNER=$$corner SIDE=$$side MODE=$$mode MODE_SDC=$${pair#*:} MODEL_LIB=$(V)_$$corner.lib $(VIEW_TIMING) \
 	        $(PNR_RUN) -log $$log checks/views_timing.tcl > /dev/null 2>&1 || { grep -h '^views:\|^Error' $$log; exit 1; }; \
 	      grep -h '^views:' $$log; \
 	      echo "views: $$side side of $$mode mode at $$corner done in $$(( $$(date +%s) - start )) s"; \
@@ -104,7 +107,7 @@ check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_ti
 	  done; \
 	done
 	@log=$(VIEW_CHECK)/timing_slow_as_fast.log; \
-	if CORNER=FF SIDE=model MODE=func MODE_SDC=$(FUNC_SDC) MODEL_LIB=$(VIEWS)/qrd_SS.lib $(VIEW_TIMING) $(PNR_RUN) -log $$log \
+	if CORNER=FF SIDE=model MODE=func MODE_SDC=$(FUNC_SDC) MODEL_LIB=$(V)_SS.lib $(VIEW_TIMING) $(PNR_RUN) -log $$log \
 	    checks/views_timing.tcl > /dev/null 2>&1; then \
 	  echo "views: the slow model passed as the fast one"; exit 1; \
 	fi; \
@@ -118,8 +121,8 @@ check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_ti
 	    if (depth == 0) { if (group ~ "timing_type : " arc ";") { removed++; inside = 0 } else printf "%s", group }; next } \
 	  inside && /^ *\} *$$/ { inside = 0 } \
 	  { print } \
-	  END { exit removed != 1 }' $(VIEWS)/qrd_SS.lib > $(VIEW_CHECK)/arc_removed.lib \
-	  || { echo "views: $(VIEWS)/qrd_SS.lib has no single $(REMOVED_CHECK) arc on $(REMOVED_ARC_PIN)"; exit 1; }
+	  END { exit removed != 1 }' $(V)_SS.lib > $(VIEW_CHECK)/arc_removed.lib \
+	  || { echo "views: $(V)_SS.lib has no single $(REMOVED_CHECK) arc on $(REMOVED_ARC_PIN)"; exit 1; }
 	@log=$(VIEW_CHECK)/timing_arc_removed.log; \
 	if CORNER=SS SIDE=model MODE=shift MODE_SDC=$(SHIFT_SDC) MODEL_LIB=$(VIEW_CHECK)/arc_removed.lib $(VIEW_TIMING) \
 	    $(PNR_RUN) -log $$log checks/views_timing.tcl > /dev/null 2>&1; then \
@@ -142,16 +145,16 @@ ABSTRACT_COMPARE = python3 checks/abstract_pins.py --compare $(ABSTRACT_PINS) --
 MOVED_PIN = m_axis_tdata[0]
 MOVED_SHIFT = 0.144
 
-check-abstract: $(VIEWS)/qrd.lef $(ABSTRACT_PINS) checks/abstract_pins.py
+check-abstract: $(V).lef $(ABSTRACT_PINS) checks/abstract_pins.py
 	@mkdir -p $(VIEW_CHECK)
-	$(ABSTRACT_COMPARE) $(VIEWS)/qrd.lef
+	$(ABSTRACT_COMPARE) $(V).lef
 	@awk -v pin='$(MOVED_PIN)' -v shift=$(MOVED_SHIFT) ' \
 	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
 	  inside && $$1 == "RECT" && !moved { $$3 = sprintf("%.3f", $$3 + shift); $$5 = sprintf("%.3f", $$5 + shift); moved = 1 } \
 	  $$1 == "END" && $$2 == pin { inside = 0 } \
 	  { print } \
-	  END { exit !moved }' $(VIEWS)/qrd.lef > $(VIEW_CHECK)/moved_pin.lef \
-	  || { echo "abstract: $(VIEWS)/qrd.lef has no shape of $(MOVED_PIN)"; exit 1; }
+	  END { exit !moved }' $(V).lef > $(VIEW_CHECK)/moved_pin.lef \
+	  || { echo "abstract: $(V).lef has no shape of $(MOVED_PIN)"; exit 1; }
 	@if $(ABSTRACT_COMPARE) $(VIEW_CHECK)/moved_pin.lef > $(VIEW_CHECK)/moved_pin.log 2>&1; then \
 	  echo "abstract: an abstract with $(MOVED_PIN) moved passed"; exit 1; \
 	fi; \
@@ -161,8 +164,8 @@ check-abstract: $(VIEWS)/qrd.lef $(ABSTRACT_PINS) checks/abstract_pins.py
 	  inside { block[pins] = block[pins] $$0 "\n"; \
 	    if ($$1 == "END" && NF == 2) { inside = 0; if (pins == 2) printf "%s%s", block[2], block[1] }; next } \
 	  { print } \
-	  END { exit pins != 2 }' $(VIEWS)/qrd.lef > $(VIEW_CHECK)/swapped_pins.lef \
-	  || { echo "abstract: $(VIEWS)/qrd.lef has fewer than two pins"; exit 1; }
+	  END { exit pins != 2 }' $(V).lef > $(VIEW_CHECK)/swapped_pins.lef \
+	  || { echo "abstract: $(V).lef has fewer than two pins"; exit 1; }
 	@if $(ABSTRACT_COMPARE) $(VIEW_CHECK)/swapped_pins.lef > $(VIEW_CHECK)/swapped_pins.log 2>&1; then \
 	  echo "abstract: an abstract with two pins swapped in order passed"; exit 1; \
 	fi; \

@@ -2,9 +2,9 @@ include = "signoff/qrd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/qrd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/qrd/synth/qrd.v"
+def = "build/qrd/final.def"
+gds = "build/qrd/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -16,11 +16,11 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["grades/qrd.tcl", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["grades/qrd.tcl", "constraints/shift.sdc"]
 
 # port budgets in scan shift, as in functional mode
 [[timing.port]]
@@ -40,17 +40,7 @@ name = "core_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 0.47]
 
-# scan ports, timed as scan_en in functional mode and at a fifth of the 10 ns shift clock
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.47]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.47]
-
+# scan ports at a fifth of the 10 ns shift clock
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]

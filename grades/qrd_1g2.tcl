@@ -1,0 +1,20 @@
+# qrd_1g2 grade: 1.2 GHz, the same outline and pins as qrd
+
+# core clock and port budgets (ps): the port budgets keep their share of the period, the uncertainty stays absolute
+set core_clk_period 833
+set shift_clk_period 10000
+set uncertainty_setup 28
+set uncertainty_hold 10
+set stream_in_budget 372
+set stream_out_budget 541
+set control_budget 417
+set scan_shift_budget 2000
+
+# synthesis: the clock that the adders, products and squares are built for, and the price of wire
+set synth_clock_period 833
+set synth_wire_price 0
+
+# Vt and placement
+set placement_density 0.56
+set placement_routability 0
+set setup_margin 0
