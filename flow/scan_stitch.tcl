@@ -239,6 +239,90 @@ foreach net [scan_enable_tree $block] {
 }
 puts "scan: $split buffers added to the scan enable tree"
 
+# Give the clock gates' test enables a tree of their own from the scan_en pin on the south edge. The gates check their
+# enable against the clock ahead of the tree below them, so at the end of the flop tree's depth they missed the
+# faster grade's setup in the sign-off report (the register file's word gates by up to 24 ps).
+set port_net [[$block findBTerm scan_en] getNet]
+set root_driver NULL
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_driver [$iterm getInst]
+  }
+}
+if {$root_driver eq "NULL"} {
+  error "scan: scan_en has no port buffer to root the test enable tree"
+}
+set root_net [[$root_driver findITerm Y] getNet]
+# Trace a net back through buffers and inverters to scan_en, and return whether it carries scan_en true.
+proc follows_scan_en {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return [expr {!$inverted}]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match *BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set enables {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+  if {![follows_scan_en [$enable getNet]]} {
+    error "scan: [$inst getName]/SE does not follow scan_en"
+  }
+  set box [$inst getBBox]
+  lappend enables [list $enable [$box xMin] [$box yMin]]
+}
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set trunk [odb::dbInst_create $block [$db findMaster $test_enable_trunk] test_enable_trunk]
+set trunk_net [odb::dbNet_create $block test_enable_trunk_net]
+[$trunk findITerm A] connect $root_net
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+$trunk setPlacementStatus PLACED
+set groups [expr {int(ceil(double([llength $enables]) / $test_enable_fanout))}]
+set size [expr {int(ceil(double([llength $enables]) / $groups))}]
+set enables [lsort -integer -index 1 $enables]
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $enables [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set buffer [odb::dbInst_create $block [$db findMaster $test_enable_buffer] test_enable_$group]
+  set branch [odb::dbNet_create $block test_enable_${group}_net]
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $branch
+  set x 0
+  set y 0
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $branch
+    incr x [lindex $member 1]
+    incr y [lindex $member 2]
+  }
+  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+}
+puts "scan: [llength $enables] clock gate test enables on $groups buffers behind [$trunk getName] at the scan_en pin"
+
 detailed_placement
 check_placement -verbose
 global_connect

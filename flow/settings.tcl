@@ -63,6 +63,10 @@ set scan_chains 8
 set scan_band 2.16
 # most pins on one net of the scan enable tree after the flow splits it; make check-floorplan allows 48
 set scan_enable_fanout 40
+# the clock gates' own test enable tree: a trunk at the scan_en pin and a buffer for each group of gates
+set test_enable_trunk BUFx12f_ASAP7_75t_R
+set test_enable_buffer BUFx4f_ASAP7_75t_R
+set test_enable_fanout 24
 
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
