@@ -28,6 +28,12 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 }
 flow_source $platform/setRC.tcl
 
+# the speed grade's synthesis settings
+source $env(GRADE_FILE)
+if {$synth_wire_price > 0} {
+  set_layout_estimate -figures [list wire_price $synth_wire_price]
+}
+
 # Bar small drives, as the platform does, and every flop without a plain rising-edge scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
