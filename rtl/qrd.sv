@@ -112,7 +112,7 @@ module qrd
   logic [3:0][5:0]  column_write_address;
   logic [3:0][63:0] column_write_data;
   logic [3:0][63:0] column_write_mask;
-  logic [3:0][1:0]  column_write_half;
+  logic [3:0][7:0]  column_write_mask_group;
   logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source;
 
   qrd_sram_1r1w #(.DEPTH(64)) u_col_mem0 (
@@ -299,7 +299,7 @@ module qrd
     .column_read_address  (column_read_address),
     .column_write_enable  (column_write_enable),
     .column_write_address (column_write_address),
-    .column_write_half    (column_write_half),
+    .column_write_mask_group (column_write_mask_group),
     .column_write_source  (column_write_source),
     .lane_valid           (lane_valid),
     .lane_tag             (lane_tag),
@@ -448,7 +448,7 @@ module qrd
     .in_read_data        (in_read_data),
     .file_write_source   (file_write_source),
     .file_write_data     (file_write_data),
-    .column_write_half   (column_write_half),
+    .column_write_mask_group (column_write_mask_group),
     .column_write_source (column_write_source),
     .column_write_data   (column_write_data),
     .column_write_mask   (column_write_mask),

@@ -21,7 +21,7 @@ module qrd_route
   input  logic [3:0][DATA_WIDTH-1:0]  file_write_source,
   output logic [3:0][31:0]            file_write_data,
 
-  input  logic [3:0][1:0]             column_write_half,
+  input  logic [3:0][7:0]             column_write_mask_group,
   input  logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source,
   output logic [3:0][63:0]            column_write_data,
   output logic [3:0][63:0]            column_write_mask,
@@ -83,7 +83,11 @@ module qrd_route
   for (genvar memory = 0; memory < 4; memory++) begin : g_column_write
     for (genvar half = 0; half < 2; half++) begin : g_half
       assign column_write_data[memory][32*half +: 32] = results[column_write_source[memory][half]];
-      assign column_write_mask[memory][32*half +: 32] = {32{column_write_half[memory][half]}};
+    end
+
+    // Take each group of eight mask bits from its own register, so that no register drives more than eight macro pins.
+    for (genvar group = 0; group < 8; group++) begin : g_mask
+      assign column_write_mask[memory][8*group +: 8] = {8{column_write_mask_group[memory][group]}};
     end
   end
 

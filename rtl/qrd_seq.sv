@@ -44,7 +44,7 @@ module qrd_seq
   output logic [3:0][5:0]        column_read_address,
   output logic [3:0]             column_write_enable,
   output logic [3:0][5:0]        column_write_address,
-  output logic [3:0][1:0]        column_write_half,
+  output logic [3:0][7:0]        column_write_mask_group,
   output logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source,
 
   output logic [LANES-1:0]       lane_valid,
@@ -310,8 +310,11 @@ module qrd_seq
       column_write_enable[memory] <= write_row[MEM_WRITE_VALID] && context_active[write_context] && !reset;
       column_write_address[memory] <= column_address(write_context, context_order[write_context],
                                                      write_row[MEM_WRITE_KIND +: 2], write_row[MEM_WRITE_VALUE +: 2]);
-      column_write_half[memory] <= half_enable;
       column_write_source[memory] <= half_source;
+
+      // Copy each half's enable into a register per eight mask bits: in the sign-off timing scaled to 833 ps, one
+      // register's buffer tree to 32 mask pins of the macro is short.
+      column_write_mask_group[memory] <= {{4{half_enable[1]}}, {4{half_enable[0]}}};
     end
   end
 
