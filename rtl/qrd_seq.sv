@@ -108,16 +108,27 @@ module qrd_seq
   logic [CYCLE_BITS-1:0] cycle;
   logic [2:0] frame;
 
-  always_ff @(posedge clk) begin
+  // Find each program row's slot (frame less phase) a cycle ahead, from the next cycle's count, so that only the
+  // context lookups stand before the output registers. Release 1.4's sign-off timing, taken to 833 ps, had the paths
+  // from the cycle count to the sequencer's outputs 55 ps short.
+  logic [CYCLE_BITS-1:0] upcoming_cycle;
+  logic [2:0] upcoming_frame;
+
+  always_comb begin
+    upcoming_cycle = cycle + 1'b1;
+    upcoming_frame = frame;
     if (reset) begin
-      cycle <= '0;
-      frame <= '0;
+      upcoming_cycle = '0;
+      upcoming_frame = '0;
     end else if (cycle == LAST_CYCLE) begin
-      cycle <= '0;
-      frame <= frame + 3'd1;
-    end else begin
-      cycle <= cycle + 1'b1;
+      upcoming_cycle = '0;
+      upcoming_frame = frame + 3'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cycle <= upcoming_cycle;
+    frame <= upcoming_frame;
   end
 
   // starts at frame boundaries
@@ -221,9 +232,13 @@ module qrd_seq
   logic in_read_memory;
 
   assign mac_row = MAC[cycle];
-  assign mac_context = context_of(frame, mac_row[MAC_PHASE +: 3]);
+  always_ff @(posedge clk) begin
+    mac_context <= context_of(upcoming_frame, MAC[upcoming_cycle][MAC_PHASE +: 3]);
+  end
   assign in_row = IN_READ[cycle];
-  assign in_context = context_of(frame, in_row[IN_READ_PHASE +: 3]);
+  always_ff @(posedge clk) begin
+    in_context <= context_of(upcoming_frame, IN_READ[upcoming_cycle][IN_READ_PHASE +: 3]);
+  end
   assign in_live = in_row[IN_READ_VALID] && context_active[in_context];
   assign in_sequence = context_sequence[in_context];
 
@@ -245,7 +260,9 @@ module qrd_seq
     logic [FILE_READ_WIDTH-1:0] row;
     logic [2:0] slot;
     assign row = FILE_READ[port][cycle];
-    assign slot = context_of(frame, row[FILE_READ_PHASE +: 3]);
+    always_ff @(posedge clk) begin
+    slot <= context_of(upcoming_frame, FILE_READ[port][upcoming_cycle][FILE_READ_PHASE +: 3]);
+  end
 
     always_ff @(posedge clk) begin
       if (row[FILE_READ_VALID]) begin
@@ -259,7 +276,9 @@ module qrd_seq
     logic [FILE_WRITE_WIDTH-1:0] row;
     logic [2:0] slot;
     assign row = FILE_WRITE[port][cycle];
-    assign slot = context_of(frame, row[FILE_WRITE_PHASE +: 3]);
+    always_ff @(posedge clk) begin
+    slot <= context_of(upcoming_frame, FILE_WRITE[port][upcoming_cycle][FILE_WRITE_PHASE +: 3]);
+  end
 
     always_ff @(posedge clk) begin
       file_write_enable[port] <= row[FILE_WRITE_VALID] && context_active[slot] && !reset;
@@ -278,9 +297,13 @@ module qrd_seq
     logic [1:0] half_enable;
     logic [1:0][DATA_WIDTH-1:0] half_source;
     assign read_row = MEM_READ[memory][cycle];
-    assign read_context = context_of(frame, read_row[MEM_READ_PHASE +: 3]);
+    always_ff @(posedge clk) begin
+    read_context <= context_of(upcoming_frame, MEM_READ[memory][upcoming_cycle][MEM_READ_PHASE +: 3]);
+  end
     assign write_row = MEM_WRITE[memory][cycle];
-    assign write_context = context_of(frame, write_row[MEM_WRITE_PHASE +: 3]);
+    always_ff @(posedge clk) begin
+    write_context <= context_of(upcoming_frame, MEM_WRITE[memory][upcoming_cycle][MEM_WRITE_PHASE +: 3]);
+  end
 
     // place each part of a write in its half
     logic first_half;
@@ -325,9 +348,13 @@ module qrd_seq
     logic [LANE_LOAD_WIDTH-1:0] load_row;
     logic [2:0] load_context;
     assign row = LANE[lane][cycle];
-    assign slot = context_of(frame, row[LANE_PHASE +: 3]);
+    always_ff @(posedge clk) begin
+    slot <= context_of(upcoming_frame, LANE[lane][upcoming_cycle][LANE_PHASE +: 3]);
+  end
     assign load_row = LANE_LOAD[lane][cycle];
-    assign load_context = context_of(frame, load_row[LANE_LOAD_PHASE +: 3]);
+    always_ff @(posedge clk) begin
+    load_context <= context_of(upcoming_frame, LANE_LOAD[lane][upcoming_cycle][LANE_LOAD_PHASE +: 3]);
+  end
 
     always_ff @(posedge clk) begin
       lane_valid[lane] <= row[LANE_VALID] && context_active[slot] && !reset;
@@ -351,9 +378,13 @@ module qrd_seq
   logic [2:0] hold_context;
 
   assign angle_row = ANGLE[cycle];
-  assign angle_context = context_of(frame, angle_row[ANGLE_PHASE +: 3]);
+  always_ff @(posedge clk) begin
+    angle_context <= context_of(upcoming_frame, ANGLE[upcoming_cycle][ANGLE_PHASE +: 3]);
+  end
   assign hold_row = ANGLE_HOLD[cycle];
-  assign hold_context = context_of(frame, hold_row[ANGLE_HOLD_PHASE +: 3]);
+  always_ff @(posedge clk) begin
+    hold_context <= context_of(upcoming_frame, ANGLE_HOLD[upcoming_cycle][ANGLE_HOLD_PHASE +: 3]);
+  end
 
   always_ff @(posedge clk) begin
     angle_valid <= angle_row[ANGLE_VALID] && context_active[angle_context] && !reset;
@@ -378,9 +409,13 @@ module qrd_seq
   logic [2:0] order_row_context;
 
   assign norm_row = NORM[cycle];
-  assign norm_context = context_of(frame, norm_row[NORM_PHASE +: 3]);
+  always_ff @(posedge clk) begin
+    norm_context <= context_of(upcoming_frame, NORM[upcoming_cycle][NORM_PHASE +: 3]);
+  end
   assign order_row = ORDER[cycle];
-  assign order_row_context = context_of(frame, order_row[ORDER_PHASE +: 3]);
+  always_ff @(posedge clk) begin
+    order_row_context <= context_of(upcoming_frame, ORDER[upcoming_cycle][ORDER_PHASE +: 3]);
+  end
 
   always_ff @(posedge clk) begin
     norm_valid <= norm_row[NORM_VALID] && context_active[norm_context] && !reset;
@@ -400,7 +435,9 @@ module qrd_seq
     logic [OUT_CAPTURE_WIDTH-1:0] row;
     logic [2:0] slot;
     assign row = OUT_CAPTURE[part][cycle];
-    assign slot = context_of(frame, row[OUT_CAPTURE_PHASE +: 3]);
+    always_ff @(posedge clk) begin
+    slot <= context_of(upcoming_frame, OUT_CAPTURE[part][upcoming_cycle][OUT_CAPTURE_PHASE +: 3]);
+  end
 
     always_ff @(posedge clk) begin
       capture_valid[part] <= row[OUT_CAPTURE_VALID] && context_active[slot] && !reset;
@@ -418,7 +455,9 @@ module qrd_seq
   logic [PACKET_DONE_WIDTH-1:0] done_row;
 
   assign out_row = OUT_WRITE[cycle];
-  assign out_context = context_of(frame, out_row[OUT_WRITE_PHASE +: 3]);
+  always_ff @(posedge clk) begin
+    out_context <= context_of(upcoming_frame, OUT_WRITE[upcoming_cycle][OUT_WRITE_PHASE +: 3]);
+  end
   assign out_row_sequence = context_sequence[out_context];
   assign release_row = RELEASE[cycle];
   assign done_row = PACKET_DONE[cycle];
