@@ -300,11 +300,25 @@ set trunk_net [odb::dbNet_create $block test_enable_trunk_net]
 [$trunk findITerm Y] connect $trunk_net
 $trunk setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
 $trunk setPlacementStatus PLACED
-set groups [expr {int(ceil(double([llength $enables]) / $test_enable_fanout))}]
-set size [expr {int(ceil(double([llength $enables]) / $groups))}]
-set enables [lsort -integer -index 1 $enables]
-for {set group 0} {$group < $groups} {incr group} {
-  set members [lrange $enables [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+
+# Split the gates by place, halving the longer side, until each group fits one buffer.
+proc split_by_place {members fanout} {
+  if {[llength $members] <= $fanout} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [split_by_place [lrange $sorted $half end] $fanout]]
+}
+
+set groups [split_by_place $enables $test_enable_fanout]
+set group 0
+foreach members $groups {
   set buffer [odb::dbInst_create $block [$db findMaster $test_enable_buffer] test_enable_$group]
   set branch [odb::dbNet_create $block test_enable_${group}_net]
   [$buffer findITerm A] connect $trunk_net
@@ -320,8 +334,13 @@ for {set group 0} {$group < $groups} {incr group} {
   }
   $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
   $buffer setPlacementStatus PLACED
+  incr group
 }
-puts "scan: [llength $enables] clock gate test enables on $groups buffers behind [$trunk getName] at the scan_en pin"
+puts "scan: [llength $enables] clock gate test enables on $group buffers behind [$trunk getName] at the scan_en pin"
+
+# Buffer the trunk's long branches.
+estimate_parasitics -placement
+repair_design
 
 detailed_placement
 check_placement -verbose

@@ -66,7 +66,7 @@ set scan_enable_fanout 40
 # the clock gates' own test enable tree: a trunk at the scan_en pin and a buffer for each group of gates
 set test_enable_trunk BUFx12f_ASAP7_75t_R
 set test_enable_buffer BUFx4f_ASAP7_75t_R
-set test_enable_fanout 24
+set test_enable_fanout 12
 
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
