@@ -12,7 +12,7 @@ set scan_shift_budget 2000
 
 # synthesis: the clock that the adders, products and squares are built for, and the price of wire
 set synth_clock_period 833
-set synth_wire_price 0
+set synth_wire_price 0.5
 
 # Vt and placement
 set placement_density 0.56
