@@ -112,7 +112,7 @@ module qrd
   logic [3:0][5:0]  column_write_address;
   logic [3:0][63:0] column_write_data;
   logic [3:0][63:0] column_write_mask;
-  logic [3:0][7:0]  column_write_mask_group;
+  logic [3:0][3:0]  column_write_mask_group;
   logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source;
 
   qrd_sram_1r1w #(.DEPTH(64)) u_col_mem0 (

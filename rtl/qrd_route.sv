@@ -21,7 +21,7 @@ module qrd_route
   input  logic [3:0][DATA_WIDTH-1:0]  file_write_source,
   output logic [3:0][31:0]            file_write_data,
 
-  input  logic [3:0][7:0]             column_write_mask_group,
+  input  logic [3:0][3:0]             column_write_mask_group,
   input  logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source,
   output logic [3:0][63:0]            column_write_data,
   output logic [3:0][63:0]            column_write_mask,
@@ -85,9 +85,10 @@ module qrd_route
       assign column_write_data[memory][32*half +: 32] = results[column_write_source[memory][half]];
     end
 
-    // Take each group of eight mask bits from its own register, so that no register drives more than eight macro pins.
-    for (genvar group = 0; group < 8; group++) begin : g_mask
-      assign column_write_mask[memory][8*group +: 8] = {8{column_write_mask_group[memory][group]}};
+    // Take each group of sixteen mask bits from its own register, so that no register drives more than sixteen macro
+    // pins.
+    for (genvar group = 0; group < 4; group++) begin : g_mask
+      assign column_write_mask[memory][16*group +: 16] = {16{column_write_mask_group[memory][group]}};
     end
   end
 

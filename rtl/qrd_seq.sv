@@ -44,7 +44,7 @@ module qrd_seq
   output logic [3:0][5:0]        column_read_address,
   output logic [3:0]             column_write_enable,
   output logic [3:0][5:0]        column_write_address,
-  output logic [3:0][7:0]        column_write_mask_group,
+  output logic [3:0][3:0]        column_write_mask_group,
   output logic [3:0][1:0][DATA_WIDTH-1:0] column_write_source,
 
   output logic [LANES-1:0]       lane_valid,
@@ -335,9 +335,9 @@ module qrd_seq
                                                      write_row[MEM_WRITE_KIND +: 2], write_row[MEM_WRITE_VALUE +: 2]);
       column_write_source[memory] <= half_source;
 
-      // Copy each half's enable into a register per eight mask bits: in the sign-off timing scaled to 833 ps, one
-      // register's buffer tree to 32 mask pins of the macro is short.
-      column_write_mask_group[memory] <= {{4{half_enable[1]}}, {4{half_enable[0]}}};
+      // Copy each half's enable into a register per sixteen mask bits: in release 1.4's sign-off timing taken to
+      // 833 ps, one register's buffer tree to the 32 mask pins of a half was 35 ps short.
+      column_write_mask_group[memory] <= {{2{half_enable[1]}}, {2{half_enable[0]}}};
     end
   end
 
