@@ -93,7 +93,8 @@ def summarize(rows, shift, control_shift):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("tables", nargs="+", help="label=table.tsv, one column each; a sign-off sta.tsv is read too")
+    parser.add_argument("tables", nargs="+", help="label=table.tsv, one column each; a sign-off sta.tsv is read too; "
+                        "table.tsv@S,C adds S ps to that column's slacks and C ps besides to those from the controls")
     parser.add_argument("--limit", type=float, default=150.0, help="slack up to which the tables list endpoints, ps")
     parser.add_argument("--shift", type=float, default=0.0, help="ps added to every slack, as for another period")
     parser.add_argument("--control-shift", type=float, default=0.0,
@@ -106,7 +107,16 @@ def main():
         if "=" not in item:
             sys.exit(f"groups: FAIL '{item}' is not label=table")
         label, path = item.split("=", 1)
-        columns.append((label, summarize(read_table(path), args.shift, args.control_shift)))
+        shift, control_shift = args.shift, args.control_shift
+        if "@" in path:
+            path, shifts = path.rsplit("@", 1)
+            try:
+                values = [float(value) for value in shifts.split(",")]
+            except ValueError:
+                sys.exit(f"groups: FAIL '{shifts}' is not shift[,control shift] in ps")
+            shift = values[0]
+            control_shift = values[1] if len(values) > 1 else 0.0
+        columns.append((label, summarize(read_table(path), shift, control_shift)))
 
     def cell(entry):
         count, worst = entry
