@@ -1,13 +1,19 @@
 # Layout hooks
 
 # Global route with overflow allowed, so that the congestion report is written, and return the overflow. The router's
-# GRT-9010 note tells whether every overflowing edge still has free tracks beyond the pin-access reserve.
-proc route_overflow {label} {
+# GRT-9010 note tells whether every overflowing edge still has free tracks beyond the pin-access reserve. With mode
+# incremental it closes a session opened by global_route -start_incremental and reroutes only the nets that changed.
+proc route_overflow {label {mode full}} {
   # The router writes the report only when some edge overflows, so drop the last run's first.
   set report $::out/reports/6_congestion_$label.rpt
   file delete -force $report
+  if {$mode eq "incremental"} {
+    set options {-end_incremental}
+  } else {
+    set options [list -congestion_iterations $::route_congestion_iterations]
+  }
   with_output_to_variable messages {
-    global_route -allow_congestion -congestion_report_file $report -verbose
+    global_route {*}$options -allow_congestion -congestion_report_file $report -verbose
   }
   puts -nonewline $messages
   set overflow ""
