@@ -29,10 +29,12 @@ foreach {layers adjustment} $routing_adjustments {
 set overflow [route_overflow first]
 puts "route: overflow $overflow after the first global route"
 
-# Repair timing on the routed wires, then route again from the start.
+# Repair timing on the routed wires, then reroute the nets that the repair changed. Routing everything again from the
+# start left the fast grade one track over the reserve on an edge that the first route had kept clear.
 estimate_parasitics -global_routing
 puts "route: before repair"
 report_timing_summary $out/reports/6_global_route_before_repair
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
@@ -40,7 +42,7 @@ detailed_placement
 global_connect
 check_placement -verbose
 check_supplies
-set overflow [route_overflow final]
+set overflow [route_overflow final incremental]
 puts "route: overflow $overflow after repair"
 
 # ASAP7's technology LEF has no antenna rules, so this check finds nothing, and no diode cell is needed.

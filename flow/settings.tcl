@@ -41,6 +41,9 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustments {M2-M5 0.25 M6-M7 0}
+# Rounds the global router spends removing overflow in a full route. Given, they also keep it from stopping early
+# when a round gains little.
+set route_congestion_iterations 100
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
