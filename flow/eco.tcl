@@ -26,9 +26,10 @@ report_checks -path_delay min -corner FF -fields {slew cap input_pins} -digits 1
 report_checks -path_delay max -corner SS -group_path_count 10 -format end > $out/reports/7_eco_setup_before.rpt
 set setup_short [expr {[worst_slack -max -corner SS] < $setup_margin}]
 set hold_short [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF]) < $eco_hold_margin}]
+set limits_short [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
-# Pass the database on unchanged when both corners already meet the ECO's margins.
-if {!$setup_short && !$hold_short} {
+# Pass the database on unchanged when both corners already meet the ECO's margins and every limit.
+if {!$setup_short && !$hold_short && !$limits_short} {
   puts "eco: nothing to repair, setup and hold meet their margins, 7_detail_route.odb passed on unchanged"
   file copy -force $out/7_detail_route.odb $out/7_eco.odb
   exit
@@ -43,7 +44,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Repair setup at SS if it misses, then hold at both corners where an endpoint misses the ECO's margin.
+# Repair slew and load with a margin, setup at SS if it misses, then hold at both corners where an endpoint misses the
+# ECO's margin.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {$setup_short} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 }

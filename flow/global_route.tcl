@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 puts "route: before repair"
 report_timing_summary $out/reports/6_global_route_before_repair
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -44,6 +44,9 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0}
 # Rounds the global router spends removing overflow in a full route. Given, they also keep it from stopping early
 # when a round gains little.
 set route_congestion_iterations 100
+# Share of each slew and load limit, in percent, that repair on routed wires keeps in hand: sign-off's extraction read
+# a hold buffer's input at 328 ps against the limit of 320, where the flow's own read 319.
+set slew_margin 10
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
