@@ -28,7 +28,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
   $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 export EQUIV_LIBS
 
-.PHONY: grade-design timing-groups synth floorplan place stitch cts route droute eco final gds check-spares spare-report spare-table check-spare-table congestion-probe check-congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
+.PHONY: grade-design grade-picture timing-groups synth floorplan place stitch cts route droute eco final gds check-spares spare-report spare-table check-spare-table congestion-probe check-congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
 
 # Run one layout stage, keep its log and print its time.
 define pnr_stage
@@ -285,6 +285,15 @@ runs/spares_routed.png: $(FLOW_DIR)/final.gds $(FLOW_DIR)/spares.txt flow/pictur
 	  -rd def_file=$(FLOW_DIR)/final.def -rd top=$(DESIGN_TOP) -rd out=$@ > $(FLOW_DIR)/logs/picture_spares.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/picture_spares.log; exit 1; }
 	@grep -h '^picture:' $(FLOW_DIR)/logs/picture_spares.log
+
+# each grade's routed layout
+grade-picture: runs/routed_$(GRADE).png
+
+runs/routed_$(GRADE).png: $(FLOW_DIR)/final.def flow/picture.tcl
+	@mkdir -p runs
+	DEF=$< PNG=$@ RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(FLOW_DIR)/logs/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+	@echo "picture: $@"
 
 runs/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	@mkdir -p runs

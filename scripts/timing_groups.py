@@ -31,7 +31,11 @@ CONTROL_PORTS = ("scan_en", "core_rst_n")
 def read_signoff(path):
     """Setup slacks of a sign-off timing table (sta.tsv of one mode and corner), in ns there."""
     rows = []
-    with open(path) as table:
+    try:
+        table = open(path)
+    except OSError as error:
+        sys.exit(f"groups: FAIL cannot read {path}: {error}")
+    with table:
         for number, line in enumerate(table, 1):
             fields = line.rstrip("\n").split("\t")
             if fields[0] != "slack" or fields[1] != "max":
@@ -52,7 +56,11 @@ def read_table(path):
     if path.endswith("sta.tsv"):
         return read_signoff(path)
     rows = []
-    with open(path) as table:
+    try:
+        table = open(path)
+    except OSError as error:
+        sys.exit(f"groups: FAIL cannot read {path}: {error}")
+    with table:
         for number, line in enumerate(table, 1):
             line = line.rstrip("\n")
             if not line or line.startswith("#") or line.startswith("endpoint\t"):
