@@ -43,6 +43,12 @@ def read_settings(path):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
+            if line == "source $::env(GRADE_FILE)":
+                grade = os.environ.get("GRADE_FILE")
+                if not grade:
+                    raise SystemExit(f"floorplan: {path}:{number} reads the grade file, and GRADE_FILE is not set")
+                settings.update(read_settings(grade))
+                continue
             match = re.match(r"set\s+(\w+)\s+(\{[^}]*\}|\S+)$", line)
             if not match:
                 raise SystemExit(f"floorplan: {path}:{number} is not a plain setting: {line}")

@@ -97,8 +97,5 @@ set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R D
 # checks
 set regfile_storage {^u_regfile\..*storage_q}
 
-# the speed grade's period, budgets, Vt and placement settings
-if {![info exists ::env(GRADE_FILE)]} {
-  error "settings: GRADE_FILE names no grade file"
-}
+# the speed grade's period, budgets, Vt and placement settings, from the file that make names
 source $::env(GRADE_FILE)
