@@ -391,7 +391,7 @@ check-congestion-probe: checks/congestion_corner.py $(CONGESTION_CASE_CLEAN) $(C
 	sed 's/^congestion: FAIL /congestion: missing line caught, /' $(CONGESTION_CHECK)/no_line.log
 
 # the spare table of the integration guide, and its check against the layout
-SPARE_TABLE_SOURCE = make spare-report on the layout of release 1.3
+SPARE_TABLE_SOURCE = make spare-report on the layout of release 1.5 (qrd)
 
 spare-table: $(FLOW_DIR)/reports/spares.rpt scripts/spare_table.py
 	python3 scripts/spare_table.py $< doc/spares.rst --source "$(SPARE_TABLE_SOURCE)"
