@@ -220,3 +220,28 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - medium
      - The metal-only ECO has stages of its own: the rewiring stage edits connections only (used spares and their tie nets lose dont_touch for it and get it back after), fill and every base cell stay, the changed nets alone are routed on M2 to M5 in a scratch session from the DEF with every other net held as special wiring and spliced back, the drop term changes ahead of the buffer that drives the crossing net, and the timing repair is replaced by a check whose fixes may use spares only (Metal-only ECO)
      - sign-off ``frozen`` of ``qrd_eco2`` with ``base_layers``, ``clock_tree`` and the held layers V5 to M9, with no exception; ``make check-metal-eco-spares`` (seen to fail on a used spare that moved) and the held-wiring check of the routing stage
+   * - DR-42
+     - Release 1.4's sign-off moved to 833 ps leaves 1,310 endpoints short: the lane rotators (953, -84 ps) and the angle unit (135, -73 ps), but also the output unit's norm squares, the multiply-accumulate products, the sequencer's program decode, the column memories' write masks and the register-file word gates' test enable from ``scan_en``, which a remedy aimed at the CORDICs alone does not reach
+     - high
+     - Every short endpoint is grouped with its cause and given a remedy there: the arithmetic from the fast grade's synthesis settings, the program decode and the write masks restructured in the RTL without moving the program, and the clock gates' test enable on a tree of its own from the south pin (Speed grades)
+     - ``make timing-groups`` and the placed and routed group tables before and after each remedy in ``runs/2026-12-20-speed-grade.rst``; sign-off ``slack`` of ``qrd_1g2`` (+15.5 ps at SS, no group short)
+   * - DR-43
+     - One micro-rotation a stage makes the CORDIC latency 16 cycles instead of 9 and holds each factor frame at least 201 cycles (250 with the angle unit), above the 192 that two frames in the 48-word register file allow
+     - high
+     - No CORDIC stage boundary moves and no multiply-accumulate stage is added, so the static program is unchanged (Speed grades)
+     - ``make check-program`` and ``make check-schedule`` (frame held 187 cycles, loop 18), bench ``workload`` (96 cycles) on both grades' sign-off
+   * - DR-44
+     - Read selects beside each lane would need all 1,536 stored bits there, about 330 mm of new wire under a global route with no overflow allowance, for a gain of 2 ps by the flow's report and none by sign-off's
+     - medium
+     - The selects stay beside the storage as DR-11 placed them; the reads take the flow's sizing and Vt repair on the select path (Speed grades)
+     - ``make check-regfile-final`` of ``qrd_1g2`` at SS and FF with no exception (reads +96.6 ps at SS, writes' hold +9.2 ps at FF)
+   * - DR-45
+     - The frozen core stops above 54% starting utilization, about 60,800 cells; the planned 62,000 does not fit, and a carry structure written in the RTL for both grades would take ``qrd`` to about 58,700 cells against its 56,000
+     - medium
+     - ``qrd_1g2`` has a goal of 60,000 synthesized cells, and its arithmetic comes from synthesis settings of its own grade file (its synthesis clock and a wire price), so ``qrd``'s netlist does not change with them (Speed grades)
+     - sign-off ``goals`` of both levels (``qrd`` 54,453 and ``qrd_1g2`` 56,709 cells) and the utilization check of ``make check-floorplan``
+   * - DR-46
+     - Both limits files bound ``scan_en`` and ``core_rst_n`` in ``func`` but matched ``scan_in*`` and ``scan_out*`` only in the driver and load entry, so a constraint of 0 ps on them passed
+     - low
+     - Both limits files bind the scan ports in ``func`` at the control budget, 470 ps and 417 ps, and the constraints time them with ``control_budget`` from the grade file (Speed grades)
+     - sign-off ``sdc`` of ``qrd`` and ``qrd_1g2``

@@ -14,7 +14,8 @@ Every port is synchronous to the rising edge of ``core_clk``.
 ============================  =====  =====  ==================================================
 Port                          Dir    Width  Use
 ============================  =====  =====  ==================================================
-``core_clk``                  in     1      Clock, 940 ps in functional mode, 10 ns in scan shift
+``core_clk``                  in     1      Clock, 940 ps (``qrd``) or 833 ps (``qrd_1g2``) in functional
+                                            mode, 10 ns in scan shift
 ``core_rst_n``                in     1      Synchronous reset, active low
 ``s_axis_tdata``              in     64     Input stream data
 ``s_axis_tvalid``             in     1      Input stream valid

@@ -381,12 +381,16 @@ Clock gates sit in front of each lane, the angle unit, the MAC, the norm datapat
 the output register slice, each register file word and each clock pin of the eight
 memories, and every gate is open while reset is asserted.
 
-======  ===========================  =============================================
+======  ===========================  =================================================
 Mode    SDC                          Case
-======  ===========================  =============================================
-func    ``constraints/func.sdc``     940 ps, ``scan_en`` and reset timed at 940 ps
+======  ===========================  =================================================
+func    ``constraints/func.sdc``     the grade's period (940 or 833 ps), ``scan_en``,
+                                     reset and the scan ports timed at that period
 shift   ``constraints/shift.sdc``    10 ns, ``scan_en`` = 1
-======  ===========================  =============================================
+======  ===========================  =================================================
+
+Each SDC is one body for its mode, arranged by clock and interface, that reads its
+period and port budgets from the grade file read before it (Speed grades).
 
 Size and floorplan
 ------------------
@@ -501,14 +505,16 @@ each edge of a clock pin that is not gated off and 0.13 mW of leakage, and the
 specification adds 2 mW to each of the eight for the cell array that the abstract
 model leaves out. The macro group therefore depends on how often each memory is
 clocked, and is not 2 mW a macro. Release 1.1 aims at 65 mW for the block and 35 mW
-for the macro group.
+for the macro group. ``qrd_1g2`` keeps the energy of a decomposition: 65 mW over 96
+cycles of 940 ps is 5.87 nJ, which is 73 mW at 833 ps, and its macro group may take
+39 mW.
 
 The static drop limit of 3% of the supply on each rail covers the top's grid and
 the block's together. The block takes at most 2.0% on each rail and leaves at least
 1.0% to the top. Sign-off feeds each rail at the block's M9 supply pins and counts
 each macro at its workload power plus the 2 mW. ``signoff/qrd.toml`` carries the
 power, macro power, cell and drop targets as goals, so that the whole sign-off
-judges them.
+judges them; ``signoff/qrd_1g2.toml`` carries the fast grade's.
 
 Scan, clock tree and routing
 ----------------------------
@@ -519,7 +525,12 @@ strip of the core, up its west half and back down its east half, so that both en
 lie near ``scan_in[k]`` and ``scan_out[k]`` in the middle of the south edge. The
 cells have only an inverted output, so a chain may invert what it shifts.
 ``scan_en`` reaches every flip-flop through a buffer tree. Clock gates take
-``scan_en`` on their test enable, so every gated flip-flop shifts.
+``scan_en`` on their test enable, so every gated flip-flop shifts. The 71 clock
+gates have a tree of their own: a trunk buffer at the ``scan_en`` pin on the south
+edge and a buffer for each group of at most 12 gates, grouped by halving their spread
+along its longer side. A gate checks its enable against the clock ahead of the tree
+below it, so at the end of the flip-flops' tree the register file's word gates had
+only 29.9 ps at 940 ps, which is 24 ps short at 833 ps.
 
 The clock tree is built with M5 wire estimates and a skew bound. The clock gates
 of the SRAMs (two a macro, see Memory clock gating) are taken off the net before the
@@ -537,6 +548,14 @@ Placement aims at a local density of 0.56, with the cells at 52% of the free are
 so that the register file's selects and the pin sides of the column memories keep
 room for their wires. Signals route on M2 to M7 over the cells' M1 pins. Global routing keeps a quarter of
 M2 to M5 for pin access and nothing on M6 and M7, which reach no cell pin.
+
+After the first global route, timing is repaired on the routed wires in an
+incremental session of the router, which reroutes only the nets that the repair
+changed. A full second route left ``qrd_1g2`` one track over the reserve on an edge
+that the first route had kept clear. The repairs on routed wires, after global
+routing and in the post-route ECO, keep 10% of each slew and load limit in hand,
+because sign-off's extraction read one hold buffer's input at 328 ps against a
+320 ps limit where the flow's own read 319 ps.
 
 Global routing stops on any overflow, the pin-access reserve included (DR-39). The
 column memories block M2 to M4 over their 28 um height, so the crossbar's nets
@@ -623,7 +642,7 @@ and scan-enable pin driven from ``core_clk`` or ``scan_en`` through buffers only
 ``make check-spares`` repeats the comparison on the final database and is seen to
 fail on a copy with one spare moved by a site. ``make spare-report`` lists every
 spare with its kind, Vt, place, clock leaf, area, leakage and clock power at TT
-(``build/flow/reports/spares.rpt``).
+(``build/qrd/reports/spares.rpt``).
 
 Functional ECO
 --------------
@@ -663,21 +682,26 @@ registers and removed cells as exceptions, taken from the stage's own list and
 compared by ``make check-eco-list``. In release 1.2 the stage added new cells; on
 release 1.3's base the next ECO maps its patch onto the spare islands instead, which
 these stages do not yet do. ``make check-eco-patch`` and ``make check-eco-list``
-run the tools on the small cases in ``tests/cases`` (DR-38). From release 1.4 the
-settings in the ``Makefile`` name release 1.4's patches, so ``make eco-src`` and
-``make eco-synth`` build the copy and its reference netlist in ``build/eco2``.
+run the tools on the small cases in ``tests/cases`` (DR-38). The settings are empty
+from release 1.5 on, since release 1.4's change is in the RTL.
 
 Metal-only ECO
 --------------
 
-Release 1.4 is made on release 1.3's final database, rebuilt by ``make`` from the
-committed files, with the spare islands and the metal and via layers alone. No cell
-is added, removed, moved, resized or changed in Vt, and fill stays. Its sign-off
-level is ``qrd_eco2`` (``signoff/qrd_eco2.toml``), whose reference netlist is the
-patched RTL synthesized with the release's settings (``build/eco2/synth/qrd.v``).
+Release 1.4 was made on release 1.3's final database with the spare islands and the
+metal and via layers alone. No cell was added, removed, moved, resized or changed in
+Vt, and fill stayed. Its sign-off level was ``qrd_eco2``, whose reference netlist was
+the patched RTL synthesized with the release's settings. Release 1.5 has the change
+in the RTL and retires that level; release 1.4 builds from its commit
+(``README.md``). The tools stay for the next change: ``flow/metal_eco*.mk`` take
+their patch source as settings (``METAL_ECO_CONFIG`` and the functional ECO's
+patches), stop when these are empty, and their own checks read only the small cases
+in ``tests/cases``. Release 1.4's patch source is kept there as such a case
+(``tests/cases/metal_eco_patch_module.v`` and ``.json``), and the rest of this
+section describes that release.
 
-The patch logic is written by hand in the spare kinds (``eco/config_reject.v``) and
-its connections are found by function (``eco/config_reject.json``). Gating the
+The patch logic is written by hand in the spare kinds and its connections are found
+by function. Gating the
 configuration take and the drop term changes 114 compare points: the 64 bits of the
 configuration entries, their 32 tag bits, the 2-bit count and the 16-bit
 dropped-packet counter. A copy of each changed register's cone would need over a
@@ -751,6 +775,73 @@ and M9 and keeps the base layers, ports, pins, pin order, outline and clock tree
 no exception.
 
 
+Speed grades
+------------
+
+The block comes in two grades from one RTL. ``qrd`` runs ``core_clk`` at 940 ps and
+``qrd_1g2`` at 833 ps (1.2 GHz), for modems that clock the detector path faster. The
+two share the function, outline, pins and their order, supply pins, memories, scan
+structure and spare islands, so their abstracts are equal and the top can place
+either grade in the same slot.
+
+=====================================================  ==============  ==============
+Figure                                                 ``qrd``         ``qrd_1g2``
+=====================================================  ==============  ==============
+``core_clk`` in ``func``                               940 ps          833 ps
+uncertainty, setup and hold                            28 and 10 ps    28 and 10 ps
+input stream, input and output delay                   420 ps          372 ps
+output stream, input and output delay                  610 ps          541 ps
+reset, ``scan_en`` and the scan ports in ``func``      470 ps          417 ps
+``core_clk`` in ``shift``                              10 ns           10 ns
+power on the workload at TT (own goal)                 65 mW           73 mW
+memory power on the workload at TT (own goal)          35 mW           39 mW
+synthesized cells (own goal)                           56,000          60,000
+=====================================================  ==============  ==============
+
+The port budgets keep their share of the period, because the channel estimator and
+the detector run on the same clock. The uncertainty stands for jitter and margin and
+stays absolute. The fast grade's cell goal is what the frozen outline holds: the
+floorplan stops above 54% starting utilization of the core, about 60,800 cells with
+the macros (DR-45). In ``shift`` each grade times its ports with its own functional
+budgets. Everything else is as for ``qrd``, the static program's frame and loop and
+the 96 cycles a decomposition among it.
+
+Settings that differ by grade stand in one small Tcl file for each, ``grades/qrd.tcl``
+and ``grades/qrd_1g2.tcl``: period and port budgets, the synthesis settings and the
+placement settings. ``make GRADE=qrd_1g2 ...`` selects the grade and builds it in
+``build/qrd_1g2``; ``make`` alone builds ``qrd`` in ``build/qrd``. The flow writes
+each mode's constraints as the grade file followed by the body
+(``build/GRADE/func.sdc``), and sign-off reads the same two files.
+
+=======================  ===========  ============  ================================================
+Setting                  ``qrd``      ``qrd_1g2``   Purpose
+=======================  ===========  ============  ================================================
+``synth_clock_period``   940          833           the clock that synthesis builds the adders,
+                                                    products and squares for
+``synth_wire_price``     0            0.5           the weight of long wires and of pins read in
+                                                    both phases against area in synthesis
+``placement_density``    0.56         0.56          global placement's target density
+``setup_margin``         0            0             setup margin of the flow's repairs
+=======================  ===========  ============  ================================================
+
+Synthesis chooses the structure of every sum, product and square by the clock it is
+given, so the fast grade gets faster arithmetic from its own synthesis clock while
+``qrd``'s netlist does not move (DR-45). Built for 833 ps alone, the netlist overflowed
+global routing by 2 to 4 tracks over the register file's read selects; with a wire
+price of 0.5 it has 3% more cells and routes with no overflow. The truncating
+shifts and the gain correction are written in the RTL, so both grades compute the
+same bits. No CORDIC stage boundary moves and no multiply-accumulate stage is added:
+one micro-rotation a stage would hold each factor frame at least 201 cycles, above
+the 192 that two frames in the 48-word register file allow (DR-43).
+
+Release 1.4's sign-off, taken to 833 ps, left 1,310 endpoints short in eight groups
+(DR-42). Each group got its remedy at its cause: the arithmetic from the fast grade's
+synthesis, the program decode and the write masks in the RTL (RTL freeze), the clock
+gates' test enable from its own tree (Scan, clock tree and routing), and the register
+file's reads from the flow's sizing and Vt with the selects left beside the storage
+(DR-44). ``make timing-groups`` groups the placed setup endpoints the same way, and
+``runs/2026-12-20-speed-grade.rst`` gives the tables before and after each remedy.
+
 RTL freeze
 ----------
 
@@ -784,9 +875,17 @@ are release 1.2's patched copies.
 Release 1.4 drops configuration beats whose ``sqrt_alpha`` is zero or negative. The
 reason is the interface, which defines ``sqrt_alpha`` as positive: release 1.3 takes
 such a beat into force and decomposes the tones after it under a noise term that
-has no meaning. ``rtl/``, ``model/``, ``tb/`` and ``design.json`` stay release 1.3's,
-which keeps the old behaviour. Release 1.4 is the copy that ``make eco2-src`` patches
-with ``eco/rtl.patch`` (``qrd_in`` only), ``eco/model.patch`` and ``eco/tb.patch``
-into ``build/eco2/src``, described by ``eco/design.json``. It is made on release 1.3's
-masks as a metal-only change (Metal-only ECO), so release 1.3 and release 1.4 share
-every base layer.
+has no meaning. In release 1.4, ``rtl/``, ``model/``, ``tb/`` and ``design.json``
+stayed release 1.3's, and the release was their copy patched by ``eco/rtl.patch``
+(``qrd_in`` only), ``eco/model.patch`` and ``eco/tb.patch``, made on release 1.3's
+masks as a metal-only change (Metal-only ECO).
+
+Release 1.5 applies release 1.4's ``eco/rtl.patch`` to ``rtl/`` exactly (``qrd_in``),
+and the model and testbench are release 1.4's patched copies. Two further changes go
+into both grades, each for a report of the fast grade. The sequencer registers every
+program table's slot (frame less phase) from the next cycle's count, because release
+1.4's sign-off taken to 833 ps had the paths from the cycle count to the sequencer's
+outputs 55 ps short; no row of the program moves and every output keeps its cycle.
+The write mask of each column memory comes from four registers, one for each 16 mask
+bits, because the same report had one register's buffer tree to 32 mask pins 35 ps
+short. ``qrd`` synthesizes to 54,453 cells with them.

@@ -330,12 +330,9 @@ differ from the design only at tone 65,537, and only the long run catches that.
 Dropped configuration beats
 ---------------------------
 
-Release 1.4 drops a configuration beat whose ``sqrt_alpha`` is zero or has bit 15 set
-(``interface.rst``). Release 1.3's RTL, model and bench in ``rtl/``, ``model/`` and
-``tb/`` keep the old behaviour. Release 1.4's model and bench are the patches
-``eco/model.patch`` and ``eco/tb.patch``, which ``make eco2-src`` applies with
-``eco/rtl.patch`` to a copy in ``build/eco2/src``. You run that copy with the files of
-``eco/design.json`` in place of ``design.json``, with the same twelve plusargs.
+A configuration beat whose ``sqrt_alpha`` is zero or has bit 15 set is dropped
+(``interface.rst``). Release 1.4 made the change as patches of a copy of ``rtl/``,
+``model/`` and ``tb/``; from release 1.5 it is in those folders themselves.
 
 The model adds ``qrd_model_config_kept``, which keeps ``sqrt_alpha`` 1 to 32767 only.
 The bench's model of the input stream drops any other configuration beat whole and
@@ -372,9 +369,9 @@ Run                      Cases added in release 1.4
                          dropped counts of all trailers add up to the 28 sent.
 =======================  ==========================================================================
 
-On release 1.4's copy all twelve runs end ``BENCH PASS``, in about 3 s together both
-in Verilator and in the simulator. On release 1.3's RTL with release 1.4's model and
-bench, ``config`` and ``malformed`` fail on the first tone after a dropped beat, whose
+All twelve runs end ``BENCH PASS``, in about 3 s together both in Verilator and in
+the simulator. On release 1.3's RTL with this model and bench, ``config`` and
+``malformed`` fail on the first tone after a dropped beat, whose
 packet is not that of the ``sqrt_alpha`` in force, and the other ten pass:
 
 ==================  ===============  =================  ==================================================
@@ -385,10 +382,10 @@ Run                 Release 1.4 RTL  Release 1.3 RTL    First error on release 1
 other ten           pass             pass
 ==================  ===============  =================  ==================================================
 
-Two bug copies and ten mutants are applied on top of the three patches, each in a
-folder of its own below ``build/eco2_function``. The make targets are in
-``sim/reject_checks.mk``. Each first runs ``config`` and ``malformed`` on release 1.4's
-own copy, which must pass, and fails when a copy cannot be simulated.
+Two bug copies and ten mutants are applied to copies of ``rtl/``, ``model/`` and
+``tb/``, each in a folder of its own below ``build/reject``. The make targets are in
+``sim/reject_checks.mk``. Each first runs ``config`` and ``malformed`` on the sources
+themselves, which must pass, and fails when a copy cannot be simulated.
 
 =====================================  =================================================================
 Target                                 Broken copy and the error that must end ``config``
@@ -434,8 +431,8 @@ happens, so a change of the design's timing could move the meeting out of the ru
 Metal-only ECO checks
 ---------------------
 
-The ECO's own tools are checked on small cases in ``tests/cases``, in CI, and each is
-seen to fail on a bad one:
+The metal-only ECO's tools stay for the next change, and are checked on small cases
+in ``tests/cases``, in CI, and each is seen to fail on a bad one:
 
 ===============================  ============================================  ==============================================
 Target                           Good case                                     Bad case that must fail
@@ -447,12 +444,31 @@ Target                           Good case                                     B
 ``make check-metal-eco-held``    the routed ECO against its rewired database   a copy with one held wire moved by a pitch
 ===============================  ============================================  ==============================================
 
-``make eco2-checks`` runs them with the release's own checks on the ECO's layout: the
-spare list against release 1.3's and the patch, the held wiring, the masks, SLVT
-share, register-file timing, the scan shift, the clock report, the views and abstract,
-the four-state runs on the patched RTL (``make eco2-xcheck``) and on the final
-netlist, and the four long runs on the patched copy (``make eco2-soak``). The patch search proves the patched netlist equal to the reference before
-any layout, and sign-off ``equiv`` and ``rtl`` of ``qrd_eco2`` prove the routed one.
+``make check-metal-eco-held`` needs a routed ECO, so it ran on release 1.4 only and is
+not in CI. In release 1.4, ``make eco2-checks`` ran these with the release's own
+checks on the ECO's layout (commit ``b6bba49``).
+
+Speed grades and routing checks
+-------------------------------
+
+Every own check of the layout runs on each grade: ``make signoff`` runs the design's
+checks once and then, for ``qrd`` and ``qrd_1g2`` in turn, the layout to GDS with
+its views, the layout checks and the whole sign-off. CI places the fast grade too, and
+runs its register-file check, both equivalence checks and its early sign-off
+(``place-qrd_1g2``, ``check-regfile-qrd_1g2``, ``equiv-qrd_1g2``,
+``equiv-placed-qrd_1g2``, ``early-qrd_1g2``). Each grade's netlists are proven equal
+to the RTL by the equivalence jobs and by sign-off ``equiv`` and ``rtl``.
+
+``make congestion-probe`` counts a missing congestion report as no overflow only where
+the stage's log gives an overflow of 0 for that route, in the flow's own ``route:``
+line, and fails otherwise. ``make check-congestion-probe`` is seen to fail on a log
+that gives an overflow of 3 with no report (``tests/cases/congestion_log_overflow.txt``)
+and on a log without the line, and to pass on a log that gives 0
+(``tests/cases/congestion_log_clean.txt``).
+
+``make timing-groups`` groups the placed setup endpoints by cause with
+``scripts/timing_groups.py``, which stops on a table that it cannot read; it is a
+report, not a check.
 
 Spare cells
 -----------
