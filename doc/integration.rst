@@ -8,69 +8,117 @@ streams, clock pin, reset and scan ports, so this guide describes one instance,
 and you repeat its placement, supply, clock and test connections for the other
 three.
 
-This guide is for release 1.4, release 1.3's layout with a change in the metal and
-via layers alone: a configuration beat whose ``sqrt_alpha`` is zero or negative is
-dropped and counted (Release 1.4 below). Release 1.3 is a new base with release
-1.2's function, the trailer's ``first_of_burst`` bit included, laid out anew in the
-same outline with 45 islands of spare cells (Release 1.3 below). The figures come
-from the whole sign-off run of the release 1.4 layout (level ``qrd_eco2``) with
-``--record``, recorded in ``runs/2026-12-20-release-1.4.rst``, and from the own checks
-run on the same layout; where the ECO cannot change a figure, the release 1.3 run is
-named. Each table names its source. The outline and straps follow from
-``flow/settings.tcl``, ``flow/floorplan.tcl`` and ``flow/power_grid.tcl`` and are the
-same as in release 1.0, and the pins stand where release 1.2 has them
-(``flow/pins.tcl``). The eight
-memories are the kit's ``fakeregfile`` abstract models, which have a typical timing
-view only and no layout. Their power is what their Liberty charges on the
-workload, mostly on the edges of their clock pins, plus 2 mW each that the
-specification adds for the cell array that the model leaves out; it is not 2 mW
-a memory. Every figure that rests on them is marked as an estimate.
+This guide is for release 1.5, which comes in two speed grades from one RTL.
+``qrd`` runs ``core_clk`` at 940 ps and ``qrd_1g2`` at 833 ps (1.2 GHz). Release
+1.5 is a new base. Its RTL holds release 1.4's function, in which a configuration
+beat whose ``sqrt_alpha`` is zero or negative is dropped and counted, and both
+grades are laid out anew from that RTL in the same outline with the same pins
+(Release 1.5 below). The figures come from the whole sign-off run of each grade
+with ``--record``, recorded in ``runs/2026-12-20-release-1.5.rst``, and from the
+project's checks run on the same two layouts. Each table names its source as the
+run 2026-12-20-release-1.5 and the check. The outline and straps follow from
+``flow/settings.tcl``, ``flow/floorplan.tcl`` and ``flow/power_grid.tcl`` and are
+the same as in release 1.0, and the pins stand where release 1.2 has them
+(``flow/pins.tcl``).
+
+The eight memories are the kit's ``fakeregfile`` abstract models, which have a
+typical timing view only and no layout. Their power is what their Liberty charges
+on the workload, mostly on the edges of their clock pins, plus 2 mW each that the
+specification adds for the cell array that the model leaves out. Every figure that
+rests on them is marked as an estimate.
+
+Speed grades
+------------
+
+The two grades share the function, the outline, the pins and their order, the
+supply pins, the memories, the scan structure and the spare islands. They differ in
+the period, the port budgets and the layout. The port budgets keep their share of
+the period, because the channel estimator and the detector run on the block's
+clock. The settings of each grade stand in ``grades/qrd.tcl`` and
+``grades/qrd_1g2.tcl``, and ``specification.rst`` (Speed grades) gives their
+reasons.
+
+===================================================  ======================  ==============================  ==================================
+Figure                                               ``qrd``                 ``qrd_1g2``                     Source
+===================================================  ======================  ==============================  ==================================
+``core_clk`` in ``func``                             940 ps (1.064 GHz)      833 ps (1.2 GHz)                grade file
+``core_clk`` in ``shift``                            10 ns                   10 ns                           grade file
+Input stream budget                                  420 ps                  372 ps                          grade file
+Output stream budget                                 610 ps                  541 ps                          grade file
+``core_rst_n``, ``scan_en``, scan ports in ``func``  470 ps                  417 ps                          grade file
+Scan ports in ``shift``                              2,000 ps                2,000 ps                        grade file
+Power on the workload, TT (goal)                     58.34 mW (65 mW)        64.66 mW (73 mW)                2026-12-20-release-1.5, sign-off
+                                                                                                             ``power`` and ``goals``
+Memory power on the workload, TT (goal)              29.83 mW (35 mW)        31.48 mW (39 mW)                2026-12-20-release-1.5, sign-off
+                                                                                                             ``power`` and ``goals``
+View files                                           ``qrd.*``, ``qrd_*``    ``qrd_1g2.*``, ``qrd_1g2_*``    ``make handoff``
+Liberty libraries                                    ``qrd_SS``, ``qrd_FF``  ``qrd_1g2_SS``, ``qrd_1g2_FF``  ``make handoff``
+===================================================  ======================  ==============================  ==================================
+
+The two abstracts are equal. The ``make check-abstract`` run of each grade compares
+its abstract with release 1.2's outline, its 157 pins, their order and their shapes,
+and both runs pass (2026-12-20-release-1.5, ``make check-abstract``). The two LEF
+files written from the release 1.5 layouts are identical. Either grade therefore
+drops into the same slot of your floorplan, and only the timing views, the netlist,
+the GDS and the SPEF differ. The clock insertion delay differs as well (Clock), so
+balance the tree at each slot for the grade that you place there.
 
 Views
 -----
 
-No GDS, netlist or SPEF is committed. ``make eco2-checks`` builds release 1.3 into
-``build/flow/``, applies the release 1.4 ECO to it in ``build/eco2/`` and writes the
-release 1.4 views into ``build/eco2/views/``, with ``make check-views check-abstract``
-run on them. ``make handoff`` alone writes release 1.3's views into
-``build/flow/views/``. The abstract has release 1.2's outline, pins, pin order and
-supply pins, so it drops into your top in place of release 1.2's; only its
-obstructions may differ.
+No GDS, netlist or SPEF is committed. ``make handoff`` builds ``qrd``'s routed
+layout in ``build/qrd/`` where needed and writes its views into
+``build/qrd/views/``. ``make GRADE=qrd_1g2 handoff`` does the same for ``qrd_1g2``
+in ``build/qrd_1g2/`` and writes into ``build/qrd_1g2/views/``. The two checks
+below take ``GRADE=qrd_1g2`` in the same way and work on ``qrd`` without it.
+``make check-views`` allows 3 ps between a timing model and the block's port
+timing.
 
-====================  ===========================================================
-Command               Result
-====================  ===========================================================
-``make handoff``      builds the routed layout where needed and writes the views
-``make check-views``  checks the written views
-``make signoff``      builds everything from a clean checkout to the GDS and runs
-                      the whole sign-off with the project's own checks
-====================  ===========================================================
+================================  ===========================================================
+Command                           Result
+================================  ===========================================================
+``make handoff``                  builds ``qrd``'s routed layout where needed and writes its
+                                  views
+``make GRADE=qrd_1g2 handoff``    the same for ``qrd_1g2``
+``make check-views``              checks the written abstract against the layout and the
+                                  timing models against the block's port timing
+``make check-abstract``           compares the abstract with release 1.2's
+``make signoff``                  builds both grades from a clean checkout to the GDS and runs
+                                  the whole sign-off of each with the project's checks
+================================  ===========================================================
 
-===================================  =======================================================
-File                                 Contents
-===================================  =======================================================
-``qrd.gds``                          layout, with the memories as empty cells
-``qrd.lef``                          abstract with the outline, signal and supply pins, and
-                                     obstructions over the die on M1 to M7
-``qrd.v``                            routed netlist with scan chains and clock tree
-``qrd_SS.lib``, ``qrd_FF.lib``       timing models at the slow and fast corners
-``qrd_SS.spef``, ``qrd_FF.spef``     extracted parasitics at both corners
-``qrd_func.sdc``, ``qrd_shift.sdc``  constraints of both modes, without the driving cells of
-                                     the ports
-===================================  =======================================================
+===================================  ===========================================  =======================================================
+``qrd``                              ``qrd_1g2``                                  Contents
+===================================  ===========================================  =======================================================
+``qrd.gds``                          ``qrd_1g2.gds``                              layout, referring to the memories without their layout
+``qrd.lef``                          ``qrd_1g2.lef``                              abstract with the outline, signal and supply pins, and
+                                                                                  obstructions over the die on M1 to M7
+``qrd.v``                            ``qrd_1g2.v``                                routed netlist with scan chains and clock tree
+``qrd_SS.lib``, ``qrd_FF.lib``       ``qrd_1g2_SS.lib``, ``qrd_1g2_FF.lib``       timing models at the slow and fast corners
+``qrd_SS.spef``, ``qrd_FF.spef``     ``qrd_1g2_SS.spef``, ``qrd_1g2_FF.spef``     extracted parasitics at both corners
+``qrd_func.sdc``, ``qrd_shift.sdc``  ``qrd_1g2_func.sdc``, ``qrd_1g2_shift.sdc``  constraints of both modes with the grade's numbers,
+                                                                                  without the driving cells of the ports
+===================================  ===========================================  =======================================================
 
-The GDS holds each memory as an empty cell named after its master
-(``fakeregfile_64x64`` or ``fakeregfile_128x64``), because the kit has no layout
-for them. Your GDS merge must supply their layouts. For gate-level simulation the
-memory models are in ``sim/``. Scan stitching writes the order of every chain to
-``build/flow/scan_chains.txt``, which your test tool can read beside ``qrd.v``.
+The files are named by grade, but each of them holds the cell or module ``qrd``.
+Your top instantiates ``qrd`` in every slot and takes the grade from
+the files that it reads. To place both grades in one top, you must rename the cell
+in the views of one of them.
+
+The GDS places each memory as a reference to its master (``fakeregfile_64x64`` or
+``fakeregfile_128x64``) and holds no cell of that name, because the kit has no
+layout for them. Your GDS merge must supply their layouts. For gate-level
+simulation the memory models are in ``sim/``. Scan stitching writes the order of
+every chain to ``build/qrd/scan_chains.txt`` or ``build/qrd_1g2/scan_chains.txt``,
+which your test tool can read beside the netlist of that grade.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner. Its outline is
 frozen with the RTL, and the floorplan stops rather than change it. The die is a
-whole number of ASAP7 sites and rows, so it can sit on your row grid.
+whole number of ASAP7 sites and rows, so it can sit on your row grid. Both grades
+have this outline.
 
 ====  ============================  =================================  ============
 Area  Size (um)                     Corners (um)                       Sites x rows
@@ -82,7 +130,7 @@ Core  172.26 x 113.40 (19,534 um2)  (2.16, 2.16) and (174.42, 115.56)  3,190 x 4
 Every signal pin lies on the die edge, in one of three windows. The west window
 lies between the two input memories and the east window between the two output
 memories, each 1.08 um clear of them. The south window is 12 um wide and centred on
-the core. The exact pin positions are in ``qrd.lef`` and are release 1.2's, which
+the core. The exact pin positions are in the abstract and are release 1.2's, which
 ``flow/pins.tcl`` fixes and ``make check-abstract`` compares shape by shape.
 
 ==================================================  =============  ======  =====================
@@ -105,10 +153,10 @@ cells can stand up to the die edge elsewhere.
 Supply
 ------
 
-The supply pins of the block are its M8 and M9 straps. Both layers carry
-straps 1.6 um wide at a pitch of 21.6 um for each net, with VSS and VDD
-alternating 10.8 um apart. The M9 straps run north to south across the core and
-the M8 straps east to west.
+The supply pins of the block are its M8 and M9 straps, the same in both grades.
+Both layers carry straps 1.6 um wide at a pitch of 21.6 um for each net, with VSS
+and VDD alternating 10.8 um apart. The M9 straps run north to south across the
+core and the M8 straps east to west.
 
 =====  ==========  ===  ==============================  =====================
 Layer  Direction   Net  Centre lines (um)               Extent (um)
@@ -127,117 +175,139 @@ one grid when their origins differ by whole multiples of 21.6 um in x and in y.
 
 The static drop limit of 3% for each rail covers the whole supply path, so the
 drop of your grid up to the M9 straps and the drop inside the block add.
-The specification shares that limit: the block takes at most 2.0% on each rail,
+The specification shares that limit. The block takes at most 2.0% on each rail,
 and your grid has at least 1.0%. Sign-off judges the block's share as a goal.
 Sign-off fed each net at those M9 straps and measured the drop below them at
 0.7 V.
 
-====  ==================================  ==================  ======================================
-Rail  Drop in the block (estimate)        Left for your grid  Run
-====  ==================================  ==================  ======================================
-VDD   1.28% (8.9 mV) at ``u_col_mem0``    1.72% (12.1 mV)     2026-12-20-release-1.4, sign-off ``ir``
-VSS   1.23% (8.6 mV) near ``u_col_mem0``  1.77% (12.4 mV)     2026-12-20-release-1.4, sign-off ``ir``
-====  ==================================  ==================  ======================================
+===========  ====  =================================  ==================  =======================================
+Grade        Rail  Drop in the block (estimate)       Left for your grid  Run
+===========  ====  =================================  ==================  =======================================
+``qrd``      VDD   1.26% (8.81 mV) at ``u_col_mem0``  1.74% (12.2 mV)     2026-12-20-release-1.5, sign-off ``ir``
+``qrd``      VSS   1.15% (8.05 mV) at ``u_col_mem1``  1.85% (12.9 mV)     2026-12-20-release-1.5, sign-off ``ir``
+``qrd_1g2``  VDD   1.33% (9.33 mV) at ``u_col_mem0``  1.67% (11.7 mV)     2026-12-20-release-1.5, sign-off ``ir``
+``qrd_1g2``  VSS   1.28% (8.96 mV) at ``u_col_mem1``  1.72% (12.0 mV)     2026-12-20-release-1.5, sign-off ``ir``
+===========  ====  =================================  ==================  =======================================
 
-The block draws 58.1 mW at TT on the workload, about 83 mA at 0.7 V, so the four
-instances draw about 232 mW and 332 mA. Sign-off's power groups add up to the
-total; leakage (1.14 mW) is counted within them.
+``qrd`` draws 58.34 mW at TT on the workload, about 83 mA at 0.7 V, so four
+instances draw about 233 mW and 333 mA. ``qrd_1g2`` draws 64.66 mW, about 92 mA,
+and four instances about 259 mW and 370 mA. Sign-off's power groups add up to the
+total, and leakage (1.15 mW and 1.19 mW) is counted within them.
 
-=============================  =========  ===========================================================
-Group                          mW         Notes
-=============================  =========  ===========================================================
-Memories                       29.86      Liberty on the workload 13.86, plus 2 mW each specified for
-                                          the cell array
-Flip-flops                     10.46      the 90 spare flip-flops about 0.19 of it (``make
-                                          spare-report``)
-Logic                          14.07
-Clock tree                     3.69
-Total                          58.08      release 1.3: 58.07, release 1.2: 58.11, release 1.0: 93.38
-=============================  =========  ===========================================================
+==========  =========  =============  ===========================================================
+Group       ``qrd``    ``qrd_1g2``    Notes
+==========  =========  =============  ===========================================================
+Memories    29.83 mW   31.48 mW       Liberty on the workload 13.83 and 15.48 mW, plus 2 mW each
+                                      specified for the cell array
+Flip-flops  10.74 mW   12.48 mW       the 90 spare flip-flops about 0.19 mW of it in ``qrd``
+                                      (``make spare-report``)
+Logic       13.93 mW   16.29 mW
+Clock tree  3.84 mW    4.41 mW
+Total       58.34 mW   64.66 mW       2026-12-20-release-1.5, sign-off ``power`` (release 1.4:
+                                      58.08 mW)
+==========  =========  =============  ===========================================================
 
-The 16 memory clock gates draw 0.10 mW between them. The memories' share rests on
-their Liberty and on the specified 2 mW, so the power and the drop are estimates. The drop is highest at the north column
-memories, the most used, and at the cells around them.
+The 16 memory clock gates draw 0.09 mW (``qrd``) and 0.11 mW (``qrd_1g2``) between
+them. The memories' share rests on their Liberty and on the specified 2 mW, so the
+power and the drop are estimates. The drop is highest at the north column memories,
+the most used, and at the cells around them.
 
 Clock
 -----
 
-``core_clk`` is the only clock, with a period of 940 ps (1.064 GHz) in functional
-mode and 10 ns in shift. A buffered tree inside the block reaches every
-flip-flop, and each memory clock pin has its own clock gate, fed one level above
-the leaves and placed beside the pin. Treat
-the ``core_clk`` pin of each instance as a sink that must see the clock earlier
-than your registers by the block's mean insertion delay at that corner. The
-registers inside are then clocked with yours, and the port budgets below apply
-as they stand.
+``core_clk`` is the only clock. Its period in functional mode is 940 ps
+(1.064 GHz) for ``qrd`` and 833 ps (1.2 GHz) for ``qrd_1g2``, and 10 ns in shift
+for both. A buffered tree inside the block reaches every flip-flop and every memory
+clock pin. Treat the ``core_clk`` pin of each instance as a sink that must see the
+clock earlier than your registers by the block's mean insertion delay at that
+corner. The registers inside are then clocked with yours, and the port budgets
+below apply as they stand. The grades have different trees. The mean insertion of
+``qrd_1g2`` is longer than that of ``qrd`` by about 12 ps at SS and 7 ps at FF with
+a sharp edge at the pin, and by about 5 ps at both corners with the pin driven by a
+``BUFx4_ASAP7_75t_R``.
 
-======  ===================  ====================  =========  =======  ===========
-Corner  Mean, sharp edge     Mean, ``BUFx4`` pin   Range      Skew     Memories
-======  ===================  ====================  =========  =======  ===========
-SS      185.3 ps             206.2 ps              195 - 220  25.3 ps  199 - 213
-FF      110.3 ps             118.9 ps              108 - 130  22.1 ps  117 - 128
-======  ===================  ====================  =========  =======  ===========
+=============  ======  ================  ===================  ==========  =======  ==========
+Grade          Corner  Mean, sharp edge  Mean, ``BUFx4`` pin  Range (ps)  Skew     Memories
+=============  ======  ================  ===================  ==========  =======  ==========
+``qrd``        SS      182.5 ps          204.6 ps             197 to 219  22.0 ps  199 to 213
+``qrd``        FF      110.9 ps          119.9 ps             112 to 134  22.4 ps  121 to 131
+``qrd_1g2``    SS      194.3 ps          209.6 ps             199 to 236  37.2 ps  203 to 245
+``qrd_1g2``    FF      118.3 ps          124.9 ps             116 to 146  29.5 ps  124 to 149
+=============  ======  ================  ===================  ==========  =======  ==========
 
-The insertion delay counts from the ``core_clk`` pin to the flip-flops' clock
-pins. With a sharp edge at the pin it is the figure that ``make handoff`` prints
-and that the Liberty views hold. With the pin driven by a ``BUFx4_ASAP7_75t_R``,
-as the block was timed, the slower edge adds about 21 ps at SS and 9 ps at FF,
-and the other columns are measured that way by ``make check-clock``. Each of the 16
-memory clock pins has its own clock gate (``ICGx8DC_ASAP7_75t_L``, in the wrapper
-``qrd_sram_1r1w``), placed beside the pin and fed from a net one level above the
-leaves. The gate opens only in cycles in which the memory reads or writes, and is
-held open in reset and in scan shift. The memory pins are reached from 7 ps before
-to 7 ps after the flip-flops' mean at SS and from 2 ps before to 9 ps after it at
-FF, which the clock report lists pin by pin. The figures come from the layout of
-2026-12-20-release-1.3, whose clock tree release 1.4 keeps unchanged (sign-off
-``frozen``). On the release 1.4 layout the sign-off ``clocks`` check measured 23.9 ps
-of clock skew and 12.5 ps of port-register skew at SS, against 47 ps allowed. The 90
-spare flip-flops hang on the ordinary leaves of the tree.
+The table comes from 2026-12-20-release-1.5, ``make handoff`` for the sharp edge
+and ``make check-clock`` for the other columns. The insertion delay counts from the
+``core_clk`` pin to the flip-flops' clock pins. With a sharp edge at the pin it is
+the figure that ``make handoff`` prints and that the Liberty views hold. With the
+pin driven by a ``BUFx4_ASAP7_75t_R``, as the block was timed, the slower edge adds
+about 22 ps at SS and 9 ps at FF in ``qrd``, and 15 ps and 7 ps in ``qrd_1g2``.
+
+Each of the 16 memory clock pins has a clock gate (``ICGx8DC_ASAP7_75t_L``, in
+the wrapper ``qrd_sram_1r1w``), placed within 4 um of the pin and fed from a net one
+level above the leaves. The gate opens only in cycles in which the memory reads or
+writes, and is held open in reset and in scan shift. In ``qrd`` the memory pins are
+reached from 6 ps before to 9 ps after the flip-flops' mean at SS and from 1 to
+11 ps after it at FF. In ``qrd_1g2`` they are reached from 7 ps before to 35 ps
+after it at SS and from 1 ps before to 24 ps after it at FF, the latest being the
+pins of ``u_col_mem3`` and ``u_in_mem1``. ``make check-clock`` allows 40 ps and
+lists every pin in ``build/GRADE/reports/clock_final.rpt``. The 90 spare flip-flops
+hang on the ordinary leaves of the tree.
+
+Sign-off's ``clocks`` check allows a register to be clocked at most 5% of the
+period away from the mean arrival that the port budgets count from.
+
+=============  ==========  =====================  =======  ========================================
+Grade          Clock skew  Port-register skew     Allowed  Run
+=============  ==========  =====================  =======  ========================================
+``qrd``        22.0 ps     14.2 ps at SS          47 ps    2026-12-20-release-1.5, sign-off ``clocks``
+``qrd_1g2``    37.2 ps     26.4 ps at SS          41.7 ps  2026-12-20-release-1.5, sign-off ``clocks``
+=============  ==========  =====================  =======  ========================================
 
 Port timing
 -----------
 
 Each budget is the time that your side of a port path may take, as given in
-``constraints/func.sdc`` and ``signoff/qrd.limits.toml``. Note that it counts
-from the mean clock arrival at the block's registers and not from the
+``grades/qrd.tcl`` and ``grades/qrd_1g2.tcl`` and in the sign-off limits of each
+grade (``signoff/qrd.limits.toml``, ``signoff/qrd_1g2.limits.toml``). Note that it
+counts from the mean clock arrival at the block's registers and not from the
 ``core_clk`` pin, so the insertion delay of the block's tree costs you nothing
 (DR-10 in ``design_review.rst``). The registers at the ports sit on the balanced
 tree.
 
-==================================================  ===  =========  ========  =========
-Ports                                               Dir  Max (ps)   Min (ps)  Load (fF)
-==================================================  ===  =========  ========  =========
-``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``  in   420        0
-``s_axis_tready``                                   out  420        0         4
-``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``  out  610        0         10
-``m_axis_tready``                                   in   610        0
-``core_rst_n``, ``scan_en``                         in   470        0
-``scan_in``                                         in   470, 2000  0
-``scan_out``                                        out  470, 2000  0         4
-==================================================  ===  =========  ========  =========
+==================================================  ===  ================  ====================  ========  =========
+Ports                                               Dir  ``qrd`` max (ps)  ``qrd_1g2`` max (ps)  Min (ps)  Load (fF)
+==================================================  ===  ================  ====================  ========  =========
+``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``  in   420               372                   0
+``s_axis_tready``                                   out  420               372                   0         4
+``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``  out  610               541                   0         10
+``m_axis_tready``                                   in   610               541                   0
+``core_rst_n``, ``scan_en``                         in   470               417                   0
+``scan_in``                                         in   470, 2000         417, 2000             0
+``scan_out``                                        out  470, 2000         417, 2000             0         4
+==================================================  ===  ================  ====================  ========  =========
 
-The scan ports have 470 ps in functional mode and 2,000 ps of the 10 ns clock in
-shift. The stream and reset budgets are the same in both modes. Inside the block
-this leaves 520 ps for the input stream, 470 ps for reset and 330 ps for the
-output stream, because every input drives a flip-flop through at most one gate
-and every output comes from a flip-flop. The block was timed with a
-``BUFx4_ASAP7_75t_R`` driving each input, so drive every input with that cell or
-a stronger one. The constraints use 28 ps of setup and 10 ps of hold
-uncertainty, a 5% derate, and 10% on the memories, whose timing view is typical
-only.
+The scan ports have the reset budget in functional mode and 2,000 ps of the 10 ns
+clock in shift. The stream and reset budgets are the same in both modes. Inside the
+block this leaves 520 ps for the input stream, 470 ps for reset and 330 ps for the
+output stream in ``qrd``, and 461, 416 and 292 ps in ``qrd_1g2``, because every
+input drives a flip-flop through at most one gate and every output comes from a
+flip-flop. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving each input, so
+drive every input with that cell or a stronger one. The constraints use 28 ps of
+setup and 10 ps of hold uncertainty in both grades, a 5% derate, and 10% on the
+memories, whose timing view is typical only.
 
 A register of yours that is clocked later than the block's mean arrival loses the
 difference on paths into the block and gains it on paths out of it, and hold
 moves the other way. With minimum delays of 0 ps, an input may change no earlier
 than that mean arrival, and an output may change as early as it.
 
-=================  ======  ========  ===========================================
-Check              Corner  Slack     Run
-=================  ======  ========  ===========================================
-Setup, functional  SS      +22.8 ps  2026-12-20-release-1.4, sign-off ``slack``
-Setup, shift       SS      +7.73 ns  2026-12-20-release-1.4, sign-off ``slack``
-Hold, both modes   FF      +8.8 ps   2026-12-20-release-1.4, sign-off ``slack``
-=================  ======  ========  ===========================================
+=================  ======  ========  ============  ===========================================
+Check              Corner  ``qrd``   ``qrd_1g2``   Run
+=================  ======  ========  ============  ===========================================
+Setup, functional  SS      +25.6 ps  +15.5 ps      2026-12-20-release-1.5, sign-off ``slack``
+Setup, shift       SS      +7.76 ns  +7.75 ns      2026-12-20-release-1.5, sign-off ``slack``
+Hold, both modes   FF      +8.25 ps  +8.52 ps      2026-12-20-release-1.5, sign-off ``slack``
+=================  ======  ========  ============  ===========================================
 
 Hold margin
 ~~~~~~~~~~~
@@ -245,12 +315,13 @@ Hold margin
 A block timed inside a flat top has been seen to read hold 4 to 6 ps worse than
 when it is timed alone, so the block must keep at least +6 ps of hold slack at
 FF, after the 10 ps hold uncertainty. The layout's ECO stage repairs hold to
-9 ps on the extracted wires, and sign-off measured +8.8 ps at FF in both modes
-(2026-12-20-release-1.3, and unchanged in 2026-12-20-release-1.4, whose metal-only
-change is checked against 6 ps and not repaired). The shortest paths inside the block are such scan hops, where the skew
-between two neighbouring leaves of the tree counts in full. If you time the
-instances flat, the block leaves you at least 2 ps beyond the 6 ps seen
-elsewhere, and you should still check hold at FF on the paths inside them.
+9 ps on the extracted wires, and sign-off measured +8.25 ps (``qrd``) and
++8.52 ps (``qrd_1g2``) at FF in both modes (2026-12-20-release-1.5, sign-off
+``slack``). The worst hold path of each grade is a scan hop between two
+neighbouring flip-flops, where the skew between two leaves of the tree counts in
+full. If you time the instances flat, either grade leaves you at least 2 ps beyond
+the 6 ps seen elsewhere, and you should still check hold at FF on the paths inside
+them.
 
 Reset
 -----
@@ -259,8 +330,9 @@ Reset
 ``core_clk``. The block registers it once, and the flip-flops of
 ``s_axis_tready`` and ``m_axis_tvalid`` also take it directly. The block has no
 synchronizer, so you must drive ``core_rst_n`` from a register on ``core_clk``
-within the 470 ps budget, and keep the clock running while reset is asserted.
-Every clock gate inside is open during reset.
+within the reset budget of the grade (470 ps for ``qrd``, 417 ps for ``qrd_1g2``),
+and keep the clock running while reset is asserted. Every clock gate inside is open
+during reset.
 
 After the first edge at which ``core_rst_n`` is high, ``s_axis_tready`` rises
 within two cycles. A beat that your source presents in the first cycle after
@@ -276,106 +348,109 @@ Streams
 
 ``s_axis_*`` connects to the channel estimator of the carrier and ``m_axis_*`` to
 its detector. The handshakes, packet formats, throughput, latency and malformed
-input are specified in ``interface.rst``, which is complete for both streams.
+input are specified in ``interface.rst``, which is complete for both streams and
+holds for both grades.
 
 Scan
 ----
 
 Every flip-flop is an ``SDFH`` scan flip-flop in one of eight chains, each from
-``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by place and hold 884 or
-885 flip-flops each, the 90 spare flip-flops among them (ten a chain, twenty in
-chain 3).
+``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by place and hold 897 or
+898 flip-flops each in both grades, the 90 spare flip-flops among them. In ``qrd``
+chain 3 holds twenty spare flip-flops and the other chains ten each. In ``qrd_1g2``
+chain 4 holds sixteen, chain 5 fourteen and the other chains ten each. The order
+within the chains differs between the grades.
 
-==========  ==========  ==================  =======================
-Chain       Flip-flops  Inverts end to end  Run
-==========  ==========  ==================  =======================
-0, 2, 5     884 each    no                  2026-12-20-release-1.3
-1, 3, 4, 6  885 each    yes                 2026-12-20-release-1.3
-7           885         yes                 2026-12-20-release-1.3
-==========  ==========  ==================  =======================
+==================  ==========  ==============  ==================  ========================================================
+Chains              ``qrd``     ``qrd_1g2``     Inverts end to end  Run
+==================  ==========  ==============  ==================  ========================================================
+0, 1, 2, 4, 5, 6    897 each    897 each        yes                 2026-12-20-release-1.5, ``make check-floorplan``
+3, 7                898 each    898 each        no                  2026-12-20-release-1.5, ``make check-floorplan``
+==================  ==========  ==============  ==================  ========================================================
 
 You shift with ``scan_en`` high and ``core_clk`` at 100 MHz (10 ns), one
-flip-flop a cycle, so a full load takes 885 cycles. Clock gates take ``scan_en``
+flip-flop a cycle, so a full load takes 898 cycles. Clock gates take ``scan_en``
 on their test enable, so every gated flip-flop shifts. The ``SDFH`` cell has
 only an inverted output, and each flip-flop passes that output to the next scan
 input. The data is therefore inverted at every flip-flop of a chain, and a chain
 of odd length inverts from ``scan_in`` to ``scan_out``. The shift simulation of
 the final netlist (``make check-scan-shift``) passed through all eight chains on
-the layout of 2026-12-20-release-1.3 and again on that of release 1.4, whose three
-used spare flip-flops keep their places in the chains.
+the layouts of both grades (2026-12-20-release-1.5).
 
 You can bring all 32 chains of the four instances to the tester, or join
 ``scan_out[k]`` of one instance to ``scan_in[k]`` of the next, which gives chains of
-3,536 or 3,540 flip-flops. A joined connection is timed at
-the top in shift mode with 2,000 ps on each side, and its hold is met only if
-the two instances are clocked together within the driving instance's
-clock-to-output delay.
+3,588 or 3,592 flip-flops. A joined connection is timed at the top in shift mode
+with 2,000 ps on each side, and its hold is met only if the two instances are
+clocked together within the driving instance's clock-to-output delay.
 
 In functional mode you hold ``scan_en`` low, and ``scan_out`` has no defined
-value. ``scan_en`` is timed there like reset, with 470 ps, so your scan-enable
-network must meet that budget at every instance.
+value. ``scan_en`` is timed there like reset, with 470 ps in ``qrd`` and 417 ps in
+``qrd_1g2``, so your scan-enable network must meet that budget at every instance.
 
-Release 1.4
+Release 1.5
 -----------
 
-A configuration beat whose ``sqrt_alpha`` is zero or has bit 15 set is dropped
-whole and counted in the trailer's dropped-packet count (``interface.rst``). It waits
-for room in the configuration FIFO like a kept beat, and its count may reach the
-next trailer one cycle later than a dropped packet's would. Every other packet
-behaves as in release 1.3.
+Release 1.5 is a new base. Release 1.4's change is now in the RTL, so a configuration
+beat whose ``sqrt_alpha`` is zero or has bit 15 set is dropped whole and counted in
+the trailer's dropped-packet count (``interface.rst``). Two further RTL changes
+serve the fast grade's timing. The sequencer registers its program slots a cycle
+ahead, and each column memory takes its write mask from four registers. Neither
+change moves a port's behaviour by a cycle, so both grades behave at their ports
+as release 1.4 does.
 
-The change uses 25 spare gates and three spare flip-flops in five islands west of the
-input buffer, and the metal and via layers M2 to M5 and V1 to V4 alone. No cell is
-added, removed, moved or resized, and the outline, pins, pin order, supply pins,
-clock tree and scan chains are release 1.3's. The abstract is therefore release
-1.3's, and the timing models differ only by what 62 rerouted nets change.
+Both grades are laid out anew in release 1.2's outline with release 1.2's pins,
+pin order and supply pins, so the abstract of either grade replaces release 1.4's
+in place. All other views are new. The cells, wires, clock tree, chains and timing
+models differ from release 1.4's, and the chains are longer by the registers that
+the RTL adds.
 
-=====================================  ===============  ===============
-Figure                                 Release 1.3      Release 1.4
-=====================================  ===============  ===============
-Setup at SS, functional                +22.8 ps         +22.8 ps
-Hold at FF, both modes                 +8.8 ps          +8.8 ps
-Power on the workload, TT              58.07 mW         58.08 mW
-Static drop, VDD and VSS               1.28%, 1.23%     1.28%, 1.23%
-Masks changed from release 1.3         -                M2 to M5, V1 to V4
-Views against the layout               within 1.1 ps    within 1.1 ps
-=====================================  ===============  ===============
+==================================  ==============  ==============  ==============
+Figure                              Release 1.4     ``qrd``         ``qrd_1g2``
+==================================  ==============  ==============  ==============
+Period, functional                  940 ps          940 ps          833 ps
+Setup at SS, functional             +22.8 ps        +25.6 ps        +15.5 ps
+Hold at FF, both modes              +8.8 ps         +8.25 ps        +8.52 ps
+Power on the workload, TT           58.08 mW        58.34 mW        64.66 mW
+Memory power on the workload, TT    29.86 mW        29.83 mW        31.48 mW
+Static drop, VDD and VSS            1.28%, 1.23%    1.26%, 1.15%    1.33%, 1.28%
+Mean clock insertion, SS, BUFx4     206.2 ps        204.6 ps        209.6 ps
+Clock skew, port-register skew      23.9, 12.5 ps   22.0, 14.2 ps   37.2, 26.4 ps
+Scan chains                         884 to 885      897 to 898      897 to 898
+Views against the layout            within 1.1 ps   within 1.1 ps   within 0.7 ps
+==================================  ==============  ==============  ==============
 
-Release 1.3
------------
+The release 1.5 columns come from 2026-12-20-release-1.5 (sign-off ``slack``,
+``power``, ``ir`` and ``clocks``, and ``make check-clock``, ``make check-floorplan``
+and ``make check-views``). The release 1.4 column is from the release 1.4 guide,
+whose figures come from the run 2026-12-20-release-1.4 and, for the clock tree and
+chains that release 1.4 kept, from 2026-12-20-release-1.3.
 
-Trailer bit 10 is ``first_of_burst`` (``interface.rst``): the first tone after
-reset, after a configuration beat and after each end-of-burst tone carries it.
-Release 1.1 drives the bit to zero, and release 1.2 added it as a functional ECO.
-Release 1.3 is a new layout of the same function in the same outline, with the
-same pins, pin order and supply pins, so its abstract replaces release 1.2's in
-place. Its views are all new: the cells, wires, clock tree, chains and timing
-models differ from release 1.2's, and the figures above are release 1.3's.
-
-=====================================  ===============  ===============
-Figure                                 Release 1.2      Release 1.3
-=====================================  ===============  ===============
-Setup at SS, functional                +31.4 ps         +22.8 ps
-Hold at FF, both modes                 +8.5 ps          +8.8 ps
-Power on the workload, TT              58.11 mW         58.07 mW
-Static drop, VDD and VSS               1.29%, 1.18%     1.28%, 1.23%
-Mean clock insertion at SS, BUFx4 pin  224.8 ps         206.2 ps
-Scan chains                            872 to 880       884 to 885
-=====================================  ===============  ===============
+Release 1.4 was a metal-only ECO on release 1.3's layout that added the dropped
+beats with 25 spare gates and three spare flip-flops. It builds from commit
+``b6bba49``, and its ECO level is retired. Release 1.3 was a new base with release
+1.2's function, the trailer's ``first_of_burst`` bit included, laid out anew in the
+same outline with 45 islands of spare cells. It builds from commit ``34c18a0``.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
-The core holds 45 islands of spare cells, so that a later change to the block can
-be made in the metal layers alone. Every island has the same 13 cells: two scan
-flip-flops on the ungated clock and in the chains with their data input tied low,
-two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1`` and an ``OAI22x1``,
-all LVT, one SLVT ``BUFx4f`` strong enough for a pair of memory pins, and a tie-low
-and a tie-high cell that hold every spare input, so no spare output toggles.
-Every standard cell lies within 15.6 um of an island. The 585 spare cells take
-74.8 um2 (0.71% of the placed area), leak 1.7 uW at TT, and the flip-flops draw
-about 0.19 mW of clock power (``make spare-report``). A fix that uses a spare
-flip-flop leaves it in its chain: only its data input and the loads of its output
-change, so the tree and the chains stay as they are.
+The core holds 45 islands of spare cells, at the same places in both grades, so
+that a later change to the block can be made in the metal layers alone. Every
+island has the same 13 cells: two scan flip-flops on the ungated clock and in the
+chains with their data input tied low, two ``INVx1``, two ``NAND2x1``, two
+``NOR2x1``, an ``AOI22x1`` and an ``OAI22x1``, all LVT, one SLVT ``BUFx4f`` strong
+enough for a pair of memory pins, and a tie-low and a tie-high cell that hold every
+spare input, so no spare output toggles. Every standard cell lies within 15.0 um of
+an island in ``qrd`` and within 14.9 um in ``qrd_1g2``. The 585 spare cells take
+74.8 um2 (0.70% of the placed area in ``qrd``, 0.68% in ``qrd_1g2``). In ``qrd``
+they leak 1.7 uW at TT, and the flip-flops draw about 0.19 mW of clock power
+(2026-12-20-release-1.5, ``make spare-report``). No spare cell is in use in
+release 1.5. A fix that uses a spare flip-flop leaves it in its chain. Only its data
+input and the loads of its output change, so the tree and the chains stay as they
+are.
+
+The table below comes from ``qrd``'s release 1.5 layout. The island places and
+cell offsets hold for ``qrd_1g2`` too, but its spare flip-flops hang on leaves of
+the fast grade's tree, which ``make GRADE=qrd_1g2 spare-report`` lists.
 
 .. include:: spares.rst

@@ -47,6 +47,18 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  1.4 head test, reg.      metal-only ECO  -350   n/a    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
 2026-12-20  release 1.4              metal-only ECO  +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
 2026-12-20  release 1.4 release run  metal-only ECO  +17.8  0.0    +9.1   0         0    10,794  ``2026-12-20-release-1.4.rst``
+2026-12-20  1.5 1g2, built for 833   global route    -0.2   -0.2   +5.0   2         n/a  11,144  ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, qrd's netlist   global route    +10.0  0.0    +5.8   0         n/a  11,082  ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, first grade     global route    +7.3   0.0    +5.6   4         n/a  n/a     ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, density 0.50    global route    +6.4   0.0    +5.2   19        n/a  11,223  ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, wire price 0.5  global route    +1.8   0.0    +6.9   0         n/a  11,436  ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, gate tree       ECO             +5.2   0.0    +9.1   0         0    n/a     ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 qrd, 8-bit masks     global route    +10.2  0.0    +6.0   11        n/a  n/a     ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, 8-bit masks     global route    -2.1   -2.1   +5.3   2         n/a  n/a     ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, 16-bit masks    global route    +6.7   0.0    +5.3   1         n/a  n/a     ``2026-12-20-speed-grade.rst``
+2026-12-20  1.5 1g2, incremental     ECO             +7.5   0.0    +9.0   0         0    n/a     ``2026-12-20-speed-grade.rst``
+2026-12-20  release 1.5 qrd          ECO             +20.9  0.0    +9.1   0         0    10,932  ``2026-12-20-release-1.5.rst``
+2026-12-20  release 1.5 qrd_1g2      ECO             +11.1  0.0    +9.0   0         0    11,345  ``2026-12-20-release-1.5.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
@@ -61,3 +73,5 @@ and their area adds the patch's 5.9 um2 to release 1.1's. The release 1.3 rows s
 overflow; the trials between them are in their record. The metal-only ECO rows route the changed nets alone on
 release 1.3's final database and keep its area; their timing is the ECO's timing stage on extracted wires, and the
 first two trials stopped there.
+The release 1.5 rows are timed at each grade's own period, 940 ps for ``qrd`` and 833 ps for ``qrd_1g2`` (``1g2``);
+their WNS comes from the flow's own timing at the stage, and sign-off's figures are in the run records.
