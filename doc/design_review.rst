@@ -239,7 +239,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - The frozen core stops above 54% starting utilization, about 60,800 cells; the planned 62,000 does not fit, and a carry structure written in the RTL for both grades would take ``qrd`` to about 58,700 cells against its 56,000
      - medium
      - ``qrd_1g2`` has a goal of 60,000 synthesized cells, and its arithmetic comes from synthesis settings of its own grade file (its synthesis clock and a wire price), so ``qrd``'s netlist does not change with them (Speed grades)
-     - sign-off ``goals`` of both levels (``qrd`` 54,453 and ``qrd_1g2`` 56,709 cells) and the utilization check of ``make check-floorplan``
+     - sign-off ``goals`` of both levels (``qrd`` 54,445 and ``qrd_1g2`` 56,701 cells) and the utilization check of ``make check-floorplan``
    * - DR-46
      - Both limits files bound ``scan_en`` and ``core_rst_n`` in ``func`` but matched ``scan_in*`` and ``scan_out*`` only in the driver and load entry, so a constraint of 0 ps on them passed
      - low

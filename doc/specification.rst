@@ -888,4 +888,4 @@ program table's slot (frame less phase) from the next cycle's count, because rel
 outputs 55 ps short; no row of the program moves and every output keeps its cycle.
 The write mask of each column memory comes from four registers, one for each 16 mask
 bits, because the same report had one register's buffer tree to 32 mask pins 35 ps
-short. ``qrd`` synthesizes to 54,453 cells with them.
+short. ``qrd`` synthesizes to 54,445 cells with them, by sign-off's count.

@@ -143,7 +143,8 @@ Both go into both grades, and each names the report that asks for it in its comm
   each 16 mask bits. The first form, one register for each eight bits, overflowed ``qrd``'s global route by 11 tracks
   just north of ``u_col_mem2``'s pin edge, where the 32 registers' clock, scan and data nets met the macros' own.
 
-``qrd`` synthesizes to 54,453 cells (53,774 before the RTL changes, 53,766 in release 1.4), within its 56,000.
+``qrd`` synthesizes to 54,453 cells by the synthesis note (54,445 by sign-off's count; 53,774 before the RTL changes,
+53,766 in release 1.4), within its 56,000.
 
 Worst paths
 -----------
