@@ -76,8 +76,8 @@ Excerpt of its log::
 CI
 --
 
-``.ci/run`` on a clean clone with an empty HOME passed 25 of 25 steps on ``63d3532``, whose code equals
-``9d6fad3``'s, in 12.5 minutes of step time while other runs shared the machine. The fast grade's steps took 4.4
+``.ci/run`` on a clean clone with an empty HOME passed 25 of 25 steps on ``386244f`` in 11.3 minutes, and on
+``63d3532``, whose code equals ``9d6fad3``'s, in 12.5 minutes of step time while other runs shared the machine. The fast grade's steps took 4.4
 minutes: placement 66 s, register-file check 2 s, the two equivalence jobs 28 and 29 s, and the early sign-off 136 s.
 
 Before and after

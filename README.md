@@ -27,8 +27,8 @@ layouts with final DEFs identical to the recorded ones, passed every own check, 
 ended SIGNOFF PASS under the release bars for `qrd` and then `qrd_1g2` (29 checks
 each, record 15 of 15), in 32 minutes on 8 threads. Release 1.5 is commit `9d6fad3`;
 later commits change documents only. CI (`.ci/run`, 25 steps, the fast grade's placement, equivalence and early
-sign-off among them) passed 25 of 25 on `63d3532`, whose code equals release 1.5's, in
-12.5 minutes.
+sign-off among them) passed 25 of 25 on `386244f` in 11.3 minutes, and on `63d3532`
+before it.
 
 Release 1.4, a metal-only ECO on release 1.3's layout signed off as the level
 `qrd_eco2`, builds from its commit `b6bba49`; that level is retired. Releases 1.3,
