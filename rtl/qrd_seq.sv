@@ -261,8 +261,8 @@ module qrd_seq
     logic [2:0] slot;
     assign row = FILE_READ[port][cycle];
     always_ff @(posedge clk) begin
-    slot <= context_of(upcoming_frame, FILE_READ[port][upcoming_cycle][FILE_READ_PHASE +: 3]);
-  end
+      slot <= context_of(upcoming_frame, FILE_READ[port][upcoming_cycle][FILE_READ_PHASE +: 3]);
+    end
 
     always_ff @(posedge clk) begin
       if (row[FILE_READ_VALID]) begin
@@ -277,8 +277,8 @@ module qrd_seq
     logic [2:0] slot;
     assign row = FILE_WRITE[port][cycle];
     always_ff @(posedge clk) begin
-    slot <= context_of(upcoming_frame, FILE_WRITE[port][upcoming_cycle][FILE_WRITE_PHASE +: 3]);
-  end
+      slot <= context_of(upcoming_frame, FILE_WRITE[port][upcoming_cycle][FILE_WRITE_PHASE +: 3]);
+    end
 
     always_ff @(posedge clk) begin
       file_write_enable[port] <= row[FILE_WRITE_VALID] && context_active[slot] && !reset;
@@ -298,12 +298,12 @@ module qrd_seq
     logic [1:0][DATA_WIDTH-1:0] half_source;
     assign read_row = MEM_READ[memory][cycle];
     always_ff @(posedge clk) begin
-    read_context <= context_of(upcoming_frame, MEM_READ[memory][upcoming_cycle][MEM_READ_PHASE +: 3]);
-  end
+      read_context <= context_of(upcoming_frame, MEM_READ[memory][upcoming_cycle][MEM_READ_PHASE +: 3]);
+    end
     assign write_row = MEM_WRITE[memory][cycle];
     always_ff @(posedge clk) begin
-    write_context <= context_of(upcoming_frame, MEM_WRITE[memory][upcoming_cycle][MEM_WRITE_PHASE +: 3]);
-  end
+      write_context <= context_of(upcoming_frame, MEM_WRITE[memory][upcoming_cycle][MEM_WRITE_PHASE +: 3]);
+    end
 
     // place each part of a write in its half
     logic first_half;
@@ -349,12 +349,12 @@ module qrd_seq
     logic [2:0] load_context;
     assign row = LANE[lane][cycle];
     always_ff @(posedge clk) begin
-    slot <= context_of(upcoming_frame, LANE[lane][upcoming_cycle][LANE_PHASE +: 3]);
-  end
+      slot <= context_of(upcoming_frame, LANE[lane][upcoming_cycle][LANE_PHASE +: 3]);
+    end
     assign load_row = LANE_LOAD[lane][cycle];
     always_ff @(posedge clk) begin
-    load_context <= context_of(upcoming_frame, LANE_LOAD[lane][upcoming_cycle][LANE_LOAD_PHASE +: 3]);
-  end
+      load_context <= context_of(upcoming_frame, LANE_LOAD[lane][upcoming_cycle][LANE_LOAD_PHASE +: 3]);
+    end
 
     always_ff @(posedge clk) begin
       lane_valid[lane] <= row[LANE_VALID] && context_active[slot] && !reset;
@@ -436,8 +436,8 @@ module qrd_seq
     logic [2:0] slot;
     assign row = OUT_CAPTURE[part][cycle];
     always_ff @(posedge clk) begin
-    slot <= context_of(upcoming_frame, OUT_CAPTURE[part][upcoming_cycle][OUT_CAPTURE_PHASE +: 3]);
-  end
+      slot <= context_of(upcoming_frame, OUT_CAPTURE[part][upcoming_cycle][OUT_CAPTURE_PHASE +: 3]);
+    end
 
     always_ff @(posedge clk) begin
       capture_valid[part] <= row[OUT_CAPTURE_VALID] && context_active[slot] && !reset;
