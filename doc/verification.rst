@@ -231,9 +231,10 @@ Three more runs of the same bench cover what needs tens of thousands of packets:
 burst of 546 tones, the wrap of the sequence number and the saturation of the dropped
 count. They take far longer than the 40 s that sign-off allows a run, so they are not
 in ``design.json``. You start them with ``make soak``, which runs them one after the
-other in the four-state simulator and writes their logs to ``build/soak/``
-(``make -j 3 soak`` runs them side by side). Every packet is compared with the model
-as in the other runs, with ``m_axis_tready`` held high throughout.
+other in the four-state simulator, together with two more seeds of ``mixed``, and
+writes their logs to ``build/soak/`` (``make -j 3 soak`` runs them side by side).
+Every packet is compared with the model as in the other runs. The three ``soak_``
+runs hold ``m_axis_tready`` high throughout.
 
 =========================  ======================================================================
 Run                        What it does and checks
@@ -255,6 +256,14 @@ Run                        What it does and checks
                            tone must report the run exactly, limited to 65,535, so the expected
                            counts are 65,534, 65,535, 65,535, 65,535, 0 and 5. The last two show
                            that the count starts again from 0 after a saturated trailer.
+``+test=mixed``            The eight rounds of ``mixed`` (about 200 tones), with the seed chosen
+``+seed=152``              so that both resets fall in traffic. The first comes after 1,500
+                           cycles of ``m_axis_tready`` low, with an output beat held, 17 packets
+                           due, three beats of a tone received and three dropped packets that no
+                           trailer has carried yet. The second comes while packets stream out,
+                           with 10 due and one dropped packet not yet carried. After each reset
+                           the sequence numbers, flags and dropped counts must start again as
+                           from reset.
 =========================  ======================================================================
 
 In ``soak_burst`` and ``soak_wrap`` no two trailers may be more than 96 cycles apart,
@@ -273,9 +282,11 @@ Run               Packets   Cycles     Wraps  Bursts  Drops sent    Largest     
 ``soak_dropped``  7         674,005    0      0       266,610       65,535       1 s
 ================  ========  =========  =====  ======  ============  ===========  ========
 
-The whole ``make soak`` takes about 15 s. The simulator's Verilator-based mode is much
-slower on this bench (about four minutes for ``soak_wrap``), so it is not used. The
-runs also pass in Verilator, where ``soak_wrap`` takes about a minute.
+``mixed`` with seed 152 runs 21,849 cycles in about 1 s, and its summary line gives the
+cycles and the resets after the first. The whole ``make soak`` takes about 15 s. The
+simulator's Verilator-based mode is much slower on this bench (about four minutes for
+``soak_wrap``), so it is not used. The runs also pass in Verilator, where ``soak_wrap``
+takes about a minute.
 
 Three plusargs give the long runs a wrong expectation, so that you can see each check
 fail. Every one of these ends in ``BENCH FAIL``:
@@ -293,6 +304,35 @@ Plusarg                         Expectation
 
 You pass them through make, for example
 ``make soak-burst SOAK_ARGS=+soak_expect_burst=545``.
+
+``mixed`` reads none of these plusargs. Instead, ``make soak`` also runs
+``make check-soak-reset-drops``, which runs seed 152 on a copy of the bench that
+expects the dropped counts to outlive a reset (``tests/cases/dropped_across_reset.patch``).
+The copy must fail on the sum of the dropped counts, and on this RTL it ends with
+``trailers report 11 dropped packets, 15 were dropped``, the four drops that the two
+resets discarded. The target also fails if the copy passes, which happens when a
+change of the design's timing moves both resets away from dropped packets that wait
+for a trailer.
+
+The long runs leave out these combinations, which the bench's plusargs cannot reach
+without a change to the bench:
+
+- The wrap of the sequence number comes only in ``soak_wrap``, at full rate with
+  ``m_axis_tready`` high, with no configuration beat, no malformed or dropped packet
+  and no reset after the first. No plusarg sets the ready pattern of a ``soak_`` run
+  or adds drops or resets to it, and its trailer check fails any trailer with
+  ``invalid`` set or a dropped count. The other runs end at the watchdog's 40,000
+  cycles (60,000 for ``workload``), which no plusarg moves, and every reset starts the
+  sequence number at 0, with no plusarg for another start. None of them comes near
+  the 65,536 tones that the wrap needs.
+- No run has backpressure, a reset in traffic and dropped configuration beats
+  together. ``mixed`` drops only packets that start with ``tuser`` high
+  (``push_malformed`` kinds 0 and 1), never a configuration beat (kind 6), so seed 152
+  covers the first two with those drops. ``config`` has resets and dropped
+  configuration beats with ``m_axis_tready`` held high, and ``malformed`` has dropped
+  configuration beats and single-cycle ``m_axis_tready`` drops but no reset.
+- The resets of seed 152 fall where the seed puts them, so no reset is aimed at the
+  cycle in which a trailer takes the dropped count.
 
 First of burst
 --------------
