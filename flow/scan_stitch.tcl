@@ -219,7 +219,13 @@ foreach net [scan_enable_tree $block] {
     set name "scan_enable_split_${split}"
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
     set branch [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $net
+    # Feed an inverter's copy from the driver's input, beside the driver, because one after it would invert its
+    # branch and the gates on it would leave test mode.
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    } else {
+      [$buffer findITerm A] connect $net
+    }
     [$buffer findITerm Y] connect $branch
     set x 0
     set y 0
