@@ -107,7 +107,7 @@ check-first-of-burst-bug: $(FOB_BUG) design.json
 	@echo "check-first-of-burst-bug: both runs caught the broken copy"
 
 # the whole sign-off of each grade's final layout, with the own checks beside it
-DESIGN_CHECKS := check-schedule xcheck soak check-first-of-burst-bug check-eco-patch check-eco-list check-reject-kept-bug \
+DESIGN_CHECKS := check-schedule check-level-pins xcheck soak check-first-of-burst-bug check-eco-patch check-eco-list check-reject-kept-bug \
   check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
   check-congestion-probe
 LAYOUT_CHECKS := place check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock handoff \
@@ -115,7 +115,7 @@ LAYOUT_CHECKS := place check-floorplan check-slvt check-regfile check-regfile-fi
 # The spare table of the integration guide is qrd's.
 LAYOUT_CHECKS_qrd := check-spare-table
 
-GRADES := qrd qrd_1g2
+GRADES := qrd qrd_1g2 qrd_compact
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -128,15 +128,19 @@ signoff: $(DESIGN_CHECKS)
 signoff-grade: gds $(LAYOUT_CHECKS) $(LAYOUT_CHECKS_$(GRADE)) $(GRADE_DESIGN)
 	signoff run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE)
 
-# the fast grade's placement, equivalence and early sign-off, for CI
+# the other levels' placement, equivalence and early sign-off, for CI
 %-qrd_1g2:
 	@$(MAKE) --no-print-directory GRADE=qrd_1g2 $*
+
+%-qrd_compact:
+	@$(MAKE) --no-print-directory GRADE=qrd_compact $*
 
 # what CI runs on every landing, one target a step
 CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list check-reject-kept-bug \
   check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
   check-congestion-probe place check-floorplan check-slvt check-regfile equiv equiv-placed early \
-  place-qrd_1g2 check-regfile-qrd_1g2 equiv-qrd_1g2 equiv-placed-qrd_1g2 early-qrd_1g2
+  place-qrd_1g2 check-regfile-qrd_1g2 equiv-qrd_1g2 equiv-placed-qrd_1g2 early-qrd_1g2 \
+  check-level-pins place-qrd_compact check-floorplan-qrd_compact equiv-placed-qrd_compact early-qrd_compact
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -44,10 +44,10 @@ def read_settings(path):
             if not line or line.startswith("#"):
                 continue
             if line == "source $::env(GRADE_FILE)":
-                grade = os.environ.get("GRADE_FILE")
-                if not grade:
-                    raise SystemExit(f"floorplan: {path}:{number} reads the grade file, and GRADE_FILE is not set")
-                settings.update(read_settings(grade))
+                level_file = os.environ.get("GRADE_FILE")
+                if not level_file:
+                    raise SystemExit(f"floorplan: {path}:{number} reads the level's file, and GRADE_FILE is not set")
+                settings.update(read_settings(level_file))
                 continue
             match = re.match(r"set\s+(\w+)\s+(\{[^}]*\}|\S+)$", line)
             if not match:
@@ -201,15 +201,17 @@ def macro_inputs(master):
 
 # checks
 
-def check_outline(design, settings):
+def check_outline(design, settings, level, kind):
     lx, ly, ux, uy = design["die"]
     width, height = ux - lx, uy - ly
     aspect = width / height
-    frozen = (number(settings, "die_width"), number(settings, "die_height"))
+    outline = (number(settings, "die_width"), number(settings, "die_height"))
     print(f"floorplan: die {width:.3f} x {height:.3f} um ({width * height:.1f} um2), aspect {aspect:.3f}")
-    print(f"floorplan: frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um ({frozen[0] * frozen[1]:.1f} um2)")
-    if abs(width - frozen[0]) > OUTLINE_TOLERANCE or abs(height - frozen[1]) > OUTLINE_TOLERANCE:
-        fail(f"die {width:.3f} x {height:.3f} um is not the frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    print(f"floorplan: {level} has the {kind} outline {outline[0]:.3f} x {outline[1]:.3f} um "
+          f"({outline[0] * outline[1]:.1f} um2)")
+    if abs(width - outline[0]) > OUTLINE_TOLERANCE or abs(height - outline[1]) > OUTLINE_TOLERANCE:
+        fail(f"die {width:.3f} x {height:.3f} um is not the {kind} outline of {level}, "
+             f"{outline[0]:.3f} x {outline[1]:.3f} um")
     if abs(aspect - number(settings, "die_aspect")) > ASPECT_TOLERANCE or abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         fail(f"die aspect {aspect:.3f} is not {ASPECT}")
 
@@ -252,7 +254,7 @@ def netlist_area(path, masters):
     return area, macros
 
 
-def check_utilization(design, core, masters, netlist, settings):
+def check_utilization(design, core, masters, netlist, settings, kind):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area, macros = netlist_area(netlist, masters)
     start = (area + macros) / core_area
@@ -261,13 +263,17 @@ def check_utilization(design, core, masters, netlist, settings):
         fail(f"the floorplan accepts {100 * number(settings, 'utilization_tolerance'):.0f} points over the target, "
              f"more than this check's {100 * UTILIZATION_TOLERANCE:.0f}")
     print(f"floorplan: core {core_area:.1f} um2, synthesized cells {area:.1f} um2, macros {macros:.1f} um2")
-    print(f"floorplan: utilization {100 * start:.1f}% at the start in the frozen outline (target {100 * target:.0f}%)")
-    # Only the upper bound holds: the outline is frozen, so a netlist that shrinks starts below the target, which is
-    # the expected result of area recovery. A netlist that grows past the bound no longer fits the outline.
+    print(f"floorplan: utilization {100 * start:.1f}% at the start in the {kind} outline (target {100 * target:.0f}%)")
     if start > target + UTILIZATION_TOLERANCE:
         fail(f"starting utilization {100 * start:.1f}% is over the {100 * (target + UTILIZATION_TOLERANCE):.0f}% "
-             f"that the frozen outline holds: the netlist is too large for it")
-    if start < target - UTILIZATION_TOLERANCE:
+             f"that the {kind} outline holds: the netlist is too large for it")
+
+    # Judge a frozen outline on the upper bound only. Area recovery shrank the netlist after the outline was fixed,
+    # so a start below the target is expected there.
+    if kind == "derived" and start < target - UTILIZATION_TOLERANCE:
+        fail(f"starting utilization {100 * start:.1f}% is under the {100 * (target - UTILIZATION_TOLERANCE):.0f}% "
+             f"at which the derived outline fits: the netlist is too small for it")
+    elif start < target - UTILIZATION_TOLERANCE:
         print(f"floorplan: note: {100 * start:.1f}% is below the {100 * target:.0f}% at which the outline was derived; "
               f"the outline stays frozen and only the upper bound is judged")
 
@@ -592,6 +598,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--level", required=True, help="level whose outline the settings give")
+    parser.add_argument("--outline", required=True, choices=("frozen", "derived"),
+                        help="frozen: judged on the upper utilization bound only; derived: on both bounds")
     parser.add_argument("--chains", help="chain order as the stitching wrote it; the chains must then be stitched")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
@@ -603,9 +612,9 @@ def main():
                        + [os.path.join(lef, f"fakeregfile_{size}.lef") for size in ("64x64", "128x64")])
     design = read_def(args.def_file)
 
-    check_outline(design, settings)
+    check_outline(design, settings, args.level, args.outline)
     core = core_box(design, settings)
-    check_utilization(design, core, masters, args.netlist, settings)
+    check_utilization(design, core, masters, args.netlist, settings, args.outline)
     check_macros(design, core, masters, settings)
     check_pins(design)
     check_layers(settings, args.def_file)

@@ -88,6 +88,20 @@ foreach inst $macros {
     }
   }
   set x [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
+
+  # Put the pin edge on an M5 track, moving the macro into the core. The pins are 24 nm wide on M4, and a track
+  # through a pin's middle leaves the via's end too close to the macro's own M4 supply bars, which the router could not
+  # mend at qrd_compact's output memories.
+  if {$macro_pin_track_pitch > 0} {
+    set edge [expr {$orient eq "MY" ? $x + $width : $x}]
+    set track [expr {$macro_pin_track_offset + round(($edge - $macro_pin_track_offset) / $macro_pin_track_pitch) * $macro_pin_track_pitch}]
+    set x [expr {$x + $track - $edge}]
+    if {$x < $core_lx - 1e-6} {
+      set x [expr {$x + $macro_pin_track_pitch}]
+    } elseif {$x + $width > $core_ux + 1e-6} {
+      set x [expr {$x - $macro_pin_track_pitch}]
+    }
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   set box [$inst getBBox]
   dict set boxes $kind$index [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
@@ -129,9 +143,9 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Place every signal pin where release 1.2 has it, so that this block's abstract drops into the top in its place.
-# Release 1.2's pins took the input stream to the middle of the west edge, the output stream to the middle of the east
-# edge, and clock, reset and scan to a 12 um window in the middle of the south edge.
-source flow/pins.tcl
+# Place every signal pin from the level's pin script. qrd and qrd_1g2 keep release 1.2's places, so that their
+# abstracts drop into the top in its place: the input stream in the middle of the west edge, the output stream in the
+# middle of the east edge, and clock, reset and scan in a 12 um window in the middle of the south edge.
+source $pin_script
 
 write_db $out/2_1_floorplan.odb

@@ -6,10 +6,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP ?= qrd
 export THREADS
 
-# speed grade: its period, budgets, synthesis, Vt and placement settings, and its own build folder
-GRADE ?= qrd
+# level: its period, budgets, synthesis, Vt, outline, pin and placement settings, and its own build folder. LEVEL and
+# GRADE name the same thing.
+LEVEL ?= qrd
+GRADE ?= $(LEVEL)
 GRADE_FILE = grades/$(GRADE).tcl
 export GRADE_FILE
+
+# A setting of the level, as the shared settings and then the level's file give it
+level_setting = $(shell sed -n 's/^set $(1) {*\([^}]*\)}* *$$/\1/p' flow/settings.tcl $(GRADE_FILE) | tail -n 1)
+PIN_SCRIPT = $(call level_setting,pin_script)
 
 FLOW_DIR ?= build/$(GRADE)
 SYNTH_DIR = $(FLOW_DIR)/synth
@@ -78,7 +84,27 @@ $(NETLIST): $(DESIGN_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
 
 floorplan: $(FLOW_DIR)/2_3_scan.odb
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
+# qrd_compact's pins, generated from qrd's: same edges, layers, order and pitch, each stream centred between the memories
+# of its edge, clock, reset and scan at their offsets from the middle of the south edge
+LEVEL_PINS = python3 scripts/level_pins.py --reference flow/pins.tcl --reference-settings flow/settings.tcl grades/qrd.tcl \
+  --settings flow/settings.tcl grades/qrd_compact.tcl --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: level-pins check-level-pins
+
+level-pins:
+	$(LEVEL_PINS) flow/pins_qrd_compact.tcl
+
+# Regenerate the pin script beside the committed one and compare.
+check-level-pins:
+	@mkdir -p build/level_pins
+	@$(LEVEL_PINS) build/level_pins/pins_qrd_compact.tcl
+	@cmp -s flow/pins_qrd_compact.tcl build/level_pins/pins_qrd_compact.tcl \
+	  || { diff flow/pins_qrd_compact.tcl build/level_pins/pins_qrd_compact.tcl | head -n 10; \
+	  echo "pins: flow/pins_qrd_compact.tcl differs from its generator; run make level-pins"; exit 1; }
+	@echo "pins: flow/pins_qrd_compact.tcl matches scripts/level_pins.py"
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(PIN_SCRIPT) $(FLOW_COMMON)
+	@test -f "$(PIN_SCRIPT)" || { echo "flow: the level's pin script '$(PIN_SCRIPT)' is missing"; exit 1; }
 	$(call pnr_stage,2_1_floorplan,flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_2_power_grid.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/power_grid.tcl
@@ -209,25 +235,41 @@ check-clock: $(CLOCK_DB) checks/clock_report.tcl checks/clock_bad_gate.tcl
 	  sed 's/^clock: FAIL /clock: weak gate caught, /'
 
 # checks of the placed and stitched design
-# A settings copy with another outline must fail, and so must a netlist of twice the cells.
-OTHER_OUTLINE = s/^set die_width .*/set die_width 180.36/; s/^set die_height .*/set die_height 120.24/
+# A settings copy with another outline must fail, and so must a netlist of twice the cells. Append the other outline
+# to a copy of the level's file, because the shared settings read that file last and a level may set its own outline.
+# A derived outline is judged on both utilization bounds, so there a netlist of half the cells must fail too.
+OTHER_OUTLINE = set die_width 180.36\nset die_height 120.24
+FLOORPLAN_OUTLINE = $(call level_setting,outline_kind)
+FLOORPLAN_CHECK = python3 checks/floorplan.py --def $(FLOW_DIR)/stitched.def --settings flow/settings.tcl \
+  --level $(GRADE) --outline $(FLOORPLAN_OUTLINE) --chains $(FLOW_DIR)/scan_chains.txt
 
 check-floorplan: $(FLOW_DIR)/stitched.def
-	python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt
-	@sed '$(OTHER_OUTLINE)' flow/settings.tcl > $(FLOW_DIR)/other_outline.tcl
-	@if python3 checks/floorplan.py --def $< --netlist $(NETLIST) --settings $(FLOW_DIR)/other_outline.tcl \
-	    --chains $(FLOW_DIR)/scan_chains.txt > $(FLOW_DIR)/other_outline.log 2>&1; then \
+	$(FLOORPLAN_CHECK) --netlist $(NETLIST)
+	@{ cat $(GRADE_FILE); printf '\n# another outline\n$(OTHER_OUTLINE)\n'; } > $(FLOW_DIR)/other_outline.tcl
+	@if GRADE_FILE=$(FLOW_DIR)/other_outline.tcl $(FLOORPLAN_CHECK) --netlist $(NETLIST) \
+	    > $(FLOW_DIR)/other_outline.log 2>&1; then \
 	  echo "floorplan: a settings copy with another outline passed"; exit 1; \
 	fi; \
-	grep -q 'is not the frozen outline' $(FLOW_DIR)/other_outline.log || { tail -n 5 $(FLOW_DIR)/other_outline.log; exit 1; }; \
-	grep -h 'is not the frozen outline' $(FLOW_DIR)/other_outline.log | sed 's/^floorplan: FAIL /floorplan: other outline caught, /'
+	grep -q 'is not the $(FLOORPLAN_OUTLINE) outline of $(GRADE)' $(FLOW_DIR)/other_outline.log \
+	  || { tail -n 5 $(FLOW_DIR)/other_outline.log; exit 1; }; \
+	grep -h 'is not the $(FLOORPLAN_OUTLINE) outline' $(FLOW_DIR)/other_outline.log \
+	  | sed 's/^floorplan: FAIL /floorplan: other outline caught, /'
 	@cat $(NETLIST) $(NETLIST) > $(FLOW_DIR)/oversized.v
-	@if python3 checks/floorplan.py --def $< --netlist $(FLOW_DIR)/oversized.v --settings flow/settings.tcl \
-	    --chains $(FLOW_DIR)/scan_chains.txt > $(FLOW_DIR)/oversized.log 2>&1; then \
+	@if $(FLOORPLAN_CHECK) --netlist $(FLOW_DIR)/oversized.v > $(FLOW_DIR)/oversized.log 2>&1; then \
 	  echo "floorplan: a netlist of twice the cells passed"; exit 1; \
 	fi; \
 	grep -q 'too large for it' $(FLOW_DIR)/oversized.log || { tail -n 5 $(FLOW_DIR)/oversized.log; exit 1; }; \
 	grep -h 'too large for it' $(FLOW_DIR)/oversized.log | sed 's/^floorplan: FAIL /floorplan: oversized netlist caught, /'
+ifeq ($(FLOORPLAN_OUTLINE),derived)
+	@awk '$$1 ~ /^[A-Za-z0-9_]+_ASAP7_75t_[A-Za-z0-9_]+$$/ && cells++ % 2 { next } { print } \
+	  END { exit cells < 2 }' $(NETLIST) > $(FLOW_DIR)/undersized.v \
+	  || { echo "floorplan: $(NETLIST) holds fewer than two cells"; exit 1; }
+	@if $(FLOORPLAN_CHECK) --netlist $(FLOW_DIR)/undersized.v > $(FLOW_DIR)/undersized.log 2>&1; then \
+	  echo "floorplan: a netlist of half the cells passed"; exit 1; \
+	fi; \
+	grep -q 'too small for it' $(FLOW_DIR)/undersized.log || { tail -n 5 $(FLOW_DIR)/undersized.log; exit 1; }; \
+	grep -h 'too small for it' $(FLOW_DIR)/undersized.log | sed 's/^floorplan: FAIL /floorplan: undersized netlist caught, /'
+endif
 
 check-slvt: $(FLOW_DIR)/placed.def
 	python3 checks/slvt_share.py $<
@@ -349,9 +391,11 @@ $(FLOW_DIR)/reports/spares.rpt: $(FLOW_DIR)/final.def flow/spare_report.tcl
 	@grep -h '^spares:' $(FLOW_DIR)/logs/spare_report.log
 
 # Route the final global routing again with a 35% reserve, and count the crowded edges over the north-east corner of
-# u_col_mem2. A missing report passes only where the stage's log gives that route an overflow of 0.
+# u_col_mem2 and over the band between the north and south column memories. A missing report passes only where the
+# stage's log gives that route an overflow of 0.
 PROBE_RESERVE ?= 0.35
-CORNER_WINDOW = 66 28 86 42
+CORNER_WINDOW = $(call level_setting,congestion_corner)
+BAND_WINDOW = $(call level_setting,congestion_band)
 
 congestion-probe: $(FLOW_DIR)/6_global_route.odb flow/congestion_probe.tcl checks/congestion_corner.py
 	@PROBE_DB=$< PROBE_RESERVE=$(PROBE_RESERVE) $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/6_congestion_probe.log \
@@ -359,8 +403,10 @@ congestion-probe: $(FLOW_DIR)/6_global_route.odb flow/congestion_probe.tcl check
 	@grep -h '^route:' $(FLOW_DIR)/logs/6_congestion_probe.log
 	@for report in first final probe; do \
 	  case $$report in probe) log=6_congestion_probe;; *) log=6_global_route;; esac; \
-	  python3 checks/congestion_corner.py $(FLOW_DIR)/reports/6_congestion_$$report.rpt --window $(CORNER_WINDOW) \
-	    --label $$report --log $(FLOW_DIR)/logs/$$log.log || exit 1; \
+	  for window in "$(CORNER_WINDOW)" "$(BAND_WINDOW)"; do \
+	    python3 checks/congestion_corner.py $(FLOW_DIR)/reports/6_congestion_$$report.rpt --window $$window \
+	      --label $$report --log $(FLOW_DIR)/logs/$$log.log || exit 1; \
+	  done; \
 	done
 
 # With no report, a log with an overflow of 0 must pass, and one with an overflow or without the route's line must fail.

@@ -13,6 +13,8 @@ set row_height 0.27
 set die_aspect 1.5
 set target_utilization 0.52
 set utilization_tolerance 0.02
+# frozen: kept while the netlist shrank, so only the upper bound holds; derived: both bounds
+set outline_kind frozen
 
 # macros
 set macro_halo 1.08
@@ -20,8 +22,12 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffers_per_pin 2
 set hold_fill 0.5
 set column_gap 24.0
+# M5 track that each macro's pin edge is put on, offset and pitch in um; a pitch of 0 leaves the macros on the site grid
+set macro_pin_track_offset 0.012
+set macro_pin_track_pitch 0
 
-# pins: frozen at release 1.2's places in flow/pins.tcl
+# pins: frozen at release 1.2's places
+set pin_script flow/pins.tcl
 
 # power grid
 set strap_m5 {0.12 5.4 0.3}
@@ -33,6 +39,11 @@ set strap_macro_m5 {0.12 2.16 1.08}
 set strap_macro_m7 {0.544 2.7 0.68}
 set via_pitch_m6_m7 0.078
 set via_pitch_m8_m9 0.114
+
+# congestion probe windows, x0 y0 x1 y1 in um: the north-east corner of u_col_mem2, and the band between the north
+# and south column memories
+set congestion_corner {66 28 86 42}
+set congestion_band {67.932 30.16 108.638 87.504}
 
 # taps
 set tap_distance 25

@@ -1,0 +1,37 @@
+# qrd_compact level: qrd's grade in the outline of 52% starting utilization
+
+# core clock and port budgets (ps), as qrd
+set core_clk_period 940
+set shift_clk_period 10000
+set uncertainty_setup 28
+set uncertainty_hold 10
+set stream_in_budget 420
+set stream_out_budget 610
+set control_budget 470
+set scan_shift_budget 2000
+
+# synthesis, as qrd
+set synth_clock_period 940
+set synth_wire_price 0
+
+# Vt and placement
+set placement_density 0.56
+set placement_routability 0
+set setup_margin 0
+
+# outline: 3,115 sites by 410 rows inside a 2.16 um margin
+set die_width 172.53
+set die_height 115.02
+set outline_kind derived
+
+# pins: qrd's edges, layers, order and pitch, each stream centred between the memories of its edge
+set pin_script flow/pins_qrd_compact.tcl
+
+# macros: each pin edge on an M5 track
+set column_gap 24.0
+set macro_pin_track_pitch 0.048
+
+# congestion probe windows, x0 y0 x1 y1 in um: the north-east corner of u_col_mem2, and the band between the north
+# and south column memories
+set congestion_corner {64 28 84 42}
+set congestion_band {65.88 30.16 106.64 84.816}
