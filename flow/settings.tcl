@@ -26,8 +26,11 @@ set column_gap 24.0
 set macro_pin_track_offset 0.012
 set macro_pin_track_pitch 0
 
-# pins: frozen at release 1.2's places
+# pins: frozen at release 1.2's places, and the abstract's pin table; a level in another outline also keeps the
+# edges, layers and order of the table named by abstract_edges
 set pin_script flow/pins.tcl
+set abstract_table tests/cases/release_1.2_abstract_pins.txt
+set abstract_edges {}
 
 # power grid
 set strap_m5 {0.12 5.4 0.3}

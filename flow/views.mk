@@ -132,20 +132,29 @@ check-views: $(VIEW_FILES) $(FLOW_DIR)/final.def checks/views.py checks/views_ti
 	echo "views: model without the $(REMOVED_CHECK) arc of $(REMOVED_ARC_PIN) caught in shift mode:"; \
 	grep -h '^views: FAIL' $$log | sed 's/^views: FAIL /views:   /'
 
-# Abstract against release 1.2's pins
+# Abstract against the level's pin table
 #
-# The abstract drops into the top in place of release 1.2's, so its outline, pins, their order, kinds and shapes
-# must match the table taken from release 1.2's abstract. A copy with one pin shifted by one track must fail, and
-# so must a copy with the first two pins in swapped order.
+# qrd and qrd_1g2 drop into the top in place of release 1.2's abstract, so their outline, pins, pin order, kinds and
+# shapes must match the table taken from it. A level in another outline is compared with its own table, written by
+# checks/abstract_pins.py --write from its first abstract, and its signal pins must keep the edges, layers and order
+# along each edge that release 1.2's table gives. A copy with one pin shifted by one track must fail, and so must a
+# copy with the first two pins in swapped order. Where the edges are compared, a copy with two pins of one edge in
+# each other's places must fail too, and so must a copy with an east pin moved to the west edge.
 .PHONY: check-abstract
 
-ABSTRACT_PINS = tests/cases/release_1.2_abstract_pins.txt
-ABSTRACT_COMPARE = python3 checks/abstract_pins.py --compare $(ABSTRACT_PINS) --lef
+ABSTRACT_PINS = $(call level_setting,abstract_table)
+ABSTRACT_EDGES = $(call level_setting,abstract_edges)
+ABSTRACT_COMPARE = python3 checks/abstract_pins.py --compare $(ABSTRACT_PINS)$(if $(ABSTRACT_EDGES), --edges $(ABSTRACT_EDGES)) --lef
 # The pin sits on M4 at the east edge, so the shift runs in y along the edge by one M4 track.
 MOVED_PIN = m_axis_tdata[0]
 MOVED_SHIFT = 0.144
+# two pins of the east edge, and an east pin for the west edge
+EXCHANGED_PINS = m_axis_tdata[0] m_axis_tdata[1]
+WEST_PIN = m_axis_tdata[2]
 
-check-abstract: $(V).lef $(ABSTRACT_PINS) checks/abstract_pins.py
+check-abstract: $(V).lef $(wildcard $(ABSTRACT_PINS) $(ABSTRACT_EDGES)) checks/abstract_pins.py
+	@test -f $(ABSTRACT_PINS) || { echo "abstract: $(GRADE) has no pin table $(ABSTRACT_PINS); write it from its" \
+	  "first abstract with checks/abstract_pins.py --write $(ABSTRACT_PINS) --lef $(V).lef"; exit 1; }
 	@mkdir -p $(VIEW_CHECK)
 	$(ABSTRACT_COMPARE) $(V).lef
 	@awk -v pin='$(MOVED_PIN)' -v shift=$(MOVED_SHIFT) ' \
@@ -171,3 +180,36 @@ check-abstract: $(V).lef $(ABSTRACT_PINS) checks/abstract_pins.py
 	fi; \
 	grep -q '^abstract: FAIL pin order differs' $(VIEW_CHECK)/swapped_pins.log || { tail -n 5 $(VIEW_CHECK)/swapped_pins.log; exit 1; }; \
 	grep -h '^abstract: FAIL pin order differs' $(VIEW_CHECK)/swapped_pins.log | sed 's/^abstract: FAIL /abstract: swapped pins caught, /'
+ifneq ($(ABSTRACT_EDGES),)
+	@awk -v first='$(word 1,$(EXCHANGED_PINS))' -v second='$(word 2,$(EXCHANGED_PINS))' ' \
+	  FNR == 1 { pass++; pin = "" } \
+	  $$1 == "PIN" { pin = $$2 } \
+	  $$1 == "END" && $$2 == pin { pin = "" } \
+	  pass == 1 { if ($$1 == "RECT" && (pin == first || pin == second) && !(pin in shape)) shape[pin] = $$0; next } \
+	  $$1 == "RECT" && (pin == first || pin == second) && !done[pin]++ { print shape[pin == first ? second : first]; next } \
+	  { print } \
+	  END { exit !((first in shape) && (second in shape)) }' $(V).lef $(V).lef > $(VIEW_CHECK)/exchanged_pins.lef \
+	  || { echo "abstract: $(V).lef lacks a shape of $(EXCHANGED_PINS)"; exit 1; }
+	@if $(ABSTRACT_COMPARE) $(VIEW_CHECK)/exchanged_pins.lef > $(VIEW_CHECK)/exchanged_pins.log 2>&1; then \
+	  echo "abstract: an abstract with $(EXCHANGED_PINS) in each other's places passed"; exit 1; \
+	fi; \
+	grep -F 'abstract: FAIL pin order along the east edge differs' $(VIEW_CHECK)/exchanged_pins.log \
+	  | grep -qF ': pin $(word 1,$(EXCHANGED_PINS)) stands where' || { tail -n 5 $(VIEW_CHECK)/exchanged_pins.log; exit 1; }; \
+	grep -hF 'abstract: FAIL pin order along the east edge differs' $(VIEW_CHECK)/exchanged_pins.log \
+	  | sed 's/^abstract: FAIL /abstract: pins out of order along their edge caught, /'
+	@awk -v pin='$(WEST_PIN)' ' \
+	  $$1 == "SIZE" && width == "" { width = $$2 } \
+	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { left = width - $$4; $$4 = sprintf("%.3f", width - $$2); $$2 = sprintf("%.3f", left); moved++ } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } \
+	  { print } \
+	  END { exit !moved }' $(V).lef > $(VIEW_CHECK)/west_pin.lef \
+	  || { echo "abstract: $(V).lef has no shape of $(WEST_PIN)"; exit 1; }
+	@if $(ABSTRACT_COMPARE) $(VIEW_CHECK)/west_pin.lef > $(VIEW_CHECK)/west_pin.log 2>&1; then \
+	  echo "abstract: an abstract with $(WEST_PIN) on the west edge passed"; exit 1; \
+	fi; \
+	grep -qF 'abstract: FAIL pin $(WEST_PIN) lies on the west edge, ' $(VIEW_CHECK)/west_pin.log \
+	  || { tail -n 5 $(VIEW_CHECK)/west_pin.log; exit 1; }; \
+	grep -hF 'abstract: FAIL pin $(WEST_PIN) lies on the west edge, ' $(VIEW_CHECK)/west_pin.log \
+	  | sed 's/^abstract: FAIL /abstract: pin on another edge caught, /'
+endif

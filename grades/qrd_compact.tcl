@@ -26,6 +26,8 @@ set outline_kind derived
 
 # pins: qrd's edges, layers, order and pitch, each stream centred between the memories of its edge
 set pin_script flow/pins_qrd_compact.tcl
+set abstract_table tests/cases/qrd_compact_abstract_pins.txt
+set abstract_edges tests/cases/release_1.2_abstract_pins.txt
 
 # macros: each pin edge on an M5 track
 set column_gap 24.0
