@@ -14,8 +14,9 @@ set scan_shift_budget 2000
 set synth_clock_period 940
 set synth_wire_price 0
 
-# Vt and placement
-set placement_density 0.56
+# Vt and placement. Spread the cells at 0.54, because at qrd's 0.56 the congestion probe found four crowded edges in
+# the band between the column memories and at 0.54 none.
+set placement_density 0.54
 set placement_routability 0
 set setup_margin 0
 
