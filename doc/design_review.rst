@@ -245,3 +245,23 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - low
      - Both limits files bind the scan ports in ``func`` at the control budget, 470 ps and 417 ps, and the constraints time them with ``control_budget`` from the grade file (Speed grades)
      - sign-off ``sdc`` of ``qrd`` and ``qrd_1g2``
+   * - DR-47
+     - The first outline of the compact derivative was sized from the plan's cell estimate: release 1.5's netlist (7,617.5 um2 of cells and 2,059.9 um2 of macros) fills 58.5% of its 16,348 um2 core, 6.5 points over the 52% starting utilization, and the floorplan stage stops above 54%
+     - high
+     - The outline is derived again by the specification's rule from release 1.5's netlist: 410 rows of 3,115 sites, a die of 172.53 x 115.02 um (19,844 um2) at 52.0% (Compact derivative)
+     - the floorplan stage's utilization line and stop, ``make check-floorplan`` of ``qrd_compact`` on both bounds, sign-off ``goals`` (die area 19,840 to 19,850 um2)
+   * - DR-48
+     - The compact level kept ``qrd``'s placement density of 0.56; in the first outline the cells after the scan swap take 60.0% of the area left by the macros, halos, taps and strips, so global placement stops on a target below the design's density, and ``qrd`` placed at 0.62 once overflowed global routing by 157 tracks
+     - medium
+     - Density, halos, hold-buffer strips, corner caps and column gap are settings of the level's own file, each confirmed by placement and global routing: 0.54 leaves no crowded edge of the probe between the column memories where 0.56 leaves four (Compact derivative)
+     - ``make place`` of ``qrd_compact`` in CI, ``make route`` with no overflow, and the trial table of ``runs/2026-12-21-compact.rst``
+   * - DR-49
+     - The project's checks did not serve a second outline: the floorplan check's bad copy edited the die in the shared settings, which the level's file overrides, so the bad copy passed; the abstract check compared every level with release 1.2's table; the pin script put the east pins at x 176.538, outside the new die
+     - medium
+     - The level has a generated pin script (``scripts/level_pins.py``) and its own abstract table; ``make check-abstract`` takes each level's table and compares ``qrd_compact``'s edges, layers and pin order with ``qrd``'s; the bad outline is appended after the level's file (Compact derivative)
+     - ``make check-floorplan`` and ``make check-abstract`` of every level, each seen to fail on its bad copies (another outline; a pin out of order along its edge; a pin on another edge), and ``make check-level-pins``
+   * - DR-50
+     - The plan spread the routing demand over the die, but the column memories block M2 to M4 and the east-west routes pass in the band between the north and south pairs; after snapping to rows that band is 54.7 um against ``qrd``'s 57.3 um, so an edge that ``qrd``'s probe shows at 65% of its tracks would rise to about 68%
+     - medium
+     - The band is given from snapped positions, and the level is judged by global routing at its own density with no overflow allowance and by the congestion probe's edges over the band, against ``qrd``'s (Compact derivative)
+     - ``make route`` and ``make congestion-probe`` of ``qrd_compact`` (band and corner windows), with ``qrd``'s counts beside them in ``runs/2026-12-21-compact.rst``

@@ -30,8 +30,15 @@ set pin_script flow/pins_qrd_compact.tcl
 set abstract_table tests/cases/qrd_compact_abstract_pins.txt
 set abstract_edges tests/cases/release_1.2_abstract_pins.txt
 
-# macros: each pin edge on an M5 track
+# macros, each pin edge on an M5 track. Halos, strips, corner caps and column gap keep qrd's values, which this
+# level's layout confirms: no overflow, no crowded probe edge at the caps, and the hold buffers of the routed repair
+# placed legally.
+set macro_halo 1.08
+set hold_buffers_per_pin 2
+set hold_fill 0.5
 set column_gap 24.0
+set corner_reach {8.0 8.0 6.0}
+set corner_density 35
 set macro_pin_track_pitch 0.048
 
 # congestion probe windows, x0 y0 x1 y1 in um: the north-east corner of u_col_mem2, and the band between the north
