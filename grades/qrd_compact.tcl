@@ -41,6 +41,10 @@ set corner_reach {8.0 8.0 6.0}
 set corner_density 35
 set macro_pin_track_pitch 0.048
 
+# power grid. Start the M8 straps 1.84 um into the core, so that two VSS straps cross the north column memories as
+# in qrd; from qrd's 4.0 the lower outline keeps one, and VSS dropped 1.72% at u_col_mem1 against 1.11%.
+set strap_m8 {1.6 21.6 1.84}
+
 # congestion probe windows, x0 y0 x1 y1 in um: the north-east corner of u_col_mem2, and the band between the north
 # and south column memories
 set congestion_corner {64 28 84 42}
