@@ -842,6 +842,95 @@ file's reads from the flow's sizing and Vt with the selects left beside the stor
 (DR-44). ``make timing-groups`` groups the placed setup endpoints the same way, and
 ``runs/2026-12-20-speed-grade.rst`` gives the tables before and after each remedy.
 
+Compact derivative
+------------------
+
+The modem carries four instances of the block, so its outline counts four times.
+``qrd``'s outline was frozen at RTL freeze and kept while release 1.1 recovered about
+7% of the cell area, so ``qrd`` now starts at 49.5%. ``qrd_compact`` is ``qrd`` in the
+outline that the specification's rule (a 3:2 rectangle at 52% starting utilization)
+gives for release 1.5's netlist. It has ``qrd``'s RTL, grade values, synthesized
+netlist, constraints, memories, pin edges and pin order, modes, scan structure, spare
+rule and goals. Only the outline and the layout change, and it has an abstract of its
+own.
+
+The die stays on the kit's grid, with rows of 0.27 um, sites of 0.054 um and a
+2.16 um core margin. An exact 3:2 die then needs 40 + 7.5 sites for every row, so
+the row count is even. Release 1.5's netlist holds 7,617.5 um2 of cells and
+2,059.9 um2 of macros (9,677.4 um2, as the floorplan stage prints it), so 52% asks
+for a core of 18,610 um2, and 410 rows of 3,115 sites come nearest (DR-47):
+
+=================================  ===============================  ===============================
+Figure                             ``qrd``                          ``qrd_compact``
+=================================  ===============================  ===============================
+die                                176.58 x 117.72 um, 20,787 um2   172.53 x 115.02 um, 19,844 um2
+core                               3,190 sites x 420 rows,          3,115 sites x 410 rows,
+                                   19,534 um2                       18,621 um2
+starting utilization               49.5%                            52.0%
+floorplan stop                     54%                              54%
+four instances                     83,148 um2                       79,378 um2
+=================================  ===============================  ===============================
+
+The neighbours on the grid are 408 rows (52.5%) and 412 rows (51.5%). Four compact
+instances take 3,770 um2 less than four of ``qrd``. ``qrd``'s outline is frozen, so
+``make check-floorplan`` judges it on the upper bound alone. ``qrd_compact``'s outline
+is derived from its netlist, so there a starting utilization more than two points
+either side of 52% fails.
+
+The arrangement by data flow is ``qrd``'s. After snapping to rows the band between
+the north and south column memories, which carries the register file's reads to the
+lanes and the crossbar to the column memories, is 54.7 um high instead of 57.3 um,
+and the stretch of the west or east edge between its two memories is 43.4 um
+instead of 46.1 um. Each macro's pin edge stands on an M5 track, one track or less
+from where the site grid puts it. The macros' signal pins are 24 nm wide on M4, and
+where an M5 track ran through the middle of the output memories' pins, the router
+left 658 spacing violations against the macros' own M4 supply bars. ``qrd`` keeps the
+site grid, on which its pins route clean.
+
+Every signal pin keeps ``qrd``'s edge, layer and order along its edge, and the streams
+keep their pitch. ``scripts/level_pins.py`` writes the pin script
+``flow/pins_qrd_compact.tcl`` from ``qrd``'s ``flow/pins.tcl``: it moves each stream as a
+whole, by whole tracks, to the middle of the stretch between the memories of its
+edge, and clock, reset and scan by whole tracks to their offsets from the middle of
+the south edge (DR-49). Kept at ``qrd``'s offsets from the edge middles, the top west
+pin would stand at y = 78.73 um, inside the halo of ``u_in_mem0``, which starts at
+78.07 um.
+
+========================  ===============  ===================  =====================================
+Pins                      Move             Span                 Room to the halos
+========================  ===============  ===================  =====================================
+input stream, west        -16.512 um       51.276 to 63.564 um  14.4 um on each side
+output stream, east       -6.624 um        44.268 to 70.572 um  7.4 um on each side
+clock, reset and scan     -2.016 um        80.460 to 92.268 um  edge middle at 86.265 um
+========================  ===============  ===================  =====================================
+
+The grid keeps its layers, widths and pitches and is placed by query over the new
+core and macros. The M8 straps start 1.84 um into the core instead of 4.0 um, so that
+two VSS straps cross the north column memories, as in ``qrd``; from 4.0 um the lower
+core keeps one, and the static drop on VSS rose to 1.72% at ``u_col_mem1`` against
+1.11%. The block then has 27 supply straps on M8 and M9, as ``qrd`` has, at other
+places. The clock tree plan, the eight scan chains and the spare rule are ``qrd``'s;
+the spare grid of 9 x 5 islands leaves every cell within 15.9 um of an island.
+
+``grades/qrd_compact.tcl`` holds ``qrd``'s grade values, then the level's outline,
+pins and placement settings. Each setting below was judged by placement and global
+routing before any detailed route (DR-48, DR-50), with the trials in
+``runs/2026-12-21-compact.rst``:
+
+==========================  ============  ================  ==============================================
+Setting                     ``qrd``       ``qrd_compact``   Reason
+==========================  ============  ================  ==============================================
+``placement_density``       0.56          0.54              no crowded probe edge in the band, where 0.56
+                                                            left four
+``macro_pin_track_pitch``   0 (sites)     0.048 (M5)        the router's violations at the output memories
+``macro_halo``              1.08 um       1.08 um           confirmed by placement and routing
+hold-buffer strips          2 a pin       2 a pin           confirmed by the routed hold repair
+corner caps                 8, 8, 6 um    8, 8, 6 um        no crowded probe edge at the corner
+                            at 35%        at 35%
+``column_gap``              24 um         24 um             confirmed by placement and routing
+``strap_m8``                from 4.0 um   from 1.84 um      two VSS straps over the north memories
+==========================  ============  ================  ==============================================
+
 RTL freeze
 ----------
 
