@@ -59,6 +59,12 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-20  1.5 1g2, incremental     ECO             +7.5   0.0    +9.0   0         0    n/a     ``2026-12-20-speed-grade.rst``
 2026-12-20  release 1.5 qrd          ECO             +20.9  0.0    +9.1   0         0    10,932  ``2026-12-20-release-1.5.rst``
 2026-12-20  release 1.5 qrd_1g2      ECO             +11.1  0.0    +9.0   0         0    11,345  ``2026-12-20-release-1.5.rst``
+2026-12-21  compact, sites, 0.56     detailed route  +17.4  0.0    +5.8   0         658  n/a     ``2026-12-21-compact.rst``
+2026-12-21  compact, sites, 0.60     global route    +17.0  0.0    +5.6   0         n/a  10,918  ``2026-12-21-compact.rst``
+2026-12-21  compact, sites, 0.54     global route    +11.5  0.0    +5.9   0         n/a  10,925  ``2026-12-21-compact.rst``
+2026-12-21  compact, tracks, 0.56    ECO             +20.0  0.0    +9.0   0         0    n/a     ``2026-12-21-compact.rst``
+2026-12-21  compact, tracks, 0.54    ECO             +25.6  0.0    +9.1   0         0    10,939  ``2026-12-21-compact.rst``
+2026-12-21  release 1.6 qrd_compact  ECO             +24.8  0.0    +9.0   0         0    10,938  ``2026-12-21-compact.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
@@ -75,3 +81,7 @@ release 1.3's final database and keep its area; their timing is the ECO's timing
 first two trials stopped there.
 The release 1.5 rows are timed at each grade's own period, 940 ps for ``qrd`` and 833 ps for ``qrd_1g2`` (``1g2``);
 their WNS comes from the flow's own timing at the stage, and sign-off's figures are in the run records.
+The ``qrd_compact`` rows place the macros on the site grid (``sites``) or with their pin edges on M5 tracks
+(``tracks``) at the given density; the first stopped at detailed routing with 658 router violations at the output
+memories' pins, and its WNS and hold are those of global routing. The last row also starts the M8 straps 1.84 um
+into the core.
