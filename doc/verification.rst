@@ -488,16 +488,37 @@ Target                           Good case                                     B
 not in CI. In release 1.4, ``make eco2-checks`` ran these with the release's own
 checks on the ECO's layout (commit ``b6bba49``).
 
-Speed grades and routing checks
--------------------------------
+Levels and routing checks
+-------------------------
 
-Every own check of the layout runs on each grade: ``make signoff`` runs the design's
-checks once and then, for ``qrd`` and ``qrd_1g2`` in turn, the layout to GDS with
-its views, the layout checks and the whole sign-off. CI places the fast grade too, and
-runs its register-file check, both equivalence checks and its early sign-off
-(``place-qrd_1g2``, ``check-regfile-qrd_1g2``, ``equiv-qrd_1g2``,
-``equiv-placed-qrd_1g2``, ``early-qrd_1g2``). Each grade's netlists are proven equal
-to the RTL by the equivalence jobs and by sign-off ``equiv`` and ``rtl``.
+Every own check of the layout runs on each level: ``make signoff`` runs the design's
+checks once and then, for ``qrd``, ``qrd_1g2`` and ``qrd_compact`` in turn, the layout
+to GDS with its views, the layout checks and the whole sign-off. CI places the fast
+grade too, and runs its register-file check, both equivalence checks and its early
+sign-off (``place-qrd_1g2``, ``check-regfile-qrd_1g2``, ``equiv-qrd_1g2``,
+``equiv-placed-qrd_1g2``, ``early-qrd_1g2``), and it places ``qrd_compact`` and runs
+its floorplan check, its placed equivalence and its early sign-off
+(``place-qrd_compact``, ``check-floorplan-qrd_compact``, ``equiv-placed-qrd_compact``,
+``early-qrd_compact``). Each level's netlists are proven equal to the RTL by the
+equivalence jobs and by sign-off ``equiv`` and ``rtl``.
+
+``make check-floorplan`` judges each level against the outline in its own settings
+file, read after the shared settings. Its bad copy appends another outline to a copy
+of the level's file, so that the copy wins for every level; ``qrd_compact``'s derived
+outline is also judged on the lower bound, with a netlist of half the cells as its bad
+copy. ``make check-abstract`` compares each level's abstract with its own pin table
+(release 1.2's for ``qrd`` and ``qrd_1g2``, ``tests/cases/qrd_compact_abstract_pins.txt``
+for ``qrd_compact``), and ``qrd_compact``'s signal pins also with release 1.2's edges,
+layers and order along each edge. Besides the moved and swapped pins of every level,
+``qrd_compact``'s check is seen to fail on a copy with two east pins in each other's
+places and on one with an east pin on the west edge. ``make check-level-pins`` writes
+the pin script again from ``qrd``'s and fails where it differs from the committed one.
+
+The four-state reset run (``make xcheck-netlist``) judges the control outputs only.
+On ``qrd_1g2``'s final netlist its bench also reports unknown output data from cycle
+523, because two gates that synthesis built at 833 ps take a signal and its
+complement (``runs/2026-12-21-compact.rst``); every two-state start passes there, and
+on ``qrd``'s and ``qrd_compact``'s netlists the bench passes in four states.
 
 ``make congestion-probe`` counts a missing congestion report as no overflow only where
 the stage's log gives an overflow of 0 for that route, in the flow's own ``route:``
