@@ -318,17 +318,27 @@ synthesis to GDS with its views, ran its layout checks and its whole sign-off:
 - Every own check passed, and each bad copy was caught.
 - ``qrd``, ``qrd_1g2`` and ``qrd_compact``: SIGNOFF PASS, 28 checks each, record 15 of 15.
 
-The checkout stood where sign-off finds no locked limits to compare, so its ``lock``
-check had nothing to judge (N/A); ``signoff lock`` passes in the working checkout, and
-the recorded run of ``qrd_compact`` passed ``lock`` with 3 of 3 files. Excerpt of the
-log::
+That checkout stood where sign-off finds no locked limits to compare, so its ``lock``
+check had nothing to judge (N/A). The same command ran again on a clean checkout of
+``183054a``, whose code equals ``06e28ef``'s, with the locked limits beside it, in 52
+minutes on 8 threads while CI shared the machine for 17 of them. It gave the same
+netlists and final DEFs, passed every own check, and compared the limits as well::
 
+    PASS  lock         3 of 3 items passed, 0 s
     PASS  record       15 of 15 items passed, 0 s
-    SIGNOFF PASS qrd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  record       15 of 15 items passed, 0 s
-    SIGNOFF PASS qrd_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  record       15 of 15 items passed, 0 s
-    SIGNOFF PASS qrd_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``183054a`` with an empty HOME passed 30 of 30 steps in
+17.4 minutes while the second release run shared the machine. ``qrd_compact``'s steps
+took 4.5 minutes: the pin script's comparison 0 s, placement 89 s, the floorplan check
+18 s, the placed equivalence 32 s and the early sign-off 129 s.
 
 Not run
 -------

@@ -22,12 +22,15 @@ keep release 1.5's layouts. The figures of `qrd_compact` come from its whole sig
 with `--record` on the layout of commit `100d932`, recorded in `06e28ef` (SIGNOFF PASS,
 28 checks, nothing open), and from the own checks on the same layout
 (`runs/2026-12-21-compact.rst`). The figures of `qrd` and `qrd_1g2` are release 1.5's
-(`runs/2026-12-20-release-1.5.rst`). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `06e28ef` rebuilt all
-three levels with final DEFs identical to the recorded ones (`qrd` and `qrd_1g2`
-those of release 1.5), passed every own check, and ended SIGNOFF PASS under the
-release bars for `qrd`, `qrd_1g2` and `qrd_compact` (28 checks each, record 15 of
-15), in 53 minutes on 8 threads. Release 1.6 is commit `06e28ef`; later commits
-change documents only.
+(`runs/2026-12-20-release-1.5.rst`). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `183054a`, whose code
+equals `06e28ef`'s, rebuilt all three levels with final DEFs identical to the
+recorded ones (`qrd` and `qrd_1g2` those of release 1.5), passed every own check, and
+ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and `qrd_compact` (29
+checks each, the locked limits and record 15 of 15 among them), in 52 minutes on 8
+threads. A run on `06e28ef` itself gave the same DEFs and verdicts. Release 1.6 is
+commit `06e28ef`; later commits change documents only. CI (`.ci/run`, 30 steps,
+`qrd_compact`'s placement, floorplan check, equivalence and early sign-off among them)
+passed 30 of 30 on `183054a` in 17.4 minutes.
 
 Release 1.5 builds from commit `9d6fad3`, release 1.4 (the retired metal-only ECO
 level `qrd_eco2`) from `b6bba49`, and releases 1.3, 1.2, 1.1 and 1.0 from `34c18a0`,
