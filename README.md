@@ -22,7 +22,9 @@ keep release 1.5's layouts. The figures of `qrd_compact` come from its whole sig
 with `--record` on the layout of commit `100d932`, recorded in `06e28ef` (SIGNOFF PASS,
 28 checks, nothing open), and from the own checks on the same layout
 (`runs/2026-12-21-compact.rst`). The figures of `qrd` and `qrd_1g2` are release 1.5's
-(`runs/2026-12-20-release-1.5.rst`). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `183054a`, whose code
+(`runs/2026-12-20-release-1.5.rst`).
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `183054a`, whose code
 equals `06e28ef`'s, rebuilt all three levels with final DEFs identical to the
 recorded ones (`qrd` and `qrd_1g2` those of release 1.5), passed every own check, and
 ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and `qrd_compact` (29
