@@ -95,10 +95,30 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
 set hold_margin 5
-set clock_port_spread 30
-# A register-file clock pin, behind its clock gate, may be clocked this far from the flops' mean: a gate that adds
-# 100 ps would cost the macro read paths their setup slack at SS and the macro inputs hold buffers at FF.
-set clock_macro_offset 40
+
+# memory clock gates, hung on branches one level above the leaves once the tree is built
+# A branch qualifies when it drives clock buffers only, at least this many of them leaves, because a branch with one
+# leaf is a detour to a far leaf, and the gates' load moves that leaf's flops the most.
+set clock_gate_branch_leaves 2
+# The chosen branch's leaf buffers lie this close to the mean arrival at all leaf buffers, and the memory's clock pins
+# this close to the flops' mean, at SS and FF, as the clock stage estimates them. Routing moved single leaves by up
+# to 9 ps against that estimate, so the window stays below the check's 15 ps for the memory pins.
+set clock_gate_window 12
+# A branch that drives one leaf buffer and clocks a flop later than this after the flops' mean is a detour, and its
+# leaf is fed from the net above when that brings the flops nearer.
+set clock_detour_window 10
+# Sizes tried for the driver of a branch that takes gates, smallest first. The one that brings the branch's leaf
+# buffers nearest the leaf mean is kept, and a larger one must be nearer by the tie, because the root's size on every
+# such branch made the flops of a one-leaf branch the latest in the tree.
+set clock_gate_driver_sizes {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_size_tie 0.5
+
+# clock check bounds (ps): every flop within the first of the flops' mean at SS and FF, the flops' spread at SS within
+# the second, every memory clock pin within the third of the flops' mean at SS and FF. A memory pin 100 ps late would
+# cost the read paths their setup slack at SS and the memory inputs hold buffers at FF.
+set clock_flop_offset 20
+set clock_flop_spread 25
+set clock_macro_offset 15
 
 # post-route ECO: hold at FF kept this far above the 10 ps uncertainty, because a flat top reads the block's hold
 # 4 to 6 ps worse than the block alone

@@ -49,3 +49,7 @@ set strap_m8 {1.6 21.6 1.84}
 # and south column memories
 set congestion_corner {64 28 84 42}
 set congestion_band {65.88 30.16 106.64 84.816}
+
+# clock tree. Widen the memory gates' window, because in this outline u_in_mem1's nearest free branch brings its
+# clock pins 12.6 ps after the flops' mean at the clock stage, and the next is 45 um away.
+set clock_gate_window 14
