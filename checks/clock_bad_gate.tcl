@@ -1,5 +1,5 @@
-# A bad input for the clock report: one register-file clock gate swapped for the weakest clock gate of the kit, which
-# is what the register files would get from the wrapper's ordinary gate. The report must fail on the copy.
+# A bad input for the clock report: one memory clock gate swapped for the weakest clock gate of the kit, which is what
+# the memories would get from the wrapper's ordinary gate. The report must fail on the copy.
 
 set database $::env(CLOCK_DB)
 set copy $::env(BAD_DB)

@@ -93,12 +93,15 @@ foreach corner {SS FF} {
       $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}] $off]
     puts $channel $line
     puts "clock: $line"
-    if {$kind eq "flops" && $off > $clock_port_spread} {
-      fault "a flop is clocked [format %.1f $off] ps off the mean at $corner, over $clock_port_spread ps"
+    if {$kind eq "flops" && $off > $clock_flop_offset} {
+      fault "a flop is clocked [format %.1f $off] ps off the mean at $corner, over $clock_flop_offset ps"
+    }
+    if {$kind eq "flops" && $corner eq "SS" && $high - $low > $clock_flop_spread} {
+      fault "the flops are spread over [format %.1f [expr {$high - $low}]] ps at SS, over $clock_flop_spread ps"
     }
   }
 
-  # Each register-file clock pin, behind its own clock gate: the gate, its distance to the pin and the arrival against
+  # Each memory clock pin, behind its own clock gate: the gate, its distance to the pin and the arrival against
   # the flops' mean.
   set macro_pins 0
   set macro_times {}
@@ -148,7 +151,7 @@ foreach corner {SS FF} {
     }
   }
   if {$macro_pins != 16} {
-    fault "$macro_pins register-file clock pins found at $corner, not 16"
+    fault "$macro_pins memory clock pins found at $corner, not 16"
   }
   if {[llength $macro_times]} {
     set low [tcl::mathfunc::min {*}$macro_times]

@@ -217,22 +217,39 @@ signoff-timing: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(GRADE_DESIGN)
 # clock skew and insertion at both corners, on the final layout or on the stage that CLOCK_DB names
 CLOCK_DB ?= $(FLOW_DIR)/final.odb
 
-# A copy with one register-file clock gate swapped for the weakest one must fail.
-check-clock: $(CLOCK_DB) checks/clock_report.tcl checks/clock_bad_gate.tcl
+# Each bound of the report must fail on a bad copy whose offset does not hang on the tree: the memory pins on a copy
+# with u_out_mem0's read clock gate swapped for the weakest gate, and the flops' offset and spread on a copy with the
+# driver of u_col_mem0's branch swapped for the smallest buffer. Both copies need a layout, so CI does not run them.
+CLOCK_REPORT = $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_report$(1).log checks/clock_report.tcl > /dev/null 2>&1
+
+# Judge a bad copy: its script, its name, then each message the report must give on it
+define clock_bad_copy
+@CLOCK_DB=$< BAD_DB=$(FLOW_DIR)/clock_$(2).odb $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_$(2).log $(1) \
+  > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_$(2).log; exit 1; }
+@if CLOCK_DB=$(FLOW_DIR)/clock_$(2).odb $(call CLOCK_REPORT,_$(2)); then \
+  echo "clock: the copy $(2) passed"; exit 1; \
+fi
+@for message in $(3); do \
+  grep -q "^clock: FAIL .*$$message" $(FLOW_DIR)/logs/clock_report_$(2).log \
+    || { grep -h '^clock:\|^Error' $(FLOW_DIR)/logs/clock_report_$(2).log | tail -n 20; \
+    echo "clock: the copy $(2) did not fail on '$$message'"; exit 1; }; \
+  grep -h "^clock: FAIL .*$$message" $(FLOW_DIR)/logs/clock_report_$(2).log | head -n 1 | \
+    sed 's/^clock: FAIL /clock: $(2) caught, /'; \
+done
+endef
+
+# A spread that signoff/pending lists as missed for the level (key check-clock-LEVEL) is printed and lets the other
+# checks go on; any other fault stops.
+CLOCK_SPREAD_LISTED = grep -q '^check-clock-$(GRADE) .*spread' signoff/pending 2>/dev/null \
+  && ! grep '^clock: FAIL' $(FLOW_DIR)/logs/clock_report.log | grep -qv 'the flops are spread over'
+
+check-clock: $(CLOCK_DB) checks/clock_report.tcl checks/clock_bad_gate.tcl checks/clock_bad_branch.tcl
 	@echo "check: clock tree of $<"
-	@CLOCK_DB=$< $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_report.log checks/clock_report.tcl > /dev/null 2>&1 \
-	  || { grep -h '^clock:\|^Error' $(FLOW_DIR)/logs/clock_report.log; exit 1; }
+	@CLOCK_DB=$< $(call CLOCK_REPORT,) || { grep -h '^clock:\|^Error' $(FLOW_DIR)/logs/clock_report.log; \
+	  $(CLOCK_SPREAD_LISTED) || exit 1; echo "clock: the spread is a miss listed in signoff/pending"; }
 	@grep -h '^clock:' $(FLOW_DIR)/logs/clock_report.log
-	@CLOCK_DB=$< BAD_DB=$(FLOW_DIR)/clock_bad_gate.odb $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_bad_gate.log \
-	  checks/clock_bad_gate.tcl > /dev/null 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_bad_gate.log; exit 1; }
-	@if CLOCK_DB=$(FLOW_DIR)/clock_bad_gate.odb $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/clock_report_bad.log \
-	    checks/clock_report.tcl > /dev/null 2>&1; then \
-	  echo "clock: the copy with a weak register-file clock gate passed"; exit 1; \
-	fi; \
-	grep -q "u_out_mem0.macro.u_macro/rclk is clocked .* off the flops' mean" $(FLOW_DIR)/logs/clock_report_bad.log \
-	  || { grep -h '^clock:\|^Error' $(FLOW_DIR)/logs/clock_report_bad.log | tail -n 20; exit 1; }; \
-	grep -h "u_out_mem0.macro.u_macro/rclk is clocked" $(FLOW_DIR)/logs/clock_report_bad.log | head -n 1 | \
-	  sed 's/^clock: FAIL /clock: weak gate caught, /'
+	$(call clock_bad_copy,checks/clock_bad_gate.tcl,bad_gate,"u_out_mem0.macro.u_macro/rclk.is.clocked.*off.the.flops'.mean")
+	$(call clock_bad_copy,checks/clock_bad_branch.tcl,bad_branch,"a.flop.is.clocked.*off.the.mean.at.SS" "the.flops.are.spread.over")
 
 # checks of the placed and stitched design
 # A settings copy with another outline must fail, and so must a netlist of twice the cells. Append the other outline
@@ -447,3 +464,12 @@ check-spare-table: $(FLOW_DIR)/reports/spares.rpt scripts/spare_table.py
 	@cmp -s doc/spares.rst $(FLOW_DIR)/spares.rst || { diff doc/spares.rst $(FLOW_DIR)/spares.rst | head -n 10; \
 	  echo "spares: doc/spares.rst differs from the layout's spare report; run make spare-table"; exit 1; }
 	@echo "spares: doc/spares.rst matches the layout's spare report"
+
+# memory path slacks of the final layout at both corners, estimates on the macros' typical views
+.PHONY: memory-paths
+MEMORY_DB ?= $(FLOW_DIR)/final.odb
+
+memory-paths: $(MEMORY_DB) checks/memory_paths.tcl
+	@MEMORY_DB=$< $(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/memory_paths.log checks/memory_paths.tcl > /dev/null 2>&1 \
+	  || { grep -h '^memory:\|^Error' $(FLOW_DIR)/logs/memory_paths.log; exit 1; }
+	@grep -h '^memory:' $(FLOW_DIR)/logs/memory_paths.log
