@@ -265,3 +265,18 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - medium
      - The band is given from snapped positions, and the level is judged by global routing at its own density with no overflow allowance and by the congestion probe's edges over the band, against ``qrd``'s (Compact derivative)
      - ``make route`` and ``make congestion-probe`` of ``qrd_compact`` (band and corner windows), with ``qrd``'s counts beside them in ``runs/2026-12-21-compact.rst``
+   * - DR-51
+     - The clock check bounded the memory pins only: its flop bound stayed at 30 ps off the mean with no bound on the spread, and sign-off ``clocks`` allows 41.7 ps at 833 ps, so release 1.6's ``qrd_1g2`` tree (a leaf at +26.4 ps, a spread of 37.2 ps) would pass both while missing the 25 ps spread and 20 ps port-register skew
+     - high
+     - ``make check-clock`` holds every flop within 20 ps of the mean at SS and FF, the spread at SS within 25 ps and each memory clock pin within 15 ps (Clock tree)
+     - ``make check-clock`` on the final layout of every level, with the flop and spread bounds caught on the copy whose gated branch is driven by the smallest buffer
+   * - DR-52
+     - A bad copy with the gates moved to the latest ordinary branch need not fail a 15 ps bound: with no gates loading the late branches such a memory lands about 5 ps after the mean
+     - medium
+     - The memory-pin bound is tried on the weak gate copy, whose offset does not depend on the tree (Clock tree)
+     - ``make check-clock``: the weak gate copy caught at about +140 ps on every level
+   * - DR-53
+     - Branches ranked at the clock stage's start see an ideal clock, so every branch reads the same arrival and nearest-first repeats release 1.6's choice; the bare tree also misled by 15 ps or more, because the gates' load and the resizing moved the late branches
+     - medium
+     - The stage propagates the clock and estimates the tree's wires before the choice, judges each branch with the gates hung and its driver sized, and stops naming the memory when all arrivals are equal or no free branch lies in the window (Clock tree)
+     - the clock stage's log (each memory's branch, distance, driver size and arrivals before and after), and ``make check-clock`` on every level

@@ -534,15 +534,40 @@ only 29.9 ps at 940 ps, which is 24 ps short at 833 ps.
 
 The clock tree is built with M5 wire estimates and a skew bound. The clock gates
 of the SRAMs (two a macro, see Memory clock gating) are taken off the net before the
-tree is built. Afterwards each is placed beside its macro's clock pins and fed from
-the nearest net one level above the leaves, so that the SRAMs are clocked with the
-flip-flops rather than by a separate, earlier macro tree. ``make check-clock``
-reports each of the 16 macro clock pins with its gate, the gate's distance to the
-pin and the arrival against the flip-flops' mean at SS and FF, and fails where a pin
-is more than 40 ps from that mean or is not driven by its gate; it is seen to fail
-on a copy of the layout in which one gate is ``ICGx1_ASAP7_75t_R``. After the tree the constraints are read
-again, so port budgets count from the mean arrival at the registers, and setup is
-repaired at SS and hold at SS and FF together.
+tree is built, so that the builder does not give them a separate, earlier tree.
+Afterwards the clock stage propagates the clock and estimates the tree's wires, and
+hangs each memory's two gates, placed beside its clock pins, on a branch of its own.
+A branch is a net one level above the leaves that drives clock buffers only, at
+least two of them leaves. The stage ranks the free branches by distance and tries
+them nearest first. For each it hangs the gates, sizes the branch's driver for the
+new load (the one of ``BUFx4f``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` that brings
+the branch's leaf buffers nearest their mean), and takes the branch when its leaf
+buffers lie within 14 ps of the mean arrival at all leaf buffers and the memory's
+clock pins within 14 ps of the flip-flops' mean, at SS and at FF. The stage stops
+and names the memory when all arrivals are equal, as on an ideal clock, or when no
+free branch lies in that window. Its log gives each memory's branch, distance,
+driver size and the arrivals before and after. The window is below the check's
+bounds because routing moved single leaves by up to 9 ps against the stage's
+estimate.
+
+The builder reaches a few far leaves through one buffer more than the rest. Once
+the gates hang, a branch that drives a single leaf buffer and clocks a flip-flop
+more than 10 ps after the mean is removed, and its leaf buffer is fed from the net
+above, where that brings its flip-flops nearer the mean.
+
+``make check-clock`` reports every register clock pin against the flip-flops' mean
+arrival at SS and FF on the final layout with extracted wires, and each of the 16
+macro clock pins with its gate and the gate's distance to the pin. It fails where a
+flip-flop is more than 20 ps from the mean at either corner, where the flip-flops
+spread over more than 25 ps at SS, or where a memory clock pin is more than 15 ps
+from the flip-flops' mean or is not driven by its gate. Each bound is seen to fail
+on a bad copy whose offset does not depend on the tree: the memory pins on a copy in
+which one gate is ``ICGx1_ASAP7_75t_R``, and the flip-flop bound and the spread on a
+copy in which the driver of ``u_col_mem0``'s branch is ``BUFx2_ASAP7_75t_R``. Sign-off
+``clocks`` allows 5% of the period at the port registers, so the 20 ps port-register
+skew is read from its figure. After the tree the constraints are read again, so port
+budgets count from the mean arrival at the registers, and setup is repaired at SS
+and hold at SS and FF together.
 
 Placement aims at a local density of 0.56, with the cells at 52% of the free area,
 so that the register file's selects and the pin sides of the column memories keep

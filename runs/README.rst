@@ -65,6 +65,22 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-21  compact, tracks, 0.56    ECO             +20.0  0.0    +9.0   0         0    n/a     ``2026-12-21-compact.rst``
 2026-12-21  compact, tracks, 0.54    ECO             +25.6  0.0    +9.1   0         0    10,939  ``2026-12-21-compact.rst``
 2026-12-21  release 1.6 qrd_compact  ECO             +24.8  0.0    +9.0   0         0    10,938  ``2026-12-21-compact.rst``
+2026-12-21  1.7 1g2 1, net, 12       ECO             +8.4   0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 2, flops, 14     ECO             +17.0  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 3, cluster 20    clock tree      n/a    n/a    n/a    n/a       n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 4, cluster 30    detailed route  +8.9   0.0    +5.3   0         1    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 5, skew 20       global route    +9.0   0.0    n/a    4         n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 6, tree repair   global route    +10.0  0.0    +5.0   1         n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 7, load sizing   clock tree      n/a    n/a    n/a    n/a       n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 8, release       ECO             +8.9   0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 9, detours x2    global route    +10.2  0.0    n/a    1         n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 10, leaf only    clock tree      n/a    n/a    n/a    n/a       n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 11, window 14    ECO             +8.8   0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 qrd, release         ECO             +22.1  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 12, matched 12   clock tree      n/a    n/a    n/a    n/a       n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 13, matched 14   global route    +9.3   0.0    n/a    2         n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 compact, window 12   clock tree      n/a    n/a    n/a    n/a       n/a  n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 compact, release     ECO             +20.6  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
@@ -85,3 +101,6 @@ The ``qrd_compact`` rows place the macros on the site grid (``sites``) or with t
 (``tracks``) at the given density; the first stopped at detailed routing with 658 router violations at the output
 memories' pins, and its WNS and hold are those of global routing. The last row also starts the M8 straps 1.84 um
 into the core.
+The release 1.7 rows change the clock stage only and judge the memory clock gates' branches (``1g2`` is ``qrd_1g2``,
+numbered as in the record). The rows that stopped at the clock tree found no branch for a memory, trial 4 was
+stopped in detailed routing with one violation left, and hold there is at FF.

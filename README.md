@@ -10,67 +10,63 @@ from one RTL: the speed grades `qrd` at 1.064 GHz (940 ps) and `qrd_1g2` at 1.2 
 (833 ps), which share one outline and one set of pins, and `qrd_compact`, which is
 `qrd` in a smaller outline of its own.
 
-![Release 1.6: the routed layout of qrd_compact](runs/routed_qrd_compact.png)
+![Release 1.7: the routed layout of qrd_1g2](runs/routed_qrd_1g2.png)
 
-This is release 1.6 of the block. It adds `qrd_compact`: `qrd`'s RTL, synthesized
-netlist, constraints and goals in the outline that the specification's rule (3:2 at
-52% starting utilization) gives for release 1.5's netlist, a die of 172.53 x 115.02 um,
-95.5% of `qrd`'s. Four instances of it save 3,770 um2 of the modem. Its pins keep
-`qrd`'s edges, layers, order and pitch at places of their own, so its abstract differs
-from the other two (`doc/specification.rst`, Compact derivative). `qrd` and `qrd_1g2`
-keep release 1.5's layouts. The figures of `qrd_compact` come from its whole sign-off
-with `--record` on the layout of commit `100d932`, recorded in `06e28ef` (SIGNOFF PASS,
-28 checks, nothing open), and from the own checks on the same layout
-(`runs/2026-12-21-compact.rst`). The figures of `qrd` and `qrd_1g2` are release 1.5's
-(`runs/2026-12-20-release-1.5.rst`).
+This is release 1.7 of the block. It changes the clock stage of all three levels: the
+clock gates of the eight SRAM macros now hang on branches of the tree chosen by their
+arrival, with the clock propagated and the branch drivers sized for the gates' load,
+late one-leaf detours of the tree are removed, and the clock check bounds every flop,
+the flops' spread and every memory clock pin (`doc/specification.rst`, Scan, clock
+tree and routing). The RTL, the synthesized netlists, floorplans, pins, grid, spare
+islands, scan order and constraints are release 1.6's. Every level has a new tree and
+layout, so release 1.7 is the new base of `qrd`, `qrd_1g2` and `qrd_compact`. The
+figures come from each level's whole sign-off with `--record` on the layouts of
+commit `7f3637c`, recorded with this README, and from the own checks on the same
+layouts (`runs/2026-12-21-clock-gates.rst`). `qrd_1g2`'s flops spread over 26.2 ps at
+SS against the 25 ps target, which stands in `signoff/pending`, so `qrd_1g2` is not
+signed off on that figure; `qrd` and `qrd_compact` meet every target.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `183054a`, whose code
-equals `06e28ef`'s, rebuilt all three levels with final DEFs identical to the
-recorded ones (`qrd` and `qrd_1g2` those of release 1.5), passed every own check, and
-ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and `qrd_compact` (29
-checks each, the locked limits and record 15 of 15 among them), in 52 minutes on 8
-threads. A run on `06e28ef` itself gave the same DEFs and verdicts. Release 1.6 is
-commit `06e28ef`; later commits change documents only. CI (`.ci/run`, 30 steps,
-`qrd_compact`'s placement, floorplan check, equivalence and early sign-off among them)
-passed 30 of 30 on `183054a` in 17.4 minutes.
+The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout with the
+locked limits beside it, had not yet run on this commit when it was made.
 
-Release 1.5 builds from commit `9d6fad3`, release 1.4 (the retired metal-only ECO
-level `qrd_eco2`) from `b6bba49`, and releases 1.3, 1.2, 1.1 and 1.0 from `34c18a0`,
-`5135d8b`, `c14e718` and `d6b0d5a`, whose own READMEs give their figures. Tags made
-for them in earlier copies of the repository did not reach this one, so the commits
-are the reference.
+Release 1.6 builds from commit `06e28ef`, release 1.5 from `9d6fad3`, release 1.4
+(the retired metal-only ECO level `qrd_eco2`) from `b6bba49`, and releases 1.3, 1.2,
+1.1 and 1.0 from `34c18a0`, `5135d8b`, `c14e718` and `d6b0d5a`, whose own READMEs give
+their figures. Tags made for them in earlier copies of the repository did not reach
+this one, so the commits are the reference.
 
 ## Targets and results
 
-The figures of `qrd` and `qrd_1g2` come from the sign-off runs of the release 1.5
-layouts and the own checks run on them, those of `qrd_compact` from its own sign-off
-run and checks. `runs/README.rst` lists every run.
+The figures come from each level's whole sign-off with `--record` on its release 1.7
+layout and from the own checks run on the same layout
+(`runs/2026-12-21-clock-gates.rst`). `runs/README.rst` lists every run.
 
 | Target | Specification | `qrd` (940 ps) | `qrd_1g2` (833 ps) | `qrd_compact` (940 ps) | Run |
 |---|---|---|---|---|---|
 | Clock `core_clk` | the level's period, the only clock | 940 ps in `func`, 10 ns in `shift` | 833 ps in `func`, 10 ns in `shift` | 940 ps in `func`, 10 ns in `shift` | `grades/`, `constraints/` |
-| Setup, SS, both modes, extracted | >= 0 | +25.6 ps (`func`), +7.76 ns (`shift`) | +15.5 ps (`func`), +7.75 ns (`shift`) | +30.1 ps (`func`), +7.77 ns (`shift`) | sign-off `slack` |
-| Hold, SS, TT and FF, both modes | >= 0, and +6 ps at FF for the top | +8.3 ps at FF | +8.5 ps at FF | +8.6 ps at FF | sign-off `slack` |
-| Port registers against the mean clock arrival | within the sign-off bound | 14.2 ps of port skew (47 allowed), 22.0 ps of skew | 26.4 ps of port skew (41.7 allowed), 37.2 ps of skew | 15.3 ps of port skew (47 allowed), 23.1 ps of skew | sign-off `clocks` |
-| Memory clock pins, behind their gates | within 40 ps of the flops' mean | -6 to +9 ps at SS, +1 to +11 ps at FF | -7 to +35 ps at SS, -1 to +24 ps at FF | -2 to +13 ps at SS, +1 to +13 ps at FF | `make check-clock` |
+| Setup, SS, both modes, extracted | >= 0 | +28.7 ps (`func`), +7.75 ns (`shift`) | +15.3 ps (`func`), +7.74 ns (`shift`) | +27.5 ps (`func`), +7.73 ns (`shift`) | sign-off `slack` |
+| Hold, SS, TT and FF, both modes | >= 0, and +6 ps at FF for the top | +8.6 ps at FF | +8.8 ps at FF | +8.6 ps at FF | sign-off `slack` |
+| Port registers against the mean clock arrival | at most 20 ps at SS (sign-off allows 5% of the period) | 13.3 ps (47 allowed) | 15.3 ps (41.7 allowed) | 13.0 ps (47 allowed) | sign-off `clocks` |
+| Memory clock pins, behind their gates | within 15 ps of the flops' mean at SS and FF | -6.2 to +6.9 ps at SS, +0.5 to +8.9 ps at FF | +1.0 to +10.5 ps at SS, +3.0 to +8.5 ps at FF | -0.4 to +12.8 ps at SS, +2.1 to +12.3 ps at FF | `make check-clock` |
+| Flops against their mean arrival | within 20 ps at SS and FF; spread at most 25 ps at SS | 13.7 ps at most; 20.6 ps | 15.5 ps at most; **26.2 ps, missed** (`signoff/pending`) | 12.6 ps at most; 21.2 ps | `make check-clock` |
 | Cycles per decomposition, sustained | <= 96 | 96 (`workload`, 546 estimates) | 96 | 96 | sign-off `goals` |
-| Power on the workload, TT | <= 65 mW; <= 73 mW for `qrd_1g2` | 58.34 mW | 64.66 mW | 58.35 mW | sign-off `power`, `goals` |
-| Memory power | <= 35 mW; <= 39 mW for `qrd_1g2` | 29.83 mW | 31.48 mW | 29.84 mW | sign-off `power`, `goals` |
-| Static IR drop, the block's share | <= 2.0% per rail of the 3% limit | 1.26% VDD, 1.15% VSS | 1.33% VDD, 1.28% VSS | 1.27% VDD, 1.11% VSS | sign-off `ir`, `goals` |
+| Power on the workload, TT | <= 65 mW; <= 73 mW for `qrd_1g2` | 58.37 mW | 64.79 mW | 58.15 mW | sign-off `power`, `goals` |
+| Memory power | <= 35 mW; <= 39 mW for `qrd_1g2` | 29.83 mW | 31.47 mW | 29.84 mW | sign-off `power`, `goals` |
+| Static IR drop, the block's share | <= 2.0% per rail of the 3% limit | 1.26% VDD, 1.15% VSS | 1.34% VDD, 1.28% VSS | 1.27% VDD, 1.11% VSS | sign-off `ir`, `goals` |
 | Synthesized cells | <= 56,000; <= 60,000 for `qrd_1g2` | 54,445 | 56,701 | 54,445, `qrd`'s netlist byte for byte | sign-off `size`, `goals` |
-| Register file, read and write groups, SS and FF | no violation, no exception | routed: read setup +124.6 ps (SS), write hold +10.0 ps (FF) | routed: read setup +96.6 ps (SS), write hold +9.2 ps (FF) | routed: read setup +131.8 ps (SS), write hold +9.1 ps (FF) | `make check-regfile-final` |
-| SLVT share | <= 32% of cells | 13.9% of 61,075 final cells, 16.8% of 58,696 placed | 16.9% of 63,319 final cells, 21.8% of 60,292 placed | 16.4% of 60,950 final cells, 13.7% of 58,999 placed | `make check-slvt`, `checks/slvt_share.py` on the final DEF |
+| Register file, read and write groups, SS and FF | no violation, no exception | routed: read setup +140.0 ps (SS), write hold +10.1 ps (FF) | routed: read setup +91.8 ps (SS), write hold +9.6 ps (FF) | routed: read setup +119.2 ps (SS), write hold +11.2 ps (FF) | `make check-regfile-final` |
+| SLVT share | <= 32% of cells | 15.0% of 61,143 final cells, 16.8% of 58,696 placed | 19.7% of 63,778 final cells, 21.8% of 60,292 placed | 14.0% of 60,905 final cells, 13.7% of 58,999 placed | `make check-slvt`, `checks/slvt_share.py` on the final DEF |
 | Outline | rectangle 3:2; frozen for `qrd`; 52% starting utilization | 176.58 x 117.72 um (20,787 um2), 49.5% at the start | the same | 172.53 x 115.02 um (19,844 um2), 52.0% at the start | sign-off `placement`, `goals`; `make check-floorplan` |
 | Pins | `qrd`'s edges and order; release 1.2's places for the grades | the abstract matches release 1.2's in all 157 pins | the same, so the abstracts are equal | its own table of 157 pins; release 1.2's edges, layers and order | `make check-abstract` for each level |
-| Global routing | no overflow, no reserve allowance | 0 at the first route and after repair | 0 and 0 | 0 and 0, and 0 with a 35% reserve | `make route`, `make congestion-probe` |
+| Global routing | no overflow, no reserve allowance | 0 at the first route and after repair | 0 and 0 | 0 and 0 | `make route`, `make congestion-probe` |
 | Scan | 8 chains within 10% | 8 chains of 897 or 898 flops; shift simulation passes | the same | the same | `make check-scan-shift` |
-| Spare cells | islands within about 20 um of every cell | 45 islands of 13 cells (585) | the same islands | 45 islands of 13 cells, every cell within 15.9 um | `make check-spares`, `make spare-table` |
+| Spare cells | islands within about 20 um of every cell | 45 islands of 13 cells (585), every cell within 15.0 um | the same islands, within 14.9 um | 45 islands of 13 cells, every cell within 15.9 um | `make check-spares`, `make spare-table` |
 | Layers | signals M1 to M7, M8 and M9 power | as specified | as specified | as specified | sign-off `routing` |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
 | Testbench, gate-level runs | every run passes | 15 of 15 bench items; 24 of 24 gate-level | 15 of 15; 24 of 24 | 15 of 15; 24 of 24 | sign-off `bench`, `gatesim` |
 | Mutants, coverage | 85% and 70%; 90% | 29 of 30 and 18 of 20; 98.9% of lines, 97.0% of branches | the same RTL | the same RTL | sign-off `mutants`, `coverage` |
 | Equivalence | netlists equal to the RTL | synthesized, placed and final netlists | the same for its own netlists | the same for its own netlists | sign-off `equiv`, `rtl`; `make equiv equiv-placed` |
-| Hand-off views | Liberty within the block's port timing | within 3 ps at SS and FF in both modes | within 3 ps | within 1.1 ps | `make check-views` |
+| Hand-off views | Liberty within 3 ps of the block's port timing | within 1.1 ps at SS and FF in both modes | within 0.7 ps | within 1.1 ps | `make check-views` |
 | Control outputs after reset, four-state gate netlist | none unknown | none unknown | none unknown | none unknown, and the bench passes | `make xcheck-netlist` |
 | Static program | no collision modulo 96, factor frame <= 192 cycles, loop <= 40 | frame held 187 cycles, loop 18 | the same program | the same program | `make check-schedule` |
 | Dropped configuration beats | caught when taken into force or not counted | both bug copies caught; 9 of 10 mutants caught, the survivor equivalent and listed | the same RTL | the same RTL | `make check-reject-kept-bug check-reject-uncounted-bug check-reject-mutants` |
@@ -111,46 +107,51 @@ three levels.
 
 ## What is closed and what is open
 
-Closed in release 1.6: the level `qrd_compact` with its own settings file, generated
-pin script, pin table and sign-off configuration; its outline derived at 52.0% and
-judged on both bounds; the floorplan trials at placement and global route, with the
-placement density at 0.54 for the band between the column memories, the macros' pin
-edges on M5 tracks after the router's violations at the output memories, and the M8
-straps moved after the first sign-off's VSS drop; the split inverters of the scan
-enable tree fed from their driver's input; the floorplan and abstract checks for
-every level with their bad copies (another outline, a pin out of order along its
-edge, a pin on another edge); the congestion probe's count over the band; DR-47 to
-DR-50; `qrd_compact` to GDS with its views and own checks and its whole sign-off,
-SIGNOFF PASS with every goal; the causes of `qrd_1g2`'s four-state output data (the
-two-state synthesis setting, with the two gates named) and of its clock skew (the
-rule that hangs the memory gates on the nearest branch, no wrong setting), both in
-`runs/2026-12-21-compact.rst`; the sequencer's indentation, with both grades'
-netlists unchanged; and a long run that resets the block twice in mixed traffic with
-backpressure while dropped packets wait. Releases 1.5 and 1.3's base work stay closed
-as before (`runs/2026-12-20-release-1.5.rst`).
+Closed in release 1.7: the clock stage hangs each memory's two clock gates on a
+branch chosen by its arrival, with the clock propagated and the tree's wires
+estimated before the choice, each branch judged with the gates hung and its driver
+sized for the new load, and a stop that names the memory when the arrivals cannot be
+read or no free branch fits; late one-leaf detours of the tree are removed; the log
+gives each memory's branch, distance, driver and arrivals before and after; the
+clock check bounds every flop at 20 ps off the mean, the spread at 25 ps and the
+memory pins at 15 ps, each bound seen to fail on a bad copy whose offset does not
+depend on the tree; `make memory-paths` reports the memory paths at both corners;
+DR-51 to DR-53; every level rebuilt to GDS with its views, own checks and whole
+sign-off, SIGNOFF PASS for all three. `qrd_1g2`'s memory pins moved from -7..+35 ps
+to +1..+11 ps at SS and its port-register skew from 26.4 to 15.3 ps; `qrd` and
+`qrd_compact` meet all three clock targets. Releases 1.6 and earlier stay closed as
+before (`runs/2026-12-21-compact.rst`).
 
-Open: nothing is on a pending list. These remain as listed limits. The flat timing of
-four instances in a top has not been run for any level, so the 6 ps hold margin
-rests on figures seen on other blocks. The testbench's options cannot combine the
-sequence wrap with backpressure, a reset or dropped packets: only the wrap's own run
-reaches it, with the output always ready, no drops and one reset
-(`doc/verification.rst`); sign-off does not run the long runs. The netlist is built
-for two-state simulation; the four-state reset run on the final netlist judges
-control outputs only, and on `qrd_1g2`'s netlist its bench reports unknown output
-data from cycle 523 on, which comes from two gates that two states resolve
-(`tools/README.rst`); two-state runs from every start state pass. `qrd_1g2`'s clock
-skew (37.2 ps) and memory pins (+35 ps of 40) stay as released; a rule that chooses
-the memory gates' branch by its arrival would lower them and would change both
-released trees. The three surviving sign-off mutants, the equivalent mutant of the
-reject condition and the bench's weaker checks are listed in `doc/verification.rst`;
-the mutant of the count's merge at a trailer's take is caught only by the run of 800
-dropped beats. Sign-off's `rtl` check rests 442 of 22,584 compare points of `qrd`,
-416 of 22,583 of `qrd_1g2` and 440 of `qrd_compact`'s 7,174 register next states (the
-lane rotators' outputs) on 20,000 random cycles rather than a proof; `make equiv` and
+Open: `qrd_1g2`'s flops spread over 26.2 ps at SS against the 25 ps target
+(`signoff/pending`, key `check-clock-qrd_1g2`), so `qrd_1g2` is not signed off on that
+figure although sign-off's own checks pass. The earliest flops are spare flops on a
+branch that carries `u_col_mem3`'s gates 62.6 um away and was sized up for them, the
+latest ten flops on a one-leaf detour below `u_col_mem2`'s branch. Three attempts that
+routed missed (26.8, 27.3 and 26.2 ps), and the two that kept the detour off a gated
+branch left one and two tracks of global routing overflow at one edge south of the
+north column memories (`runs/2026-12-21-clock-gates.rst`). These remain as listed
+limits. The flat timing of four instances in a top has not been run for any level,
+so the 6 ps hold margin rests on figures seen on other blocks. The testbench's
+options cannot combine the sequence wrap with backpressure, a reset or dropped
+packets: only the wrap's own run reaches it, with the output always ready, no drops
+and one reset (`doc/verification.rst`); sign-off does not run the long runs. The
+netlist is built for two-state simulation; the four-state reset run on the final
+netlist judges control outputs only, and on `qrd_1g2`'s netlist its bench reports
+unknown output data, which comes from two gates that two states resolve
+(`tools/README.rst`); two-state runs from every start state pass. The three surviving
+sign-off mutants, the equivalent mutant of the reject condition and the bench's
+weaker checks are listed in `doc/verification.rst`; the mutant of the count's merge
+at a trailer's take is caught only by the run of 800 dropped beats. Sign-off's `rtl`
+check rests 445 of 22,584 compare points of `qrd`, 430 of 22,583 of `qrd_1g2` and
+442 of 22,584 of `qrd_compact` (the lane rotators' outputs) on 20,000 random cycles rather
+than a proof; `make equiv` and
 `make equiv-placed` prove each level's synthesized and placed netlists equal to the
-RTL. The patch search's hold-buffer branch has run only on a hand-made pair, the
+RTL. The clock stage judges the branches on placement estimates, which moved single
+leaves by -9 to +7 ps against extraction, so only the final check judges the bounds.
+The patch search's hold-buffer branch has run only on a hand-made pair, the
 metal-only re-drive search only on release 1.4's change, and the held-wiring check
-needs a routed ECO, so it is not in CI. The memories' power and drop are estimates.
+needs a routed ECO, so it is not in CI. The memories' power and drop, and the memory
+path slacks, are estimates.
 
 ## Using the repository
 
@@ -175,7 +176,8 @@ another level, in `build/LEVEL`, with the level's settings from `grades/LEVEL.tc
 | `make timing-groups` | the placed setup endpoints grouped by cause, before and after placement's repair |
 | `make eco` | the post-route ECO stage on the routed database (part of `make gds`) |
 | `make check-floorplan check-slvt check-regfile` | own checks of the placed design |
-| `make check-regfile-final check-scan-shift check-clock` | register file, scan shift and clock report of the final layout |
+| `make check-regfile-final check-scan-shift check-clock` | register file, scan shift and clock report of the final layout, with the clock report's bad copies |
+| `make memory-paths` | setup and hold of the paths into and out of the memories at both corners |
 | `make equiv equiv-placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | sign-off's early checks on the placed design |
 | `make handoff check-views` | the hand-off views and their check |
