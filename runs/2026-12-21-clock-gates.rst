@@ -210,8 +210,22 @@ DEFs of this release are ``qrd`` ``436f8b04``, ``qrd_1g2`` ``d538a7aa`` and
 ``qrd_compact`` ``87207c4e``, against release 1.6's ``bc4e676d``, ``e880ccae`` and
 ``fc00f433``.
 
-The release run from a clean checkout had not yet run when this record was first
-written.
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of ``77b924e``, whose
+code equals ``7f3637c``'s, with the locked limits beside it, in 84 minutes on 8
+threads. It rebuilt every level with the final DEFs above, passed every own check
+(``qrd_1g2``'s clock check printing its spread as the miss listed in
+``signoff/pending``), and ended::
+
+    SIGNOFF PASS qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` 3 of 3 and ``record`` 15 of 15 on each. CI (``.ci/run``, 30 steps) passed
+30 of 30 on ``7f3637c`` and on ``77b924e``, the second in 28.7 minutes beside the
+release run.
 
 What was not checked
 --------------------

@@ -26,8 +26,15 @@ layouts (`runs/2026-12-21-clock-gates.rst`). `qrd_1g2`'s flops spread over 26.2 
 SS against the 25 ps target, which stands in `signoff/pending`, so `qrd_1g2` is not
 signed off on that figure; `qrd` and `qrd_compact` meet every target.
 
-The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout with the
-locked limits beside it, had not yet run on this commit when it was made.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `77b924e` (code equal to
+`7f3637c`), with the locked limits beside it, rebuilt all three levels with final
+DEFs identical to the recorded ones (`qrd` `436f8b04`, `qrd_1g2` `d538a7aa`,
+`qrd_compact` `87207c4e`), passed every own check (`qrd_1g2`'s spread going on as the
+listed miss) and ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and
+`qrd_compact`, 29 checks each with lock 3 of 3 and record 15 of 15, in 84 minutes on 8
+threads. Release 1.7 is commit `7f3637c`; later commits change records and documents
+only. CI (`.ci/run`, 30 steps) passed 30 of 30 on `7f3637c` and on `77b924e`, the
+second in 28.7 minutes beside the release run.
 
 Release 1.6 builds from commit `06e28ef`, release 1.5 from `9d6fad3`, release 1.4
 (the retired metal-only ECO level `qrd_eco2`) from `b6bba49`, and releases 1.3, 1.2,
