@@ -120,6 +120,22 @@ set clock_flop_offset 20
 set clock_flop_spread 25
 set clock_macro_offset 15
 
+# post-route clock ECO: where the flops spread over more than the first (ps) at SS on the extracted wires, the clock
+# buffers on the earliest and the latest flops' nets, and up to the levels above them short of the root, are resized
+# among the sizes listed, one a round, while a round narrows the spread by the step or more, for at most the rounds
+# given. The clock stage judges placement estimates, which moved single leaves by -9 to +7 ps against extraction, so
+# only the routed wires show such a spread. The target lies 2 ps below the check's 25 ps, and every flop stays the
+# margin inside the check's offset at FF, because the resized buffers' nets are routed again after the arrivals are
+# read. The list leaves out the sizes under BUFx4, whose slew at a leaf's flops passed the tree's limit, and those
+# over BUFx16f, which the tree does not use; they are taken in the tree's LVT. In this kit a larger size is not always
+# faster: BUFx8 gave a leaf a later arrival than BUFx6f or BUFx12f, so every size is tried.
+set clock_eco_spread 23
+set clock_eco_step 0.5
+set clock_eco_rounds 8
+set clock_eco_levels 2
+set clock_eco_margin 3
+set clock_eco_sizes {BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+
 # post-route ECO: hold at FF kept this far above the 10 ps uncertainty, because a flat top reads the block's hold
 # 4 to 6 ps worse than the block alone
 set eco_hold_margin 9
