@@ -6,7 +6,7 @@ LANES ?= 3
 FRAME ?= 96
 SEED ?= 93
 
-.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug signoff signoff-grade ci ci-steps \
+.PHONY: all program check-program check-schedule bench function xcheck check-first-of-burst-bug signoff signoff-grade ci ci-steps ci-groups \
   clean
 
 all: place
@@ -135,15 +135,24 @@ signoff-grade: gds $(LAYOUT_CHECKS) $(LAYOUT_CHECKS_$(GRADE)) $(GRADE_DESIGN)
 %-qrd_compact:
 	@$(MAKE) --no-print-directory GRADE=qrd_compact $*
 
-# what CI runs on every landing, one target a step
-CI_STEPS := check-program check-schedule xcheck function check-eco-patch check-eco-list check-reject-kept-bug \
+# what CI runs on every landing, one target a step, in four groups that share no files and run side by side: the
+# design's own checks and each level's placement, equivalence and early sign-off
+CI_GROUPS := design qrd qrd_1g2 qrd_compact
+CI_STEPS_design := check-program check-schedule xcheck function check-eco-patch check-eco-list check-reject-kept-bug \
   check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
-  check-congestion-probe place check-floorplan check-slvt check-regfile equiv equiv-placed early \
-  place-qrd_1g2 check-regfile-qrd_1g2 equiv-qrd_1g2 equiv-placed-qrd_1g2 early-qrd_1g2 \
-  check-level-pins place-qrd_compact check-floorplan-qrd_compact equiv-placed-qrd_compact early-qrd_compact
+  check-congestion-probe
+CI_STEPS_qrd := place check-floorplan check-slvt check-regfile equiv equiv-placed early
+CI_STEPS_qrd_1g2 := place-qrd_1g2 check-regfile-qrd_1g2 equiv-qrd_1g2 equiv-placed-qrd_1g2 early-qrd_1g2
+CI_STEPS_qrd_compact := check-level-pins place-qrd_compact check-floorplan-qrd_compact equiv-placed-qrd_compact \
+  early-qrd_compact
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
+# CI_GROUP=NAME lists one group's steps
 ci-steps:
-	@echo $(CI_STEPS)
+	@echo $(if $(CI_GROUP),$(CI_STEPS_$(CI_GROUP)),$(CI_STEPS))
+
+ci-groups:
+	@echo $(CI_GROUPS)
 
 ci: $(CI_STEPS)
 
