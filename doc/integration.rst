@@ -296,13 +296,14 @@ Level            Corner  Mean, sharp edge  Mean, ``BUFx4`` pin  Range (ps)  Skew
 ===============  ======  ================  ===================  ==========  =======  ==========
 ``qrd``          SS      182.9 ps          205.3 ps             198 to 219  20.6 ps  199 to 212
 ``qrd``          FF      111.1 ps          120.2 ps             113 to 134  20.3 ps  121 to 129
-``qrd_1g2``      SS      195.2 ps          210.2 ps             200 to 226  26.2 ps  211 to 221
-``qrd_1g2``      FF      119.0 ps          125.5 ps             117 to 138  21.6 ps  129 to 134
+``qrd_1g2``      SS      195.2 ps          210.2 ps             202 to 226  23.3 ps  211 to 221
+``qrd_1g2``      FF      119.0 ps          125.5 ps             117 to 140  22.8 ps  129 to 134
 ``qrd_compact``  SS      193.6 ps          213.1 ps             205 to 226  21.2 ps  213 to 226
 ``qrd_compact``  FF      115.1 ps          123.2 ps             115 to 134  19.1 ps  125 to 136
 ===============  ======  ================  ===================  ==========  =======  ==========
 
-The table comes from the release 1.7 run 2026-12-21-clock-gates, ``make handoff``
+The table comes from the release 1.7 run 2026-12-21-clock-gates (``qrd_1g2`` from
+its layout with the post-route clock ECO), ``make handoff``
 for the sharp edge and ``make check-clock`` for the other columns. The insertion
 delay counts from the ``core_clk`` pin to the flip-flops' clock pins. With a sharp
 edge at the pin it is the figure that ``make handoff`` prints and that the Liberty
@@ -320,9 +321,9 @@ reached from 1 to 11 ps after it at SS and from 3 to 9 ps after it at FF. In
 ``qrd_compact`` they are reached from 0 to 13 ps after it at SS and from 2 to 12 ps
 after it at FF. ``make check-clock`` allows 15 ps for the memory pins, 20 ps off the
 mean for any flip-flop and a spread of 25 ps at SS, and lists every pin in
-``build/LEVEL/reports/clock_final.rpt``. ``qrd_1g2``'s flip-flops spread over
-26.2 ps at SS, 1.2 ps over that bound (listed in ``signoff/pending``). The 90 spare
-flip-flops hang on the ordinary leaves of the tree.
+``build/LEVEL/reports/clock_final.rpt``. In ``qrd_1g2`` the post-route ECO resized
+two clock buffers to bring the flip-flops' spread from 26.2 to 23.3 ps at SS. The 90
+spare flip-flops hang on the ordinary leaves of the tree.
 
 Sign-off's ``clocks`` check allows a register to be clocked at most 5% of the
 period away from the mean arrival that the port budgets count from. The
@@ -333,7 +334,7 @@ port path sees at most that much of the block's skew.
 Level            Clock skew  Port-register skew     Allowed  Run
 ===============  ==========  =====================  =======  ========================================
 ``qrd``          20.4 ps     13.3 ps at SS          47 ps    2026-12-21-clock-gates, sign-off ``clocks``
-``qrd_1g2``      24.1 ps     15.3 ps at SS          41.7 ps  2026-12-21-clock-gates, sign-off ``clocks``
+``qrd_1g2``      23.6 ps     15.0 ps at SS          41.7 ps  2026-12-21-clock-gates, sign-off ``clocks``
 ``qrd_compact``  20.6 ps     13.0 ps at SS          47 ps    2026-12-21-clock-gates, sign-off ``clocks``
 ===============  ==========  =====================  =======  ========================================
 

@@ -566,11 +566,25 @@ on a bad copy whose offset does not depend on the tree: the memory pins on a cop
 which one gate is ``ICGx1_ASAP7_75t_R``, and the flip-flop bound and the spread on a
 copy in which the driver of ``u_col_mem0``'s branch is ``BUFx2_ASAP7_75t_R``. Sign-off
 ``clocks`` allows 5% of the period at the port registers, so the 20 ps port-register
-skew is read from its figure. ``qrd_1g2``'s flip-flops spread over 26.2 ps at SS. That
-miss stands in ``signoff/pending``, and the check then prints it and lets the rest of
-the sign-off go on, while any other fault stops it. After the tree the constraints are read again, so port
+skew is read from its figure. A spread that ``signoff/pending`` lists as a miss of
+the level is printed and lets the rest of the sign-off go on, while any other fault
+stops it; no level lists one. After the tree the constraints are read again, so port
 budgets count from the mean arrival at the registers, and setup is repaired at SS
 and hold at SS and FF together.
+
+The clock stage judges its choices on placement estimates, and routing moves single
+leaves by several picoseconds against them. The post-route ECO therefore reads the
+flip-flops' arrivals on the extracted wires at SS. Where they spread over more than
+23 ps, 2 ps inside the check's bound, it resizes clock buffers, one a round: the
+buffer on the earliest flip-flop's clock net, the one on the latest's, and up to two
+levels above each, short of the root, each tried at every size from ``BUFx4`` to
+``BUFx16f``, since in this kit a larger buffer is not always a faster one. A round
+keeps the try that narrows the spread most, by 0.5 ps or more, with every memory
+clock pin within 12 ps of the flip-flops' mean at SS and FF, every flip-flop within
+17 ps of the mean at FF, and the clock slew at the buffer's loads within 50 ps or no
+worse than before. It stops when no try does, and the resized buffers' nets are
+routed again with the ECO's other changes. Its log gives each buffer with its sizes,
+the spread before and after, and the memory pins' offsets.
 
 Placement aims at a local density of 0.56, with the cells at 52% of the free area,
 so that the register file's selects and the pin sides of the column memories keep

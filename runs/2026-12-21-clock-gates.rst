@@ -8,9 +8,11 @@ buffer. The choice looked at distance only. In ``qrd_1g2`` the nearest branches 
 the other branches, so those memories' pins landed at +35.1 and +27.5 ps, and the
 resized drivers made their single leaves the latest flops (spread 37.2 ps, port
 register skew 26.4 ps). This record gives the new clock stage, the trials that led
-to it, the figures of every level before and after, and what was not met.
+to it, the post-route clock ECO that brought ``qrd_1g2``'s spread inside its bound,
+and the figures of every level before and after.
 
-Only the clock stage and the clock check changed. The RTL, the synthesized netlists
+Only the clock stage, the clock check and a clock pass in the post-route ECO
+changed. The RTL, the synthesized netlists
 (``4977c4cd`` for ``qrd`` and ``qrd_compact``, ``5f19aebc`` for ``qrd_1g2``), the
 floorplans, pins, grid, spare islands, scan order and constraints are release 1.6's,
 byte for byte.
@@ -83,14 +85,16 @@ Memory pins off the mean, SS, 1.7      -6.2 to +6.9     +1.0 to +10.5     -0.4 t
 Memory pins off the mean, FF, 1.6      +1.1 to +10.7    -1.3 to +24.4     +1.1 to +13.0
 Memory pins off the mean, FF, 1.7      +0.5 to +8.9     +3.0 to +8.5      +2.1 to +12.3
 Flop spread at SS, 1.6                 22.0             37.2              23.1
-Flop spread at SS, 1.7                 20.6             26.2              21.2
-Farthest flop from the mean, 1.7       13.7             15.5              12.6
+Flop spread at SS, 1.7                 20.6             23.3              21.2
+Farthest flop from the mean, 1.7       13.7             15.3              12.6
 Port-register skew at SS, 1.6          14.2             26.4              15.3
-Port-register skew at SS, 1.7          13.3             15.3              13.0        
+Port-register skew at SS, 1.7          13.3             15.0              13.0        
 =====================================  ===============  ================  ===============
 
-Every memory pin and every flop of every level is inside its bound. ``qrd_1g2``'s
-flop spread of 26.2 ps misses the 25 ps target and stands in ``signoff/pending``.
+Every memory pin and every flop of every level is inside its bound, and every
+level's spread and port-register skew meet their targets. ``qrd_1g2``'s figures are
+those of its layout with the post-route clock ECO (trial 14); without it the spread
+was 26.2 ps, the farthest flop 15.5 ps and the port-register skew 15.3 ps.
 
 Memory paths
 ------------
@@ -104,7 +108,9 @@ macros' inputs. The tightest slacks did not get worse: ``qrd_1g2``'s read data a
 write data keep +77.1 and +82.5 ps of setup (+76.4 and +71.8 ps before), and ``qrd``'s
 address +12.7 ps of hold (+12.1 ps before). Groups with wide margins moved most, up
 to 58.6 ps of setup (``qrd_compact``'s enables, +199.1 ps left) and 9.5 ps of hold
-(``qrd_1g2``'s read data, +182.0 ps left).
+(``qrd_1g2``'s read data, +182.0 ps left). ``qrd_1g2``'s 1.7 column comes from its
+layout with the clock ECO, on which only the write mask's setup moved (+267.5 ps
+without it).
 
 ===============  ==========  ==============  ==============  ============  ============
 Level            Group       Setup SS, 1.6   Setup SS, 1.7   Hold FF, 1.6  Hold FF, 1.7
@@ -116,7 +122,7 @@ Level            Group       Setup SS, 1.6   Setup SS, 1.7   Hold FF, 1.6  Hold 
 ``qrd``          enable      +246.3 ps       +263.3 ps       +14.9 ps      +15.5 ps
 ``qrd_1g2``      read data   +76.4 ps        +77.1 ps        +191.5 ps     +182.0 ps
 ``qrd_1g2``      write data  +71.8 ps        +82.5 ps        +25.2 ps      +20.8 ps
-``qrd_1g2``      write mask  +316.1 ps       +267.5 ps       +24.5 ps      +21.8 ps
+``qrd_1g2``      write mask  +316.1 ps       +268.9 ps       +24.5 ps      +21.8 ps
 ``qrd_1g2``      address     +348.7 ps       +393.1 ps       +13.0 ps      +15.5 ps
 ``qrd_1g2``      enable      +205.9 ps       +234.1 ps       +12.9 ps      +16.7 ps
 ``qrd_compact``  read data   +112.6 ps       +116.5 ps       +195.5 ps     +195.5 ps
@@ -158,6 +164,8 @@ estimate of the clock stage moved single leaves by -9 to +7 ps against extractio
     branches, then one branch each with the least wire          best at 12.0 ps against the first means
 13  as 12, window 14 ps                                         ``u_col_mem2`` off the detour's branch; global route
                                                                 overflow 2 at 91.2, 77.5 um, stopped
+14  as 8, and clock buffers resized in the post-route ECO on     routed; two buffers resized, memory pins +0.8 to
+    the extracted wires while the spread is over 23 ps          +10.5 ps at SS, spread 23.3 ps on the final layout
 ==  ==========================================================  =====================================================
 
 Trial 8 is the release. On ``qrd`` it keeps release 1.6's branches with smaller
@@ -175,17 +183,57 @@ that detour's branch and left two. Every overflow of trials 6, 9 and 13 sits on 
 same edges, 10 to 14 um south of the gap between the north column memories, which
 release 1.6's layout also filled to capacity without overflow; the clock stage's
 repair moves the cells there, so the edge tips over with small changes of the tree.
-Trials 2, 8 and 11 are the three well-founded attempts that routed and missed. The
-miss stands in ``signoff/pending`` with its figure.
+Trials 2, 8 and 11 routed and missed, and the miss stood in ``signoff/pending`` until
+trial 14 brought the spread inside its bound; the row is gone.
+
+Post-route clock ECO
+--------------------
+
+The ECO stage already read the routed layout on extracted wires, and only there
+did the spread show: the clock stage had estimated the spare flops on
+``clknet_leaf_82`` at -4.8 ps and extraction put them at -10.7 ps. Trial 14 keeps
+trial 8's tree and adds to the ECO a clock pass, which is the one change after the
+clock stage in this release; ``make check-clock`` on ``qrd_1g2``'s layout of
+``7f3637c`` (spread 26.2 ps, its ends on ``clknet_leaf_82`` and ``clknet_leaf_100``)
+is its reason. Where the flops spread over more than 23 ps at SS, the pass resizes
+the clock buffer on the earliest or the latest flop's net, or one up to two levels
+above it, a round at a time, and keeps the memory pins within 12 ps and every flop
+within 17 ps of the mean at FF (``doc/specification.rst``, Scan, clock tree and
+routing).
+
+A probe of every size on the two end leaves showed why a pass that sized only
+upwards for the late end and downwards for the early one found nothing: in this kit
+``BUFx8`` is slower than ``BUFx6f`` and ``BUFx12f``, so ``clknet_leaf_82``'s
+``BUFx8`` came 6 ps earlier as ``BUFx6f``, and ``clknet_leaf_100``'s ``BUFx12f`` is
+already its fastest size. The pass therefore tries every size from ``BUFx4`` to
+``BUFx16f``. It also first held every tried buffer to the tree's 50 ps slew; the
+builder leaves ``clkbuf_5_0__f_core_clk``'s net at 58.6 ps, so the bound became
+"within 50 ps or no worse than before". The log of ``qrd_1g2``
+(``build/qrd_1g2/logs/7_eco.log``)::
+
+    clock: flops spread over 26.2 ps at SS on the extracted wires, spare_16_flop1/CLK at 199.5 ps to spare_07_flop1/CLK at 225.7 ps
+    clock: clkbuf_leaf_82_core_clk from BUFx8_ASAP7_75t_L to BUFx4_ASAP7_75t_L, spread at SS 26.2 to 23.6 ps, memory pins +0.8 to +10.5 ps at SS and +3.1 to +8.5 ps at FF, flops within 12.9 ps at FF, slew 37.5 ps
+    clock: clkbuf_5_0__f_core_clk from BUFx12f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, spread at SS 23.6 to 22.5 ps, memory pins +0.9 to +10.5 ps at SS and +3.1 to +8.5 ps at FF, flops within 13.4 ps at FF, slew 52.8 ps
+    clock: 2 clock buffers resized, the flops spread over 22.5 ps at SS before routing again
+    eco: 67 cells added, 2 resized, 0 removed
+
+The 67 cells are the hold buffers that the ECO added before this release too. With
+the two buffers' nets routed again, ``make check-clock`` reads the spread at 23.3 ps.
+``qrd`` (20.6 ps) and ``qrd_compact`` (21.2 ps) are under the ECO's 23 ps, so their
+pass changes nothing and their final DEFs stay ``436f8b04`` and ``87207c4e``.
 
 Sign-off
 --------
 
-Each level's layout was built from commit ``7f3637c`` and its whole sign-off run
-with ``--record``, beside the own checks (``make signoff-grade`` for ``qrd``, the same
-checks and ``signoff run`` for the other two). Every run ended in SIGNOFF PASS with 28
-checks passed (``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record``
-not applicable)::
+The layouts of ``qrd`` and ``qrd_compact`` were built from commit ``7f3637c`` and
+their whole sign-off run with ``--record``, beside the own checks (``make
+signoff-grade`` for ``qrd``, the same checks and ``signoff run`` for ``qrd_compact``).
+Commit ``3cf3bab`` rebuilt both with the same final DEFs, since their spread is under
+the clock ECO's 23 ps. ``qrd_1g2``'s layout was built from ``3cf3bab``, with the
+clock ECO, and signed off by ``make signoff-grade GRADE=qrd_1g2
+SIGNOFF_FLAGS=--record`` in 27 minutes on 8 threads. Every run ended in SIGNOFF PASS
+with 28 checks passed (``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` not applicable)::
 
     SIGNOFF PASS qrd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS qrd_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -196,17 +244,19 @@ Figure (sign-off)                   ``qrd``             ``qrd_1g2``         ``qr
 ==================================  ==================  ==================  ==================
 Setup, SS, ``func``, 1.6 / 1.7      +25.6 / +28.7 ps    +15.5 / +15.3 ps    +30.1 / +27.5 ps
 Hold, FF, 1.6 / 1.7                 +8.3 / +8.6 ps      +8.5 / +8.8 ps      +8.6 / +8.6 ps
-Port-register skew, SS              13.3 ps             15.3 ps             13.0 ps
-Clock skew                          20.4 ps             24.1 ps             20.6 ps
+Port-register skew, SS              13.3 ps             15.0 ps             13.0 ps
+Clock skew                          20.4 ps             23.6 ps             20.6 ps
 Power, TT, workload                 58.37 mW            64.79 mW            58.15 mW
 Memory power                        29.83 mW            31.47 mW            29.84 mW
 IR drop, VDD and VSS                1.26%, 1.15%        1.34%, 1.28%        1.27%, 1.11%
 Placed cells, final                 61,143              63,778              60,905
 ==================================  ==================  ==================  ==================
 
-The port-register skew of ``qrd_1g2`` is set by ``spare_07_flop1`` at 226.5 ps
-against a mean of 211.2 ps, one of the spare flops on the detour's leaf. The final
-DEFs of this release are ``qrd`` ``436f8b04``, ``qrd_1g2`` ``d538a7aa`` and
+The port-register skew of ``qrd_1g2`` is set by ``spare_07_flop1`` at 226.3 ps
+against a mean of 211.2 ps, one of the spare flops on the detour's leaf (226.5 ps
+before the clock ECO). Setup, hold, power, memory power, IR drop and the cell count
+of ``qrd_1g2`` equal those of its layout without the clock ECO to the digits shown.
+The final DEFs of this release are ``qrd`` ``436f8b04``, ``qrd_1g2`` ``dbf5b6cf`` and
 ``qrd_compact`` ``87207c4e``, against release 1.6's ``bc4e676d``, ``e880ccae`` and
 ``fc00f433``.
 
@@ -223,9 +273,12 @@ threads. It rebuilt every level with the final DEFs above, passed every own chec
     SIGNOFF PASS qrd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS qrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with ``lock`` 3 of 3 and ``record`` 15 of 15 on each. CI (``.ci/run``, 30 steps) passed
-30 of 30 on ``7f3637c`` and on ``77b924e``, the second in 28.7 minutes beside the
-release run.
+with ``lock`` 3 of 3 and ``record`` 15 of 15 on each. That run came before the clock
+ECO; the release run on ``3cf3bab`` or later had not run when this record was last
+written. CI (``.ci/run``, 30 steps) passed 30 of 30 on ``7f3637c`` and on ``77b924e``,
+the second in 28.7 minutes beside the release run, and on ``d8ace43`` in 24.1 minutes
+alone, one step after another. Run in four groups side by side, it passed 30 of 30 on
+``5219726`` in 9.2 minutes alone.
 
 What was not checked
 --------------------

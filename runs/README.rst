@@ -81,6 +81,7 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-21  1.7 1g2 13, matched 14   global route    +9.3   0.0    n/a    2         n/a  n/a     ``2026-12-21-clock-gates.rst``
 2026-12-21  1.7 compact, window 12   clock tree      n/a    n/a    n/a    n/a       n/a  n/a     ``2026-12-21-clock-gates.rst``
 2026-12-21  1.7 compact, release     ECO             +20.6  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  1.7 1g2 14, clock ECO    ECO             +8.9   0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
@@ -103,4 +104,5 @@ memories' pins, and its WNS and hold are those of global routing. The last row a
 into the core.
 The release 1.7 rows change the clock stage only and judge the memory clock gates' branches (``1g2`` is ``qrd_1g2``,
 numbered as in the record). The rows that stopped at the clock tree found no branch for a memory, trial 4 was
-stopped in detailed routing with one violation left, and hold there is at FF.
+stopped in detailed routing with one violation left, and hold there is at FF. Trial 14 adds the post-route clock ECO
+to trial 8 and is ``qrd_1g2``'s release layout.

@@ -15,26 +15,26 @@ from one RTL: the speed grades `qrd` at 1.064 GHz (940 ps) and `qrd_1g2` at 1.2 
 This is release 1.7 of the block. It changes the clock stage of all three levels: the
 clock gates of the eight SRAM macros now hang on branches of the tree chosen by their
 arrival, with the clock propagated and the branch drivers sized for the gates' load,
-late one-leaf detours of the tree are removed, and the clock check bounds every flop,
-the flops' spread and every memory clock pin (`doc/specification.rst`, Scan, clock
-tree and routing). The RTL, the synthesized netlists, floorplans, pins, grid, spare
-islands, scan order and constraints are release 1.6's. Every level has a new tree and
-layout, so release 1.7 is the new base of `qrd`, `qrd_1g2` and `qrd_compact`. The
-figures come from each level's whole sign-off with `--record` on the layouts of
-commit `7f3637c`, recorded with this README, and from the own checks on the same
-layouts (`runs/2026-12-21-clock-gates.rst`). `qrd_1g2`'s flops spread over 26.2 ps at
-SS against the 25 ps target, which stands in `signoff/pending`, so `qrd_1g2` is not
-signed off on that figure; `qrd` and `qrd_compact` meet every target.
+late one-leaf detours of the tree are removed, the post-route ECO resizes clock
+buffers where the flops spread over 23 ps at SS on the extracted wires, and the
+clock check bounds every flop, the flops' spread and every memory clock pin
+(`doc/specification.rst`, Scan, clock tree and routing). The RTL, the synthesized
+netlists, floorplans, pins, grid, spare islands, scan order and constraints are
+release 1.6's. Every level has a new tree and layout, so release 1.7 is the new base
+of `qrd`, `qrd_1g2` and `qrd_compact`, and every level meets every target. The
+figures come from each level's whole sign-off with `--record`, recorded with this
+README, and from the own checks on the same layouts
+(`runs/2026-12-21-clock-gates.rst`): for `qrd` and `qrd_compact` on the layouts of
+commit `7f3637c`, which `3cf3bab` rebuilds byte for byte, and for `qrd_1g2` on the
+layout of `3cf3bab`, the only one that the clock ECO changes.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `77b924e` (code equal to
-`7f3637c`), with the locked limits beside it, rebuilt all three levels with final
-DEFs identical to the recorded ones (`qrd` `436f8b04`, `qrd_1g2` `d538a7aa`,
-`qrd_compact` `87207c4e`), passed every own check (`qrd_1g2`'s spread going on as the
-listed miss) and ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and
-`qrd_compact`, 29 checks each with lock 3 of 3 and record 15 of 15, in 84 minutes on 8
-threads. Release 1.7 is commit `7f3637c`; later commits change records and documents
-only. CI (`.ci/run`, 30 steps) passed 30 of 30 on `7f3637c` and on `77b924e`, the
-second in 28.7 minutes beside the release run.
+Release 1.7 is commit `3cf3bab`; later commits change CI's grouping, records and
+documents only. The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout with the locked limits beside it, ran last on `77b924e`, before the clock
+ECO: SIGNOFF PASS for all three levels, 29 checks each, in 84 minutes. It had not
+yet run on `3cf3bab` when this README was written. CI (`.ci/run`, 30 steps in four
+groups side by side) passed 30 of 30 on `5219726` in 9.2 minutes alone on the
+machine; with the steps one after another it had taken 24.1 minutes on `d8ace43`.
 
 Release 1.6 builds from commit `06e28ef`, release 1.5 from `9d6fad3`, release 1.4
 (the retired metal-only ECO level `qrd_eco2`) from `b6bba49`, and releases 1.3, 1.2,
@@ -53,9 +53,9 @@ layout and from the own checks run on the same layout
 | Clock `core_clk` | the level's period, the only clock | 940 ps in `func`, 10 ns in `shift` | 833 ps in `func`, 10 ns in `shift` | 940 ps in `func`, 10 ns in `shift` | `grades/`, `constraints/` |
 | Setup, SS, both modes, extracted | >= 0 | +28.7 ps (`func`), +7.75 ns (`shift`) | +15.3 ps (`func`), +7.74 ns (`shift`) | +27.5 ps (`func`), +7.73 ns (`shift`) | sign-off `slack` |
 | Hold, SS, TT and FF, both modes | >= 0, and +6 ps at FF for the top | +8.6 ps at FF | +8.8 ps at FF | +8.6 ps at FF | sign-off `slack` |
-| Port registers against the mean clock arrival | at most 20 ps at SS (sign-off allows 5% of the period) | 13.3 ps (47 allowed) | 15.3 ps (41.7 allowed) | 13.0 ps (47 allowed) | sign-off `clocks` |
+| Port registers against the mean clock arrival | at most 20 ps at SS (sign-off allows 5% of the period) | 13.3 ps (47 allowed) | 15.0 ps (41.7 allowed) | 13.0 ps (47 allowed) | sign-off `clocks` |
 | Memory clock pins, behind their gates | within 15 ps of the flops' mean at SS and FF | -6.2 to +6.9 ps at SS, +0.5 to +8.9 ps at FF | +1.0 to +10.5 ps at SS, +3.0 to +8.5 ps at FF | -0.4 to +12.8 ps at SS, +2.1 to +12.3 ps at FF | `make check-clock` |
-| Flops against their mean arrival | within 20 ps at SS and FF; spread at most 25 ps at SS | 13.7 ps at most; 20.6 ps | 15.5 ps at most; **26.2 ps, missed** (`signoff/pending`) | 12.6 ps at most; 21.2 ps | `make check-clock` |
+| Flops against their mean arrival | within 20 ps at SS and FF; spread at most 25 ps at SS | 13.7 ps at most; 20.6 ps | 15.3 ps at most; 23.3 ps | 12.6 ps at most; 21.2 ps | `make check-clock` |
 | Cycles per decomposition, sustained | <= 96 | 96 (`workload`, 546 estimates) | 96 | 96 | sign-off `goals` |
 | Power on the workload, TT | <= 65 mW; <= 73 mW for `qrd_1g2` | 58.37 mW | 64.79 mW | 58.15 mW | sign-off `power`, `goals` |
 | Memory power | <= 35 mW; <= 39 mW for `qrd_1g2` | 29.83 mW | 31.47 mW | 29.84 mW | sign-off `power`, `goals` |
@@ -120,23 +120,18 @@ estimated before the choice, each branch judged with the gates hung and its driv
 sized for the new load, and a stop that names the memory when the arrivals cannot be
 read or no free branch fits; late one-leaf detours of the tree are removed; the log
 gives each memory's branch, distance, driver and arrivals before and after; the
+post-route ECO resizes clock buffers on the extracted wires while the flops spread
+over 23 ps at SS, which brought `qrd_1g2`'s spread from 26.2 to 23.3 ps; the
 clock check bounds every flop at 20 ps off the mean, the spread at 25 ps and the
 memory pins at 15 ps, each bound seen to fail on a bad copy whose offset does not
 depend on the tree; `make memory-paths` reports the memory paths at both corners;
 DR-51 to DR-53; every level rebuilt to GDS with its views, own checks and whole
 sign-off, SIGNOFF PASS for all three. `qrd_1g2`'s memory pins moved from -7..+35 ps
-to +1..+11 ps at SS and its port-register skew from 26.4 to 15.3 ps; `qrd` and
-`qrd_compact` meet all three clock targets. Releases 1.6 and earlier stay closed as
-before (`runs/2026-12-21-compact.rst`).
+to +1..+11 ps at SS and its port-register skew from 26.4 to 15.0 ps; every level
+meets all three clock targets. Releases 1.6 and earlier stay closed as before
+(`runs/2026-12-21-compact.rst`).
 
-Open: `qrd_1g2`'s flops spread over 26.2 ps at SS against the 25 ps target
-(`signoff/pending`, key `check-clock-qrd_1g2`), so `qrd_1g2` is not signed off on that
-figure although sign-off's own checks pass. The earliest flops are spare flops on a
-branch that carries `u_col_mem3`'s gates 62.6 um away and was sized up for them, the
-latest ten flops on a one-leaf detour below `u_col_mem2`'s branch. Three attempts that
-routed missed (26.8, 27.3 and 26.2 ps), and the two that kept the detour off a gated
-branch left one and two tracks of global routing overflow at one edge south of the
-north column memories (`runs/2026-12-21-clock-gates.rst`). These remain as listed
+Open: no target of release 1.7 is missed. The following remain as listed
 limits. The flat timing of four instances in a top has not been run for any level,
 so the 6 ps hold margin rests on figures seen on other blocks. The testbench's
 options cannot combine the sequence wrap with backpressure, a reset or dropped
@@ -202,4 +197,7 @@ another level, in `build/LEVEL`, with the level's settings from `grades/LEVEL.tc
 | `make trial-synthesis` | cell counts at two, three and four lanes |
 | `python3 scripts/flop_inverters.py build/qrd/synth/qrd.v` | the inverters behind flip-flops, and why each stays |
 
-The test command is `.ci/run`, which runs `make ci`.
+The test command is `.ci/run`. It runs the 30 steps of `make ci` in four groups side
+by side at four threads each (the design's own checks, and each level's placement,
+equivalence and early sign-off), keeps each group's log in `build/ci/`, prints the
+logs in turn and fails if any step fails.
