@@ -274,16 +274,32 @@ threads. It rebuilt every level with the final DEFs above, passed every own chec
     SIGNOFF PASS qrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with ``lock`` 3 of 3 and ``record`` 15 of 15 on each. That run came before the clock
-ECO; the release run on ``3cf3bab`` or later had not run when this record was last
-written. CI (``.ci/run``, 30 steps) passed 30 of 30 on ``7f3637c`` and on ``77b924e``,
+ECO. The same command ran again on a clean checkout of ``1f5a7e5``, whose code equals
+``5219726``'s, with the locked limits beside it, in 87 minutes on 8 threads. It
+rebuilt ``qrd`` and ``qrd_compact`` with the DEFs above and ``qrd_1g2`` with
+``dbf5b6cf``, the clock ECO resizing the same two buffers (spread 23.3 ps at
+``make check-clock``), passed every own check, and ended::
+
+    SIGNOFF PASS qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+again with ``lock`` 3 of 3 and ``record`` 15 of 15 on each. CI (``.ci/run``, 30 steps) passed 30 of 30 on ``7f3637c`` and on ``77b924e``,
 the second in 28.7 minutes beside the release run, and on ``d8ace43`` in 24.1 minutes
 alone, one step after another. Run in four groups side by side, it passed 30 of 30 on
-``5219726`` in 9.2 minutes alone.
+``5219726`` in 9.2 minutes alone. Its runner was first tried on a stand-in make file
+whose second group holds a missing target: it printed 2 passed, 1 failed and exited
+with 1.
 
 What was not checked
 --------------------
 
 - The clock stage judges placement estimates; only the final check with extracted
   wires judges the bounds.
+- The clock ECO reads the arrivals on the wires extracted before its own changes are
+  routed; the resized buffers' nets moved ``qrd_1g2``'s spread from 22.5 to 23.3 ps,
+  and only the final check judges it. The ECO has resized buffers on ``qrd_1g2``
+  alone, so its rounds have not been seen to stop on a memory-pin, flop-offset or
+  slew bound on a real layout.
 - Flat timing of four instances was not run.
 - The memory path slacks are estimates on typical-only macro views.

@@ -29,10 +29,12 @@ commit `7f3637c`, which `3cf3bab` rebuilds byte for byte, and for `qrd_1g2` on t
 layout of `3cf3bab`, the only one that the clock ECO changes.
 
 Release 1.7 is commit `3cf3bab`; later commits change CI's grouping, records and
-documents only. The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout with the locked limits beside it, ran last on `77b924e`, before the clock
-ECO: SIGNOFF PASS for all three levels, 29 checks each, in 84 minutes. It had not
-yet run on `3cf3bab` when this README was written. CI (`.ci/run`, 30 steps in four
+documents only. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `1f5a7e5` (code equal
+to `5219726`), with the locked limits beside it, rebuilt all three levels with final
+DEFs identical to the recorded ones (`qrd` `436f8b04`, `qrd_1g2` `dbf5b6cf`,
+`qrd_compact` `87207c4e`), passed every own check and ended SIGNOFF PASS under the
+release bars for `qrd`, `qrd_1g2` and `qrd_compact`, 29 checks each with lock 3 of 3
+and record 15 of 15, in 87 minutes on 8 threads. CI (`.ci/run`, 30 steps in four
 groups side by side) passed 30 of 30 on `5219726` in 9.2 minutes alone on the
 machine; with the steps one after another it had taken 24.1 minutes on `d8ace43`.
 
@@ -176,7 +178,7 @@ another level, in `build/LEVEL`, with the level's settings from `grades/LEVEL.tc
 | `make GRADE=qrd_compact ...`, `make place-qrd_compact` | the same targets for the compact derivative |
 | `make level-pins check-level-pins` | `qrd_compact`'s pin script from `qrd`'s, and its comparison with the committed one |
 | `make timing-groups` | the placed setup endpoints grouped by cause, before and after placement's repair |
-| `make eco` | the post-route ECO stage on the routed database (part of `make gds`) |
+| `make eco` | the post-route ECO stage on the routed database: timing repair and, where the flops spread over 23 ps at SS, clock buffer sizing (part of `make gds`) |
 | `make check-floorplan check-slvt check-regfile` | own checks of the placed design |
 | `make check-regfile-final check-scan-shift check-clock` | register file, scan shift and clock report of the final layout, with the clock report's bad copies |
 | `make memory-paths` | setup and hold of the paths into and out of the memories at both corners |
