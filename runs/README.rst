@@ -82,6 +82,7 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-21  1.7 compact, window 12   clock tree      n/a    n/a    n/a    n/a       n/a  n/a     ``2026-12-21-clock-gates.rst``
 2026-12-21  1.7 compact, release     ECO             +20.6  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
 2026-12-21  1.7 1g2 14, clock ECO    ECO             +8.9   0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
+2026-12-21  release 1.7 release run  ECO             +22.1  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
