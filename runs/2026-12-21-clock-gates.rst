@@ -287,7 +287,7 @@ rebuilt ``qrd`` and ``qrd_compact`` with the DEFs above and ``qrd_1g2`` with
 again with ``lock`` 3 of 3 and ``record`` 15 of 15 on each. CI (``.ci/run``, 30 steps) passed 30 of 30 on ``7f3637c`` and on ``77b924e``,
 the second in 28.7 minutes beside the release run, and on ``d8ace43`` in 24.1 minutes
 alone, one step after another. Run in four groups side by side, it passed 30 of 30 on
-``5219726`` in 9.2 minutes alone. Its runner was first tried on a stand-in make file
+``5219726`` in 9.2 minutes and on ``c2387cb`` in 10.8 minutes, each alone. Its runner was first tried on a stand-in make file
 whose second group holds a missing target: it printed 2 passed, 1 failed and exited
 with 1.
 

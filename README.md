@@ -35,8 +35,8 @@ DEFs identical to the recorded ones (`qrd` `436f8b04`, `qrd_1g2` `dbf5b6cf`,
 `qrd_compact` `87207c4e`), passed every own check and ended SIGNOFF PASS under the
 release bars for `qrd`, `qrd_1g2` and `qrd_compact`, 29 checks each with lock 3 of 3
 and record 15 of 15, in 87 minutes on 8 threads. CI (`.ci/run`, 30 steps in four
-groups side by side) passed 30 of 30 on `5219726` in 9.2 minutes alone on the
-machine; with the steps one after another it had taken 24.1 minutes on `d8ace43`.
+groups side by side) passed 30 of 30 on `5219726` in 9.2 minutes and on `c2387cb` in
+10.8 minutes, each alone on the machine; with the steps one after another it had taken 24.1 minutes on `d8ace43`.
 
 Release 1.6 builds from commit `06e28ef`, release 1.5 from `9d6fad3`, release 1.4
 (the retired metal-only ECO level `qrd_eco2`) from `b6bba49`, and releases 1.3, 1.2,
