@@ -13,6 +13,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include quad/quad.mk
 include sim/soak.mk
 
 include flow/functional_eco.mk
@@ -120,10 +121,18 @@ GRADES := qrd qrd_1g2 qrd_compact
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
+# After each level's sign-off, the flat timing of four instances in the trial top and its bad copies. A failing flat
+# check does not stop the other levels; the run fails at its end and names it.
 signoff: $(DESIGN_CHECKS)
-	@for grade in $(GRADES); do \
+	@failed=""; \
+	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || exit 1; \
-	done
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory GRADE=$$grade quad-layout flat-top || failed="$$failed $$grade:flat-top"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade flat-top-bad || failed="$$failed $$grade:flat-top-bad"; \
+	  echo "signoff: flat timing of $$grade and its bad copies took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL own checks:$$failed"; exit 1; fi
 
 signoff-grade: gds $(LAYOUT_CHECKS) $(LAYOUT_CHECKS_$(GRADE)) $(GRADE_DESIGN)
 	signoff run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE)
