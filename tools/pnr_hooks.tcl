@@ -45,3 +45,10 @@ proc count_wiring_faults {} {
 proc repair_hold_missed {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Time the inputs of a gate one by one, as sign-off's timer does. By default the layout tool times inputs that carry
+# one signal as switching together, which in the flat top moved one full adder's carry arc by 12 ps between two
+# identical instances whose clocks differed by 0.4 ps.
+proc time_inputs_one_by_one {} {
+  set_joint_inputs 0
+}
