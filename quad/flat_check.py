@@ -240,6 +240,16 @@ def main():
                                  f" at {corner}")
                     say(f"  {corner:6s} {mode:5s} {check:5s} {reference:9.2f} "
                         + " ".join(f"{value:11.2f}" for value in values) + f"  {largest:7.2f}")
+                    joint_alone = {(line[1], line[2]): number(line[3], "alone")
+                                   for line in load(arguments.timing, f"alone_{mode}_{corner}")
+                                   if line[0] == "inside_joint"}
+                    joint_flat = {(line[1], line[2]): number(line[3], "flat")
+                                  for line in session(f"flat_{mode}_{corner}") if line[0] == "inside_joint"}
+                    if ("alone", check) not in joint_alone or len(joint_flat) != 2 * CARRIERS:
+                        raise Failure(f"the sessions of {mode} at {corner} lack the inside paths with joint inputs")
+                    say(f"  {'':6s} {'':5s} {'joint':5s} {joint_alone[('alone', check)]:9.2f} "
+                        + " ".join(f"{joint_flat[(str(k), check)]:11.2f}" for k in range(CARRIERS))
+                        + "  (inputs switching together, reported only)")
         say()
 
         # ports: flat per carrier beside sign-off, views against flat

@@ -92,7 +92,7 @@ quad-session:
 
 # Bad copies, each tried on the bound named beside it, whose failure line must appear:
 #   annotation    u_carrier2's SPEF read under u_carrier1's path                   annotation
-#   clock_late    u_carrier0's core_clk pin behind about 50 ps of buffers at SS    clock between instances
+#   clock_late    u_carrier0's core_clk pin behind two buffers, about 50 ps at SS   clock between instances
 #   join_late     u_carrier3's core_clk pin behind the clean worst join hold at FF  join
 #                 plus 20 ps of buffers
 #   no_crpr       clock reconvergence pessimism removal off                        inside against alone
@@ -106,7 +106,7 @@ QUAD_BAD = annotation:flat:func:SS:annotation clock_late:flat:func:SS:clock.betw
 flat-top-bad: $(QUAD_SESSION_INPUTS) quad/flat_check.py quad/bad_clock.py
 	@test -f $(QUAD_TIMING)/flat_shift_FF.txt || { echo "flat: run make flat-top first, whose results the copies take"; exit 1; }
 	@python3 quad/bad_clock.py --netlist $(QUAD_DIR)/qrd_quad.v --spef $(QUAD_DIR)/qrd_quad_SS.spef \
-	  --instance u_carrier0 --stages $(call quad_setting,quad_clock_late_stages) --cell $(call quad_setting,quad_bad_cell) \
+	  --instance u_carrier0 --stages 2 --cell $(call quad_setting,quad_clock_late_cells) \
 	  --netlist-out $(QUAD_DIR)/qrd_quad_clock_late.v --spef-out $(QUAD_DIR)/qrd_quad_clock_late_SS.spef
 	@hold=$$(awk '$$1 == "join" && $$4 == "hold" { if (worst == "" || $$5 < worst) worst = $$5 } END { print worst }' \
 	  $(QUAD_TIMING)/flat_shift_FF.txt); \

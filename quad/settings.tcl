@@ -43,8 +43,9 @@ set quad_clock_layers M4-M7
 set quad_route_time_limit 1200
 set quad_hold_margin 5
 
-# bad copies of the flat check: the buffer of the delayed clock pins, the stages that put about 50 ps at SS ahead of
-# u_carrier0's pin, and a lower bound of one stage's delay at FF, by which the join copy counts its stages
+# bad copies of the flat check: the two stages that put about 50 ps at SS ahead of u_carrier0's pin (54 ps on
+# qrd_1g2, where two BUFx2 gave 66 ps and one 40 ps), the buffer of the join copy's chain ahead of u_carrier3's pin,
+# and a lower bound of one of its stages' delay at FF, by which the join copy counts its stages
+set quad_clock_late_cells BUFx2_ASAP7_75t_SL,BUFx4_ASAP7_75t_R
 set quad_bad_cell BUFx2_ASAP7_75t_R
-set quad_clock_late_stages 2
 set quad_bad_stage_ff 12

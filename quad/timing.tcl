@@ -304,20 +304,30 @@ proc worst_path {delay from to} {
     [get_full_name [get_property $path endpoint]]
 }
 
-if {$side in {alone flat}} {
-  # The paths inside: from an instance's registers and memories to its own.
-  dict for {carrier pins} $all_clock_pins {
-    foreach {check delay} {setup max hold min} {
-      set worst [worst_path $delay $pins [dict get $data_pins $carrier]]
-      if {![llength $worst]} {
-        error "flat: no $check path inside $carrier"
+# The paths inside: from an instance's registers and memories to its own, first as the layout tool times them by
+# default, with the inputs of a gate that carry one signal switching together (the way the views were written), then
+# with each gate's inputs one by one, as sign-off times them. The first moved one full adder's carry arc by 12 ps
+# between identical instances whose clocks differed by 0.4 ps, so the comparison with the level alone takes the
+# second; the first is reported.
+proc inside_paths {} {
+  foreach {kind switch} {inside_joint 0 inside 1} {
+    if {$switch} {
+      time_inputs_one_by_one
+    }
+    dict for {carrier pins} $::all_clock_pins {
+      foreach {check delay} {setup max hold min} {
+        set worst [worst_path $delay $pins [dict get $::data_pins $carrier]]
+        if {![llength $worst]} {
+          error "flat: no $check path inside $carrier"
+        }
+        record $kind $carrier $check {*}$worst
       }
-      record inside $carrier $check {*}$worst
     }
   }
 }
 
 if {$side eq "alone"} {
+  inside_paths
   finish
   exit
 }
@@ -455,4 +465,5 @@ for {set carrier 1} {$carrier < $quad_carriers} {incr carrier} {
     }
   }
 }
+inside_paths
 finish
