@@ -16,6 +16,15 @@ report_tns > /dev/null
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
+# Where the level asks for it, give the paths from the chains' inputs eco_scan_in_hold_margin ps of hold beyond the
+# ECO's margin. In a top timed flat the port budgets count from the instances' mean clock arrival with no common-path
+# credit, so the derate of the top's tree falls on these paths: qrd_1g2's scan_in[7] read -1.86 ps at FF in the trial
+# top against +10.4 ps alone (release 1.8 run record). The repair pads them; sign-off keeps the budgets as they are.
+if {$eco_scan_in_hold_margin > 0} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_scan_in_hold_margin}] [get_ports scan_in*]
+  puts "eco: the chains' inputs get $eco_scan_in_hold_margin ps of hold beyond the margin"
+}
+
 foreach corner {SS FF} {
   puts [format "timing: before %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
@@ -103,8 +112,8 @@ global_route -start_incremental
 # of the root, tries every size of clock_eco_sizes on each, and keeps the one try that narrows the spread most, by the
 # step or more, with every memory clock pin within the clock stage's window of the flops' mean and every flop within
 # the check's offset at FF, and the clock slew at the buffer's loads within the tree's limit or no worse than before,
-# since the builder leaves some branch nets over that limit. It stops when no try does. The extracted wires stay as they are, so the arrivals are read on the routing before the resized buffers'
-# nets are routed again.
+# since the builder leaves some branch nets over that limit. It stops when no try does. The extracted wires stay as
+# they are, so the arrivals are read on the routing before the resized buffers' nets are routed again.
 set eco_sizes [lmap name $clock_eco_sizes {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
 if {"NULL" in $eco_sizes} {
   error "eco: a size of clock_eco_sizes is not in the kit"
@@ -181,7 +190,8 @@ for {set round 0} {$skew_short && $round < $clock_eco_rounds && $spread > $clock
   $cell swapMaster $size
   dict set resized_clock [$cell getName] 1
   lassign $figures narrower ss_low ss_high ff_off ff_low ff_high slew
-  puts [format "clock: %s from %s to %s, spread at SS %.1f to %.1f ps, memory pins %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF, flops within %.1f ps at FF, slew %.1f ps" \
+  puts [format [join {"clock: %s from %s to %s, spread at SS %.1f to %.1f ps, memory pins %+.1f to %+.1f ps at SS"
+    "and %+.1f to %+.1f ps at FF, flops within %.1f ps at FF, slew %.1f ps"}] \
     [$cell getName] [$was getName] [$size getName] $spread $narrower $ss_low $ss_high $ff_low $ff_high $ff_off $slew]
   lassign [clock_spread SS] first last low high
   set spread [expr {$high - $low}]

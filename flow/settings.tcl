@@ -139,6 +139,8 @@ set clock_eco_sizes {BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx1
 # post-route ECO: hold at FF kept this far above the 10 ps uncertainty, because a flat top reads the block's hold
 # 4 to 6 ps worse than the block alone
 set eco_hold_margin 9
+# extra hold in ps that the ECO gives the paths from the chains' inputs; a level sets it where a flat top needs it
+set eco_scan_in_hold_margin 0
 
 # detailed routing and fill
 set route_time_limit 2400

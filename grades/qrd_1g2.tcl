@@ -18,3 +18,7 @@ set synth_wire_price 0.5
 set placement_density 0.56
 set placement_routability 0
 set setup_margin 0
+
+# The chains' inputs get 12 ps of hold beyond the ECO's margin: in the release 1.8 trial top, budgets counted from the
+# instances' mean clock arrival left scan_in[7] at -1.86 ps at FF, against +10.4 ps in sign-off.
+set eco_scan_in_hold_margin 12
