@@ -41,7 +41,8 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: starting utilization %.1f%% of the frozen core (%.1f um2), target %.0f%%" \
   [expr {100.0 * $utilization}] $core_area [expr {100.0 * $target_utilization}]]
 if {$utilization > $target_utilization + $utilization_tolerance} {
-  error [format "floorplan: cells and macros fill %.1f%% of the frozen %.2f x %.2f um outline, over the %.0f%% starting utilization by more than %.0f points. Reduce the netlist, or reopen the outline in the specification." \
+  error [format [join {"floorplan: cells and macros fill %.1f%% of the frozen %.2f x %.2f um outline, over the %.0f%%"
+    "starting utilization by more than %.0f points. Reduce the netlist, or reopen the outline in the specification."}] \
     [expr {100.0 * $utilization}] $die_width $die_height [expr {100.0 * $target_utilization}] [expr {100.0 * $utilization_tolerance}]]
 }
 

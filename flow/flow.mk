@@ -34,15 +34,20 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
   $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 export EQUIV_LIBS
 
-.PHONY: grade-design grade-picture timing-groups synth floorplan place stitch cts route droute eco final gds check-spares spare-report spare-table check-spare-table congestion-probe check-congestion-probe check-clock check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early flow-ci
+.PHONY: grade-design grade-picture timing-groups synth floorplan place stitch cts route droute eco final gds \
+  check-spares spare-report spare-table check-spare-table congestion-probe check-congestion-probe check-clock \
+  check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early \
+  flow-ci
 
-# Run one layout stage, keep its log and print its time.
+# Run one layout stage, keep its log and print its time and these lines of it.
+STAGE_LINES_A = ^timing:\|^spares: [0-9e]\|^floorplan: corner\|^floorplan: die\|^floorplan: starting
+STAGE_LINES = $(STAGE_LINES_A)\|^scan: [0-9]\|^clock:\|^route:\|^eco:
 define pnr_stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); \
 	$(PNR_ENV) $(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log $(2) > /dev/null 2>&1 || { tail -n 40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
-	grep -h '^timing:\|^spares: [0-9e]\|^floorplan: corner\|^floorplan: die\|^floorplan: starting\|^scan: [0-9]\|^clock:\|^route:\|^eco:' $(FLOW_DIR)/logs/$(1).log || true; \
+	grep -h '$(STAGE_LINES)' $(FLOW_DIR)/logs/$(1).log || true; \
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
