@@ -280,3 +280,23 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - medium
      - The stage propagates the clock and estimates the tree's wires before the choice, judges each branch with the gates hung and its driver sized, and stops naming the memory when all arrivals are equal or no free branch lies in the window (Clock tree)
      - the clock stage's log (each memory's branch, distance, driver size and arrivals before and after), and ``make check-clock`` on every level
+   * - DR-54
+     - Views and flat timing could not agree while the flat run counted budgets from a register pin: that register sits inside one carrier, whose port paths then get clock-path credit for the top's tree and most of the instance's, worth up to 26 ps at SS, which the other carriers and the views cannot get
+     - high
+     - Both the flat run and the views in the top count budgets from numbers at each corner, the late mean flop arrival of the four instances for input max and output min and the early one for input min and output max, with no reference pin; clock reconvergence pessimism removal stays on for paths inside the instances and for the joins (Flat timing of four instances)
+     - ``make flat-top``: every port path's slack with the views within 3 ps of its flat slack on all four carriers at SS and FF in both modes, on every level (largest 1.14 ps, ``runs/2026-12-21-flat-top.rst``); the bad copy with the views of the other corner
+   * - DR-55
+     - A shared ``scan_en`` got the whole block budget at the top port, although the net spans the column: the block's ``scan_en`` paths keep about 40 to 54 ps of their budget, while a driver into the column's load alone adds about 100 ps at SS
+     - high
+     - Every top port is budgeted at the block's budget less the top net's delay to the instance pins, measured through the views at the same corner and reported as the top's share; the top buffers its long nets and brings ``scan_en`` in midway up the column (Flat timing of four instances)
+     - ``make flat-top``: each carrier's arrival at its ``scan_en`` pin and the worst ``scan_en`` slack inside it, and the top's share of every budget; the far instance's ``scan_en`` arrives 367 to 378 ps after the port at SS
+   * - DR-56
+     - Hold inside an instance cannot move in the flat run, so the flat run could not settle the 4 to 6 ps figure; against sign-off's own figures (which read via resistances the hand-off SPEF lacks) the comparison would print a small gain and could never fail
+     - medium
+     - The paths inside each instance are compared with the same level timed alone on the same hand-off SPEF, within 0.5 ps at each corner and mode, with gate inputs timed one by one as sign-off times them; the 6 ps margin keeps its basis, and the specification records what the trial top moved (Flat timing of four instances, Post-route ECO and hold margin)
+     - ``make flat-top``: inside against alone on every level within 0.04 ps; the bad copy with clock reconvergence pessimism removal off
+   * - DR-57
+     - A 50 ps clock copy could not make a join miss hold: a join keeps well over 40 ps at FF, and a delay put on ``u_carrier0``, which only launches, adds hold; such a copy would only be caught by the spread and annotation bounds
+     - medium
+     - The join copy delays ``u_carrier3``, which only captures, by the clean run's worst join hold at FF plus 20 ps, with the added nets annotated, and each copy must show its own bound's failure line (Flat timing of four instances)
+     - ``make flat-top-bad``: the five copies (annotation, clock between instances, join, inside against alone, views against flat), each caught by its own bound, the other bounds it breaks listed

@@ -377,6 +377,19 @@ difference on paths into the block and gains it on paths out of it, and hold
 moves the other way. With minimum delays of 0 ps, an input may change no earlier
 than that mean arrival, and an output may change as early as it.
 
+In a top, count each budget from the instances' mean flop arrival, a number at each
+corner (the late one for input max and output min, the early one for input min and
+output max), and give each top port the block's budget less your net's delay to the
+instance pin: the pin then sees the block's own budget. The trial top did this for
+every port and measured your share of each budget: about 1 to 6 ps for the streams,
+which enter and leave straight across, up to 25 ps for ``m_axis_tready``, up to 99 ps
+for each reset, 64 to 101 ps for the chains' outputs and up to 378 ps for the shared
+``scan_en`` (all at SS). With these budgets the Liberty views gave every port path's
+slack within 1.14 ps of the flat netlists on all four carriers, at SS and FF in both
+modes. Against sign-off, the port slacks read up to 62 ps lower at SS and 8 to 34 ps
+lower in hold at FF, which is the derate of your tree and the block's with no
+common-path credit.
+
 =================  ======  ========  ============  ===============  ===========================================
 Check              Corner  ``qrd``   ``qrd_1g2``   ``qrd_compact``  Run
 =================  ======  ========  ============  ===============  ===========================================
@@ -401,6 +414,20 @@ hold path of each level is a scan hop between two neighbouring flip-flops, where
 the skew between two leaves of the tree counts in full. If you time the instances
 flat, every level leaves you at least 2 ps beyond the 6 ps seen elsewhere, and you
 should still check hold at FF on the paths inside them.
+
+The trial top of release 1.8 (``make GRADE=LEVEL flat-top``, four instances in one
+column from the hand-off views, ``runs/2026-12-21-flat-top.rst``) measured what a top
+does to these figures. Inside the instances hold did not move: the worst hold of each
+instance lay within 0.04 ps of the level timed alone on the same parasitics, at SS
+and FF in both modes, on every level. At the ports it did: with each budget counted
+from the instances' mean clock arrival, as below, the port paths read 8 to 34 ps less
+hold at FF than in sign-off, since no common-path credit is taken against your tree.
+The least port hold that the trial top left at FF is +5.9 ps on ``qrd``
+(``scan_in``), +11.5 ps on ``qrd_1g2`` (``scan_in``, after its new base gave the
+chains' inputs 12 ps more hold) and +0.7 ps on ``qrd_compact`` (``scan_in``). A top
+whose clock tree is longer than the trial top's (86 to 104 ps at the four pins at FF)
+loses about a tenth of the difference more, so keep your tree to the four pins short,
+or give your side of these paths the hold that it needs.
 
 Reset
 -----
@@ -465,10 +492,28 @@ You can bring all 32 chains of the four instances to the tester, or join
 with 2,000 ps on each side, and its hold is met only if the two instances are
 clocked together within the driving instance's clock-to-output delay.
 
+The trial top joined the chains this way, ``scan_in[k]`` of the top through
+``u_carrier0`` to ``u_carrier3`` and out on ``scan_out[k]``, in a column where each
+join runs round the side of the lower instance, about 300 um, through repeaters. In
+shift mode every join kept at least 191.9 ps of hold at FF (``qrd`` 209.9 ps,
+``qrd_1g2`` 212.2 ps, ``qrd_compact`` 191.9 ps) and over 9.2 ns of setup at SS, with
+the four instances' flops clocked within 1.1 to 5.8 ps of each other. A join's hold
+would fail if the capturing instance were clocked that much later than the launching
+one: a copy that delayed ``u_carrier3``'s clock pin by the worst join hold plus 20 ps
+failed by 21 to 30 ps.
+
 In functional mode you hold ``scan_en`` low, and ``scan_out`` has no defined
 value. ``scan_en`` is timed there like reset, with 470 ps in ``qrd`` and
 ``qrd_compact`` and 417 ps in ``qrd_1g2``, so your scan-enable network must meet
 that budget at every instance.
+
+A shared ``scan_en`` spans the column, so buffer it and bring it in midway: in the
+trial top, entering midway up the column through BUFx8 repeaters, it reached the far
+instance's pin 367 ps (``qrd``), 378 ps (``qrd_1g2``) and 371 ps (``qrd_compact``)
+after the top port at SS, and the nearest 95 to 106 ps after it. That is your share of
+the control budget: the register that drives ``scan_en`` then has 103, 39 and 99 ps of
+the 470, 417 and 470 ps left. Each carrier's reset took up to 99 ps of its budget in
+the same top.
 
 Release 1.7
 -----------

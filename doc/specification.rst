@@ -622,7 +622,14 @@ above the 10 ps hold uncertainty at FF. They run from one flip-flop's output
 straight into the next flip-flop's scan input along a chain, where any clock skew
 between the two flip-flops counts in full. A block timed inside a flat top has been
 seen to read hold 4 to 6 ps worse than the same block alone, so the block keeps at
-least 6 ps at FF in both modes.
+least 6 ps at FF in both modes. That figure comes from other blocks and stays the
+basis of the margin. The trial top of release 1.8 (Flat timing of four instances)
+measured this block: hold on the paths inside the instances moved by at most
+0.04 ps against the level alone on the same parasitics, at SS and FF in both modes,
+while the port paths read 8 to 34 ps less hold at FF than in sign-off, because their
+budgets count from the instances' mean clock arrival without common-path credit. The
+chains' inputs of ``qrd_1g2`` therefore get 12 ps of hold beyond the ECO's margin
+(``eco_scan_in_hold_margin`` in ``grades/qrd_1g2.tcl``); the other levels keep it at 0.
 
 The ECO stage (``flow/eco_extract.tcl``, ``flow/eco.tcl``) works on the routed
 database. It extracts the wires in a session of its own, times the design on them
@@ -972,6 +979,66 @@ corner caps                 8, 8, 6 um    8, 8, 6 um        no crowded probe edg
 ``column_gap``              24 um         24 um             confirmed by placement and routing
 ``strap_m8``                from 4.0 um   from 1.84 um      two VSS straps over the north memories
 ==========================  ============  ================  ==============================================
+
+Flat timing of four instances
+-----------------------------
+
+The modem places four instances of one level. Each level gets a trial top,
+``qrd_quad`` (``quad/``), built from that level's hand-off views alone: the abstract
+and the Liberty views to place and clock four instances ``u_carrier0`` to
+``u_carrier3`` of cell ``qrd``, and the final netlist and the SPEF of each corner for
+flat timing. ``core_clk`` and ``scan_en`` are shared, each carrier has its own reset
+and streams at the top under ``c0_`` to ``c3_``, and the eight chains run from the
+top's ``scan_in[k]`` through ``u_carrier0`` to ``u_carrier3`` and out on its
+``scan_out[k]``. The top has no logic: wires, its clock tree, and the repeaters that
+its long nets need. Nothing of it goes into the hand-off views.
+
+Floorplan. One column of unflipped instances (R0, as the integration guide requires).
+Each carrier's streams run straight from the west edge and to the east edge beside
+its pins. Resets enter on the west edge in the channel below each instance, the
+chains' inputs on the south edge below ``u_carrier0``, the chains' outputs on the west
+edge beside ``u_carrier3``'s reset, and ``core_clk`` and ``scan_en`` on the west edge
+midway up the column. Channel widths follow from the pins, tracks and repeaters that
+use them: 4.32 um kept free in front of each pin group, as the integration guide asks,
+a row or a column of repeaters, the tracks of the vertical nets, and the block's
+2.16 um ring, rounded up to the grid on which the block's pins fall on the top's
+tracks (1.728 um in x, 4.32 um in y). The top has no supply grid and no IR, DRC or
+LVS check.
+
+Clock. The layout tool builds the top's tree on the four ``core_clk`` pins, each a
+sink with the insertion that the block's Liberty view gives, so that the four
+instances' flops are clocked together. The top's nets are routed and extracted at SS
+and FF.
+
+Budgets. Every top port is budgeted so that the instance pin behind it sees the
+block's own budget: the block's budget less the top net's delay to or from the
+instance pins (the latest for the max check, the earliest for the min check),
+measured through the views at the same corner and reported as the top's share. The
+budgets count from numbers at each corner, the late mean flop arrival of the four
+instances for input max and output min and the early one for input min and output
+max, with no reference pin (DR-54). Clock reconvergence pessimism removal stays on for
+the paths inside the instances and for the joins.
+
+Flat timing (``make flat-top``, run by ``make signoff`` after each level's sign-off).
+One corner and one mode a session, with the block's uncertainties, 5% derate, 10% on
+the memories and propagated clocks. The check fails when a net of an instance or of
+the top that reaches a load has no parasitics; when any path inside an instance or
+through a top port misses setup at SS or hold at SS or FF in either mode; when a join
+misses setup at SS or hold at FF in shift; when the four instances' mean flop arrivals
+differ by more than 10 ps at SS or FF; when the worst setup or hold inside any instance
+differs by more than 0.5 ps from the same level timed alone on the same hand-off SPEF
+at any corner and mode (DR-56); and when, with the Liberty views in place of the
+netlists and the same top SPEF and budget numbers, any port path's slack on any of
+the four carriers lies more than 3 ps from its flat slack at SS or FF in either mode.
+The paths inside are compared with each gate's inputs timed one by one, as sign-off
+times them: the layout tool's default times inputs that carry one signal as switching
+together, and that moved one full adder's carry arc by 12 ps between two identical
+instances whose clocks differed by 0.4 ps; those figures are reported beside the
+compared ones. Five bad copies (``make flat-top-bad``) are each caught by their own
+bound's failure line (DR-57): an instance's SPEF read under another instance's path,
+``u_carrier0``'s clock pin behind about 50 ps of buffers, ``u_carrier3``'s behind the
+clean worst join hold at FF plus 20 ps, clock reconvergence pessimism removal off, and
+the views of the other corner.
 
 RTL freeze
 ----------
