@@ -97,8 +97,12 @@ Command                                Result
                                        timing models against the block's port timing
 ``make check-abstract``                compares the abstract with its level's pin table
                                        (Outline and pins)
+``make GRADE=LEVEL flat-top``          builds the trial top of four instances from the level's
+                                       views and times it flat, with the views and against the
+                                       level alone (``runs/2026-12-21-flat-top.rst``)
 ``make signoff``                       builds all three levels from a clean checkout to the GDS and
-                                       runs the whole sign-off of each with the project's checks
+                                       runs the whole sign-off of each with the project's checks,
+                                       the trial top's flat check and its bad copies
 =====================================  ===========================================================
 
 Each level writes the files below, where ``LEVEL`` is ``qrd``, ``qrd_1g2`` or
@@ -514,6 +518,18 @@ after the top port at SS, and the nearest 95 to 106 ps after it. That is your sh
 the control budget: the register that drives ``scan_en`` then has 103, 39 and 99 ps of
 the 470, 417 and 470 ps left. Each carrier's reset took up to 99 ps of its budget in
 the same top.
+
+Release 1.8
+-----------
+
+Release 1.8 times four instances of each level flat in a trial top (Hold margin, Scan,
+Port timing). ``qrd`` and ``qrd_compact`` are release 1.7's layouts, and their views
+are equal to release 1.7's. ``qrd_1g2`` is a new base: its post-route ECO gives the
+paths from the chains' inputs 12 ps more hold, which adds four cells on the routed
+layout. Its outline, pins, straps, clock tree and scan order are release 1.7's, so its
+abstract is equal and takes the same slot; its netlist, timing models, parasitics and
+GDS are new, and the hold of its ``scan_in`` ports at FF rose from +10.4 to +24.3 ps in
+sign-off.
 
 Release 1.7
 -----------
