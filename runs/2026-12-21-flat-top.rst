@@ -22,8 +22,8 @@ What was run
 
 For each level: ``make GRADE=LEVEL quad-layout flat-top flat-top-bad``, at 3 to 6 threads, beside other runs.
 ``quad-layout`` took about 15 s, ``flat-top`` (14 sessions of one corner and one mode each, then the check) 70 to 90
-s and ``flat-top-bad`` about 65 s, so ``make signoff`` gains about 2.5 to 3 minutes a level. The release run's own
-times are in its section.
+s and ``flat-top-bad`` about 65 s. In the release run the three steps took 138 to 188 s a level, 8.0 minutes for the
+three (Release run).
 
 Trial top
 ---------
@@ -419,6 +419,16 @@ and 55.9 ps, the join copy missed hold by 21.11 and 30.26 ps, and the copy witho
 inside ``u_carrier0`` at FF by 15.24 and 14.28 ps. The clock copy puts a BUFx2 (SLVT) and a BUFx4 ahead of
 ``u_carrier0``'s pin: two BUFx2 gave 66.5 ps and one 39.6 ps on ``qrd_1g2``. The copies that delay a whole instance
 also break the spread and port bounds, which cannot be avoided.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``044ca62`` with the locked limits beside it, on 8
+threads, beside CI for its first ten minutes: 108 minutes. SIGNOFF PASS for ``qrd``, ``qrd_1g2`` and ``qrd_compact``,
+29 checks each with lock 3 of 3 and record 15 of 15; every own check passed; final DEFs ``436f8b04``, ``7390088d`` and
+``87207c4e``; ``flat: PASS, every bound met`` and ``flat: all five bad copies caught by their own bounds`` on every
+level, with flat reports equal to the ones above. The trial top, its flat check and its bad copies took 188 s
+(``qrd``), 138 s (``qrd_1g2``) and 155 s (``qrd_compact``), 8.0 minutes of the run.
 
 Not checked
 -----------

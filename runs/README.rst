@@ -90,6 +90,7 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-21  1.8 top compact            top detail rte  n/a    n/a    +0.7   0         0    n/a     ``2026-12-21-flat-top.rst``
 2026-12-21  1.8 1g2, scan_in +12 ps    ECO             +8.9   0.0    +9.1   0         0    n/a     ``2026-12-21-flat-top.rst``
 2026-12-21  1.8 top 1g2, new base      top detail rte  n/a    n/a    +11.5  0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  release 1.8 release run  ECO             +22.1  0.0    +9.1   0         0    n/a     ``2026-12-21-flat-top.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows

@@ -10,33 +10,53 @@ from one RTL: the speed grades `qrd` at 1.064 GHz (940 ps) and `qrd_1g2` at 1.2 
 (833 ps), which share one outline and one set of pins, and `qrd_compact`, which is
 `qrd` in a smaller outline of its own.
 
-![Release 1.7: the routed layout of qrd_1g2](runs/routed_qrd_1g2.png)
+![Release 1.8: the routed layout of qrd_1g2](runs/routed_qrd_1g2.png)
 
-This is release 1.7 of the block. It changes the clock stage of all three levels: the
-clock gates of the eight SRAM macros now hang on branches of the tree chosen by their
-arrival, with the clock propagated and the branch drivers sized for the gates' load,
-late one-leaf detours of the tree are removed, the post-route ECO resizes clock
-buffers where the flops spread over 23 ps at SS on the extracted wires, and the
-clock check bounds every flop, the flops' spread and every memory clock pin
-(`doc/specification.rst`, Scan, clock tree and routing). The RTL, the synthesized
-netlists, floorplans, pins, grid, spare islands, scan order and constraints are
-release 1.6's. Every level has a new tree and layout, so release 1.7 is the new base
-of `qrd`, `qrd_1g2` and `qrd_compact`, and every level meets every target. The
-figures come from each level's whole sign-off with `--record`, recorded with this
-README, and from the own checks on the same layouts
-(`runs/2026-12-21-clock-gates.rst`): for `qrd` and `qrd_compact` on the layouts of
-commit `7f3637c`, which `3cf3bab` rebuilds byte for byte, and for `qrd_1g2` on the
-layout of `3cf3bab`, the only one that the clock ECO changes.
+This is release 1.8 of the block. It adds the trial top `qrd_quad` (`quad/`): four
+instances of one level in a column, placed, clocked and routed from that level's
+hand-off views alone, timed flat with the four final netlists and each instance's SPEF
+under its path beside the top's SPEF, and timed again with the Liberty views in the
+same top, for every level (`make GRADE=LEVEL quad-layout flat-top flat-top-bad`,
+`runs/2026-12-21-flat-top.rst`). `make signoff` runs the trial top and its bad copies
+after each level's sign-off. The first flat run found that `qrd_1g2`'s chain inputs
+keep too little hold for a top (`scan_in[7]` at -1.86 ps at FF), so release 1.8 is a
+new base of `qrd_1g2`: its post-route ECO gives the paths from the chains' inputs 12 ps
+of hold beyond its margin (final DEF `7390088d`, 71 ECO cells where 1.7 had 67), signed
+off again with `--record`. `qrd` and `qrd_compact` are release 1.7's layouts (final DEFs
+`436f8b04` and `87207c4e`), rebuilt byte for byte by this release's flow; the RTL and
+the synthesized netlists of all three levels are unchanged.
 
-Release 1.7 is commit `3cf3bab`; later commits change CI's grouping, records and
-documents only. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `1f5a7e5` (code equal
-to `5219726`), with the locked limits beside it, rebuilt all three levels with final
-DEFs identical to the recorded ones (`qrd` `436f8b04`, `qrd_1g2` `dbf5b6cf`,
-`qrd_compact` `87207c4e`), passed every own check and ended SIGNOFF PASS under the
-release bars for `qrd`, `qrd_1g2` and `qrd_compact`, 29 checks each with lock 3 of 3
-and record 15 of 15, in 87 minutes on 8 threads. CI (`.ci/run`, 30 steps in four
-groups side by side) passed 30 of 30 on `5219726` in 9.2 minutes and on `c2387cb` in
-10.8 minutes, each alone on the machine; with the steps one after another it had taken 24.1 minutes on `d8ace43`.
+What the trial top measured, on every level: every net annotated; the four instances'
+mean flop arrivals within 1.1 to 5.8 ps of each other at SS and FF (bound 10 ps); the
+paths inside the instances within 0.04 ps of the level alone on the same SPEF (bound
+0.5 ps), with each gate's inputs timed one by one as sign-off times them; every port
+path with the views within 1.14 ps of its flat slack on all four carriers, at SS and FF,
+in both modes (bound 3 ps); the joined chains at least 191.9 ps of hold at FF; every path
+inside and through a port met at SS and FF, the least port hold at FF being +5.9, +11.5
+and +0.7 ps (`qrd`, `qrd_1g2`, `qrd_compact`, each on `scan_in`); and the shared
+`scan_en`, buffered up the column, reaching the far instance 367 to 378 ps after the top
+port at SS, the top's share of the 470 or 417 ps budget. The five bad copies are each
+caught by their own bound.
+
+The block's figures below come from each level's whole sign-off with `--record`: release
+1.8's for `qrd_1g2` (commit `044ca62`) and release 1.7's for `qrd` and `qrd_compact`,
+whose layouts are unchanged (`runs/2026-12-21-clock-gates.rst`). The release run, `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of `044ca62` with the locked
+limits beside it, rebuilt all three levels with final DEFs `436f8b04`, `7390088d` and
+`87207c4e`, passed every own check including the trial top's flat checks and bad
+copies, and ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and
+`qrd_compact`, 29 checks each with lock 3 of 3 and record 15 of 15, in 108 minutes on
+8 threads, of which the trial tops took 8.0 minutes (188, 138 and 155 s); its flat
+reports equal those of the record. CI (`.ci/run`, 30 steps in four groups) passed 30
+of 30 on `044ca62` in 9.9 minutes beside the release run. Release 1.8 is commit
+`044ca62`; later commits change documents only.
+
+Release 1.7 is commit `3cf3bab`, and builds from it. Its release run: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `1f5a7e5` (code equal to `5219726`),
+with the locked limits beside it, rebuilt all three levels with final DEFs identical
+to the recorded ones, passed every own check and ended SIGNOFF PASS under the release
+bars for `qrd`, `qrd_1g2` and `qrd_compact`, 29 checks each with lock 3 of 3 and record
+15 of 15, in 87 minutes on 8 threads.
 
 Release 1.6 builds from commit `06e28ef`, release 1.5 from `9d6fad3`, release 1.4
 (the retired metal-only ECO level `qrd_eco2`) from `b6bba49`, and releases 1.3, 1.2,
@@ -46,15 +66,18 @@ this one, so the commits are the reference.
 
 ## Targets and results
 
-The figures come from each level's whole sign-off with `--record` on its release 1.7
-layout and from the own checks run on the same layout
-(`runs/2026-12-21-clock-gates.rst`). `runs/README.rst` lists every run.
+The figures come from each level's whole sign-off with `--record` and from the own
+checks run on the same layout: `qrd_1g2` on its release 1.8 layout (commit `044ca62`,
+`runs/2026-12-21-flat-top.rst`; its figures equal release 1.7's where the table shows
+them), `qrd` and `qrd_compact` on their release 1.7 layouts, which release 1.8 rebuilds
+byte for byte (`runs/2026-12-21-clock-gates.rst`). `runs/README.rst` lists every run.
 
 | Target | Specification | `qrd` (940 ps) | `qrd_1g2` (833 ps) | `qrd_compact` (940 ps) | Run |
 |---|---|---|---|---|---|
 | Clock `core_clk` | the level's period, the only clock | 940 ps in `func`, 10 ns in `shift` | 833 ps in `func`, 10 ns in `shift` | 940 ps in `func`, 10 ns in `shift` | `grades/`, `constraints/` |
 | Setup, SS, both modes, extracted | >= 0 | +28.7 ps (`func`), +7.75 ns (`shift`) | +15.3 ps (`func`), +7.74 ns (`shift`) | +27.5 ps (`func`), +7.73 ns (`shift`) | sign-off `slack` |
 | Hold, SS, TT and FF, both modes | >= 0, and +6 ps at FF for the top | +8.6 ps at FF | +8.8 ps at FF | +8.6 ps at FF | sign-off `slack` |
+| Four instances timed flat in the trial top | every bound of `make flat-top` | met; least port hold at FF +5.9 ps | met; +11.5 ps | met; +0.7 ps | `make flat-top`, `runs/2026-12-21-flat-top.rst` |
 | Port registers against the mean clock arrival | at most 20 ps at SS (sign-off allows 5% of the period) | 13.3 ps (47 allowed) | 15.0 ps (41.7 allowed) | 13.0 ps (47 allowed) | sign-off `clocks` |
 | Memory clock pins, behind their gates | within 15 ps of the flops' mean at SS and FF | -6.2 to +6.9 ps at SS, +0.5 to +8.9 ps at FF | +1.0 to +10.5 ps at SS, +3.0 to +8.5 ps at FF | -0.4 to +12.8 ps at SS, +2.1 to +12.3 ps at FF | `make check-clock` |
 | Flops against their mean arrival | within 20 ps at SS and FF; spread at most 25 ps at SS | 13.7 ps at most; 20.6 ps | 15.3 ps at most; 23.3 ps | 12.6 ps at most; 21.2 ps | `make check-clock` |
@@ -64,7 +87,7 @@ layout and from the own checks run on the same layout
 | Static IR drop, the block's share | <= 2.0% per rail of the 3% limit | 1.26% VDD, 1.15% VSS | 1.34% VDD, 1.28% VSS | 1.27% VDD, 1.11% VSS | sign-off `ir`, `goals` |
 | Synthesized cells | <= 56,000; <= 60,000 for `qrd_1g2` | 54,445 | 56,701 | 54,445, `qrd`'s netlist byte for byte | sign-off `size`, `goals` |
 | Register file, read and write groups, SS and FF | no violation, no exception | routed: read setup +140.0 ps (SS), write hold +10.1 ps (FF) | routed: read setup +91.8 ps (SS), write hold +9.6 ps (FF) | routed: read setup +119.2 ps (SS), write hold +11.2 ps (FF) | `make check-regfile-final` |
-| SLVT share | <= 32% of cells | 15.0% of 61,143 final cells, 16.8% of 58,696 placed | 19.7% of 63,778 final cells, 21.8% of 60,292 placed | 14.0% of 60,905 final cells, 13.7% of 58,999 placed | `make check-slvt`, `checks/slvt_share.py` on the final DEF |
+| SLVT share | <= 32% of cells | 15.0% of 61,143 final cells, 16.8% of 58,696 placed | 19.7% of 63,782 final cells, 21.8% of 60,292 placed | 14.0% of 60,905 final cells, 13.7% of 58,999 placed | `make check-slvt`, `checks/slvt_share.py` on the final DEF |
 | Outline | rectangle 3:2; frozen for `qrd`; 52% starting utilization | 176.58 x 117.72 um (20,787 um2), 49.5% at the start | the same | 172.53 x 115.02 um (19,844 um2), 52.0% at the start | sign-off `placement`, `goals`; `make check-floorplan` |
 | Pins | `qrd`'s edges and order; release 1.2's places for the grades | the abstract matches release 1.2's in all 157 pins | the same, so the abstracts are equal | its own table of 157 pins; release 1.2's edges, layers and order | `make check-abstract` for each level |
 | Global routing | no overflow, no reserve allowance | 0 at the first route and after repair | 0 and 0 | 0 and 0 | `make route`, `make congestion-probe` |
@@ -116,6 +139,18 @@ three levels.
 
 ## What is closed and what is open
 
+Closed in release 1.8: the trial top `qrd_quad` of each level from its hand-off views
+(floorplan from the pins and the data flow with channels sized from the pins, tracks
+and repeaters, the top's clock tree on the four `core_clk` pins with the block's
+insertion from its Liberty view, repeaters on the long nets, routing with no router
+violation, extraction at SS and FF, `runs/quad_qrd_1g2.png`); the flat timing sessions,
+one corner and one mode each, and the views in the same top; budgets counted from the
+instances' late and early mean flop arrival less the top's measured share; every bound
+met on all three levels; five bad copies, each caught by its own bound, on all three;
+`make signoff` runs the trial top and its bad copies after each level's sign-off;
+`qrd_1g2`'s new base with 12 ps more hold on the chains' inputs; the flow's long lines
+broken; DR-54 to DR-57. The top has no supply grid and no IR, DRC or LVS check.
+
 Closed in release 1.7: the clock stage hangs each memory's two clock gates on a
 branch chosen by its arrival, with the clock propagated and the tree's wires
 estimated before the choice, each branch judged with the gates hung and its driver
@@ -133,9 +168,16 @@ to +1..+11 ps at SS and its port-register skew from 26.4 to 15.0 ps; every level
 meets all three clock targets. Releases 1.6 and earlier stay closed as before
 (`runs/2026-12-21-compact.rst`).
 
-Open: no target of release 1.7 is missed. The following remain as listed
-limits. The flat timing of four instances in a top has not been run for any level,
-so the 6 ps hold margin rests on figures seen on other blocks. The testbench's
+Open: no target of release 1.8 is missed. The following remain as listed
+limits. The 6 ps hold margin keeps its basis from other blocks; the trial top
+measured no change of hold inside the instances and 8 to 34 ps less hold at the ports
+at FF than sign-off, counted from the mean arrival without common-path credit
+(`runs/2026-12-21-flat-top.rst`), and `qrd_compact`'s `scan_in` keeps only +0.7 ps
+there. The flat check covers one trial top, a column; the top's SPEF has no coupling
+to the instances' wires. The layout tool's default timing of a gate's inputs that
+carry one signal as switching together moved paths inside identical instances by up
+to 12 ps; the comparison with the level alone is made without it, and the views were
+written with it. The testbench's
 options cannot combine the sequence wrap with backpressure, a reset or dropped
 packets: only the wrap's own run reaches it, with the output always ready, no drops
 and one reset (`doc/verification.rst`); sign-off does not run the long runs. The
@@ -194,7 +236,9 @@ another level, in `build/LEVEL`, with the level's settings from `grades/LEVEL.tc
 | `make check-eco-patch check-eco-list` | the functional-ECO tools on their small cases in `tests/cases` |
 | `make check-metal-eco-kinds check-metal-eco-spares check-mask-diff` | the metal-only ECO tools on their small cases |
 | `make eco-patch eco-layout eco-checks`, `make metal-eco-patch metal-eco-layout metal-eco-checks` | the ECO tools, with their patch source given as settings |
-| `make signoff` | everything from a clean checkout: the design's checks, then `qrd`, `qrd_1g2` and `qrd_compact` each to GDS with views, own checks and whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | everything from a clean checkout: the design's checks, then `qrd`, `qrd_1g2` and `qrd_compact` each to GDS with views, own checks and whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars), each followed by its trial top, flat check and bad copies |
+| `make quad-layout flat-top flat-top-bad` | the trial top of four instances from the level's views, its flat timing against the level alone, the views and sign-off, and its five bad copies (reads the level's sign-off run) |
+| `make quad-picture` | `runs/quad_LEVEL.png` of the trial top |
 | `make grade-picture` | `runs/routed_LEVEL.png` of the level's routed layout |
 | `make trial-synthesis` | cell counts at two, three and four lanes |
 | `python3 scripts/flop_inverters.py build/qrd/synth/qrd.v` | the inverters behind flip-flops, and why each stays |
