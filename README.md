@@ -48,8 +48,8 @@ copies, and ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and
 `qrd_compact`, 29 checks each with lock 3 of 3 and record 15 of 15, in 108 minutes on
 8 threads, of which the trial tops took 8.0 minutes (188, 138 and 155 s); its flat
 reports equal those of the record. CI (`.ci/run`, 30 steps in four groups) passed 30
-of 30 on `044ca62` in 9.9 minutes beside the release run. Release 1.8 is commit
-`044ca62`; later commits change documents only.
+of 30 on `044ca62` in 9.9 minutes beside the release run, and on `6827f27` in 10.8
+minutes alone. Release 1.8 is commit `044ca62`; later commits change documents only.
 
 Release 1.7 is commit `3cf3bab`, and builds from it. Its release run: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of `1f5a7e5` (code equal to `5219726`),
