@@ -111,7 +111,7 @@ check-first-of-burst-bug: $(FOB_BUG) design.json
 DESIGN_CHECKS := check-schedule check-level-pins xcheck soak check-first-of-burst-bug check-eco-patch check-eco-list check-reject-kept-bug \
   check-reject-uncounted-bug check-reject-mutants check-metal-eco-kinds check-metal-eco-spares check-mask-diff \
   check-congestion-probe
-LAYOUT_CHECKS := place check-floorplan check-slvt check-regfile check-regfile-final check-scan-shift check-clock handoff \
+LAYOUT_CHECKS := place check-floorplan check-slvt check-slvt-final check-regfile check-regfile-final check-scan-shift check-clock handoff \
   check-views check-abstract xcheck-netlist check-spares congestion-probe
 # The spare table of the integration guide is qrd's.
 LAYOUT_CHECKS_qrd := check-spare-table

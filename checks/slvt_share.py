@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""SLVT share of the placed cells"""
+"""SLVT share of the standard cells in a DEF, placed or final"""
 
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -44,9 +45,11 @@ def main():
     if total == 0:
         raise SystemExit(f"slvt: {args.def_file} holds no standard cells")
     share = counts["SL"] / total
-    print(f"slvt: {total} cells, RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']} ({100 * share:.1f}%)")
+    allowed = math.floor(args.limit * total)
+    print(f"slvt: {total} cells, RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']} ({100 * share:.1f}%), "
+          f"at most {allowed} SLVT allowed")
     if share > args.limit:
-        print(f"slvt: FAIL, SLVT share is over {100 * args.limit:.0f}%")
+        print(f"slvt: FAIL, SLVT share is over {100 * args.limit:.0f}% ({100 * share:.3f}%)")
         return 1
     print("slvt: PASS")
     return 0

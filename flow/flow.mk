@@ -36,7 +36,7 @@ export EQUIV_LIBS
 
 .PHONY: grade-design grade-picture timing-groups synth floorplan place stitch cts route droute eco final gds \
   check-spares spare-report spare-table check-spare-table congestion-probe check-congestion-probe check-clock \
-  check-scan-shift signoff-timing check-floorplan check-slvt check-regfile check-regfile-final equiv equiv-placed early \
+  check-scan-shift signoff-timing check-floorplan check-slvt check-slvt-final check-regfile check-regfile-final equiv equiv-placed early \
   flow-ci
 
 # Run one layout stage, keep its log and print its time and these lines of it.
@@ -293,10 +293,38 @@ ifeq ($(FLOORPLAN_OUTLINE),derived)
 	grep -h 'too small for it' $(FLOW_DIR)/undersized.log | sed 's/^floorplan: FAIL /floorplan: undersized netlist caught, /'
 endif
 
-check-slvt: $(FLOW_DIR)/placed.def
-	python3 checks/slvt_share.py $<
+# SLVT share of the placed or the final cells, and a bad copy of the same DEF with cells turned to SLVT until the
+# share first exceeds the limit, which the check must fail on.
+SLVT_LIMIT = 0.32
+define slvt_check
+	python3 checks/slvt_share.py --limit $(SLVT_LIMIT) $(1)
+	@python3 checks/slvt_bad_copy.py --share $(SLVT_LIMIT) $(1) $(FLOW_DIR)/slvt_bad_$(2).def
+	@if python3 checks/slvt_share.py --limit $(SLVT_LIMIT) $(FLOW_DIR)/slvt_bad_$(2).def \
+	  > $(FLOW_DIR)/logs/slvt_bad_$(2).log 2>&1; then \
+	  cat $(FLOW_DIR)/logs/slvt_bad_$(2).log; echo "slvt: FAIL, the bad copy of $(1) passed"; exit 1; \
+	fi; \
+	grep -q '^slvt: FAIL, SLVT share is over' $(FLOW_DIR)/logs/slvt_bad_$(2).log \
+	  || { cat $(FLOW_DIR)/logs/slvt_bad_$(2).log; echo "slvt: the bad copy of $(1) failed for another reason"; exit 1; }; \
+	sed -n 's/^slvt: /slvt: bad copy caught, /p' $(FLOW_DIR)/logs/slvt_bad_$(2).log
+	@rm -f $(FLOW_DIR)/slvt_bad_$(2).def
+endef
 
-# Register-file read and write groups at SS and FF: placed, or routed and extracted.
+check-slvt: $(FLOW_DIR)/placed.def
+	$(call slvt_check,$<,placed)
+
+check-slvt-final: $(FLOW_DIR)/final.def
+	$(call slvt_check,$<,final)
+
+# Register-file read and write groups at SS and FF: placed, or routed and extracted. Then two bad copies of the
+# constraints at SS with exceptions on one word gate's enable alone, which the check must fail on: a false path,
+# which also takes the gate out of the timed write enables, and a multicycle path of two cycles with its hold check
+# kept on the same edge, which only the exception test sees.
+REGFILE_BAD_PIN = {u_regfile.word\[5\].u_clock_gate.u_icg/ENA}
+REGFILE_BAD_false = set_false_path -to [get_pins $(REGFILE_BAD_PIN)]
+REGFILE_BAD_false_CAUGHT = FAIL only 47 of 48 word gates have timed write enables;FAIL set_false_path .* reaches the
+REGFILE_BAD_multicycle = set_multicycle_path 2 -setup -to [get_pins $(REGFILE_BAD_PIN)]; \
+  set_multicycle_path 1 -hold -to [get_pins $(REGFILE_BAD_PIN)]
+REGFILE_BAD_multicycle_CAUGHT = FAIL set_multicycle_path 2 -setup .* reaches the;FAIL set_multicycle_path 1 -hold .* reaches the
 define regfile_check
 	@for corner in SS FF; do \
 	  echo "check: register file at $$corner"; \
@@ -305,6 +333,22 @@ define regfile_check
 	    || { tail -n 40 $$log; exit 1; }; \
 	  grep -h '^regfile:' $$log; \
 	done
+	$(call regfile_bad,$(1),$(2),false)
+	$(call regfile_bad,$(1),$(2),multicycle)
+endef
+define regfile_bad
+	@sdc=$(FLOW_DIR)/regfile_bad_$(3).sdc; log=$(FLOW_DIR)/logs/regfile_$(1)bad_$(3).log; \
+	{ echo "# bad copy of $(FUNC_SDC) for the register-file check, written by flow/flow.mk"; cat $(FUNC_SDC); \
+	  echo '$(REGFILE_BAD_$(3))'; } > $$sdc; \
+	if REGFILE_DB=$(2) REGFILE_TAG=bad_$(3) CORNER=SS $(PNR_ENV) SDC=$$sdc $(PNR_RUN) -log $$log \
+	  checks/regfile_timing.tcl > /dev/null 2>&1; then \
+	  grep -h '^regfile:' $$log; echo "regfile: FAIL, the bad copy $$sdc passed"; exit 1; \
+	fi; \
+	caught='$(REGFILE_BAD_$(3)_CAUGHT)'; set -f; IFS=';'; for line in $$caught; do \
+	  grep -q "^regfile: $$line" $$log \
+	    || { tail -n 40 $$log; echo "regfile: the bad copy $$sdc did not fail with '$$line'"; exit 1; }; \
+	done; \
+	grep -h '^regfile: FAIL' $$log | sed 's/^regfile: /regfile: bad copy $(3) caught, /'
 endef
 
 check-regfile: $(FLOW_DIR)/placed.def

@@ -158,11 +158,10 @@ check-eco-list: checks/eco_list.py $(ECO_CASE_CONFIG) $(ECO_CASE_CELLS)
 	grep -h 'is not excepted' $(ECO_CHECK_LIST)/short_except.log | sed 's/^eco-list: FAIL /eco-list: missing exception caught, /'
 
 # the ECO's exceptions, and the release's own checks on the ECO's layout
-ECO_LAYOUT_CHECKS := check-regfile-final check-scan-shift check-clock handoff check-views
+ECO_LAYOUT_CHECKS := check-slvt-final check-regfile-final check-scan-shift check-clock handoff check-views
 
 eco-checks: eco-need-config eco-layout check-eco-list check-eco-patch
 	python3 checks/eco_list.py --config $(ECO_CONFIG) --cells $(ECO_DIR)/reports/eco_cells.txt
-	python3 checks/slvt_share.py $(ECO_DIR)/final.def
 	@$(ECO_MAKE) equiv $(ECO_LAYOUT_CHECKS)
 	@$(ECO_MAKE) XCHECK_DESIGN=$(ECO_DESIGN) xcheck-netlist
 
