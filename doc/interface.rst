@@ -80,7 +80,9 @@ first configuration beat after reset, ``sqrt_alpha`` is 1.0 and ``tone_count`` i
 before any configuration beat are therefore decomposed at once under these values,
 without an end-of-burst flag, and never wait for a configuration. The Euclidean norm
 of every row of H must be below 8. A larger row saturates a leader as the reference
-model does, and the result is then not an MMSE factor.
+model does, and the result is then not an MMSE factor. A row close to norm 8 can
+still saturate a leader in fixed point, and an entry of F can exceed one by a few
+units, as in the reference model.
 
 Every tone gets the next sequence number, from 0 after reset, 16 bits wide and
 wrapping. The tones after a configuration beat are counted from 1, and with
@@ -191,16 +193,19 @@ Bits      Field                 Meaning
 The dropped-packet count is taken when the trailer is built, near the end of the
 decomposition. A packet dropped in the same cycle counts toward the next trailer, so
 the split of drops between trailers is not fixed. Once input has stopped and the last
-packet has left, the counts of all trailers add up to the number of dropped
-packets.
+packet has left, the counts of all trailers add up to the number of packets dropped
+before the last trailer was built. A later drop is counted in the next tone's
+trailer, or cleared by reset.
 
 Throughput and latency
 ----------------------
 
 A decomposition starts only at the boundary of a 96-cycle frame, when a whole
 tone waits and the output memories have room. With estimates arriving at least
-every 96 cycles and ``m_axis_tready`` high, one packet leaves every 96 cycles. A
-packet leaves between about 480 and 540 cycles after the last beat of its tone.
+every 96 cycles and ``m_axis_tready`` high, one packet leaves every 96 cycles. With
+``m_axis_tready`` high, the packet of a tone that finds no other tone waiting starts
+424 to 519 cycles after the tone's last beat, by where that beat falls in the frame,
+and ends 13 cycles later. A tone that waits behind others leaves later.
 The testbench figure ``cycles_per_decomposition`` is the number of cycles between the
 first and the last trailer transfers of a sustained workload, divided by the number
 of packets less one.
@@ -238,7 +243,8 @@ Case                                                Outcome
 Configuration beat with no tone since the           The new beat takes the place of the newest entry, which
 previous one                                        would apply to no tone. Any number of configuration
                                                     beats in a row thus leave one entry, and the last one
-                                                    applies.
+                                                    applies. It needs no room, so it never waits, even
+                                                    with two entries waiting.
 Configuration FIFO full (two entries waiting)       The third configuration beat waits with ``s_axis_tready``
                                                     low, and so do the beats behind it. It enters as soon as
                                                     the decomposition of the oldest entry's first tone
@@ -246,7 +252,9 @@ Configuration FIFO full (two entries waiting)       The third configuration beat
                                                     which is already stored, so the wait always ends.
 Input memories full (32 tones stored)               The next tone waits, with at most its first two
                                                     beats in the input buffer, until a decomposition
-                                                    releases a slot. No beat is lost.
+                                                    releases a slot. No beat is lost. Configuration beats
+                                                    and dropped packets ahead of it are still taken, a
+                                                    configuration beat when the FIFO has room.
 Output memories full                                No decomposition starts until a packet slot is free.
                                                     Tones wait, and ``s_axis_tready`` drops once the
                                                     input memories fill.

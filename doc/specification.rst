@@ -25,8 +25,11 @@ P = (alpha I + H* H)^(-1), together with Qa, the top block of the unitary factor
 the augmented matrix [H; sqrt(alpha) I]. The block works on the normalized factor
 F = sqrt(alpha) P^(1/2). F starts as the identity for every noise term, its singular
 values are at most one, and Qa = H F / sqrt(alpha). The detector knows alpha and
-applies 1/sqrt(alpha) itself. Working on F keeps every leader below the norm of its channel row and every
-entry of F and Qa within one, so nothing saturates for any noise term.
+applies 1/sqrt(alpha) itself. Working on F keeps every leader below the norm of its
+channel row and every entry of F and Qa within one, so nothing saturates for any
+noise term, in exact arithmetic. In fixed point a row close to norm 8 can still
+saturate a leader, and an entry of F can exceed one by a few units, as in the
+reference model.
 
 Row updates
 ~~~~~~~~~~~
@@ -134,12 +137,13 @@ Accuracy
 ~~~~~~~~
 
 A double-precision reference performs the same steps in the same order with exact
-rotations, following the detection order of the fixed-point result. Against it, the
-fixed-point F and Qa stay within the bounds below, in units of 2^-12, for channels
-with independent Gaussian real and imaginary parts of unit variance (rows whose
-norm reaches 8 excluded). The bounds hold the largest error seen over 20,000
-channels at each end of a range with some margin; they are limits of the bench,
-not proven ones.
+rotations, following the detection order of the fixed-point result. The table below
+gives the errors of F and Qa against it, in units of 2^-12, to which the testbench
+holds its runs, for channels with independent Gaussian real and imaginary parts of
+unit variance (rows whose norm reaches 8 excluded). Each figure is the largest error
+seen over 20,000 channels at each end of a range, with some margin. The table is no
+bound: rare Gaussian channels exceed it, by over 600 units in F at sqrt(alpha) = 1/32
+and at 1/128, with results still bit-exact to the reference model.
 
 ==================  ==================  ==================
 sqrt(alpha)         F, largest error    Qa, largest error
@@ -284,7 +288,10 @@ four leader slots of four words (slot c mod 4), which take the MAC's leaders h_j
 then the angle unit's magnitudes m_j. A word written in one cycle is read in the
 next, so no read select is pipelined. Read ports 2L and 2L+1 belong to lane L, port 6
 to the MAC and port 7 to the angle unit. Each word has its own clock gate, opened by
-a write.
+a write: the gate's enable is the decode of the four write ports' enables and
+addresses, so a write is timed in two halves, the data to the storage flip-flops and
+the enable to the word's gate, which is clocked ahead of them. The register-file check
+holds both halves and the reads to no violation and no exception at SS and FF.
 
 Lanes and angle unit
 ~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +500,8 @@ A register file read (flip-flop, select, wire to the unit, setup) takes about 51
 ps. The output stream leaves 330 ps inside the block and the input stream and reset
 about 500 ps, so every input drives a flip-flop through at most one gate and every
 output comes from a flip-flop. SLVT cells are kept for the paths that need them and
-stay below 32% of all cells.
+stay below 32% of all cells, judged on the placed design and again on the final
+layout, after the clock tree, the repairs after global routing and the post-route ECO.
 
 Power and static drop
 ---------------------

@@ -68,7 +68,9 @@ the first reset edge. From then on, every cycle is checked as follows.
   entries of F are real and not negative.
 - The dropped counts of the trailers never add up to more than the packets that
   started with ``tuser`` high and were not configuration beats, and once traffic ends
-  they add up to exactly that number. Malformed tones are not counted.
+  they add up to exactly the packets dropped before the last trailer was built. A
+  later drop is counted in the next tone's trailer, or cleared by reset. Malformed
+  tones are not counted.
 - With at most eight tones outstanding and no configuration waiting,
   ``s_axis_tready`` is low for at most two cycles in a row.
 - A stall of more than two cycles starts at a packet boundary, never after the
@@ -196,10 +198,10 @@ at most 2^-6. The nulling vector of layer s(k) is F[s(k)][5-k] times the conjuga
 of column 5-k of Qa. It must lie within twice the F bound of sqrt(alpha) times the
 MMSE filter of the channel reduced to the layers not yet detected.
 
-Note that the bounds are not proven limits for Gaussian channels. The first bounds
-were exceeded by the bit-exact model itself for about one estimate in a thousand
-near the lower end of a range, and were widened to the present table. A new seed can
-still fail a run that checks accuracy although the design matches the model.
+The table gives the errors to which the testbench holds its runs. It is no bound:
+rare Gaussian channels exceed it, by over 600 units in F at ``sqrt_alpha`` = 1/32 and
+at 1/128, so a new seed can fail a run that checks accuracy although the design
+matches the model.
 
 Mutants and coverage
 --------------------
@@ -501,6 +503,27 @@ its floorplan check, its placed equivalence and its early sign-off
 (``place-qrd_compact``, ``check-floorplan-qrd_compact``, ``equiv-placed-qrd_compact``,
 ``early-qrd_compact``). Each level's netlists are proven equal to the RTL by the
 equivalence jobs and by sign-off ``equiv`` and ``rtl``.
+
+``make check-regfile`` (placed, estimated wires) and ``make check-regfile-final``
+(routed, extracted) time the register file at SS and FF in two groups: reads, from
+the 1,536 storage flip-flops, and writes, to their data pins and to the enable pins of
+the 48 word clock gates (``u_regfile.word[w].u_clock_gate``). A word is written only
+when its gate passes the edge, and the gate's enable is the decode of the four write
+ports' enables and addresses, so those paths are the control half of every write.
+The check fails on any violation in either group, on a storage flip-flop without a
+timed write or a word gate without a timed enable, and on any exception of the
+constraints that changes the slack of an endpoint of either group when it is taken
+back. Each run is followed by two bad copies of the constraints at SS, which must
+fail: a false path to word 5's gate enable, caught by the count of timed enables and
+by the exception test, and a multicycle path of two cycles on the same pin with its
+hold check kept on the same edge, caught by the exception test alone.
+
+``make check-slvt`` (placed DEF) and ``make check-slvt-final`` (final DEF) count the
+standard cells by Vt, with tap, fill and decap cells left out, and fail above 32%
+SLVT. Each is followed by a copy of its DEF with cells turned to SLVT, in the order of
+the DEF, until the share first exceeds 32%, which must fail. ``make signoff`` runs both
+checks, placed and final, on every level. CI runs the placed register-file check on
+``qrd`` and ``qrd_1g2`` and the placed SLVT check on ``qrd``, each with its bad copies.
 
 ``make check-floorplan`` judges each level against the outline in its own settings
 file, read after the shared settings. Its bad copy appends another outline to a copy
