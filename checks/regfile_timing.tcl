@@ -182,14 +182,27 @@ if {$timed < [llength $enables]} {
   incr faults
 }
 
-# Take each exception back in turn. Any that changes the groups reaches the register file.
+# Take each exception back in turn. It reaches the register file if the groups' endpoint slacks change without it,
+# or if any path through its own points, timed without it, starts at a storage flop or ends in the write group: an
+# exception on a path that is not the worst to its endpoint changes no slack.
+set storage_names [dict create {*}[concat {*}[lmap cell $storage { list [get_full_name $cell] 1 }]]]
+set write_ends [dict create {*}[concat {*}[lmap end [dict keys [dict get $reference regfile_write max]] { list $end 1 }]]]
+proc touches_regfile {path} {
+  if {[dict exists $::write_ends [get_full_name [get_property $path endpoint]]]} {
+    return 1
+  }
+  set start [get_property $path startpoint]
+  return [expr {![catch {get_full_name [$start instance]} name] && [dict exists $::storage_names $name]}]
+}
 foreach exception $exceptions {
   lassign $exception command arguments
   set options {}
+  set points {}
   for {set index 0} {$index < [llength $arguments]} {incr index} {
     set word [lindex $arguments $index]
     if {$word in {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through}} {
       lappend options $word [lindex $arguments [incr index]]
+      lappend points $word [lindex $arguments $index]
     } elseif {$word in {-setup -hold}} {
       lappend options $word
     } elseif {$word eq "-comment"} {
@@ -203,11 +216,27 @@ foreach exception $exceptions {
   }
   group_regfile
   measure
+  set how {}
   if {$slacks ne $reference} {
+    set how "the groups' slacks change without it"
+  } elseif {[llength $points]} {
+    foreach delay {max min} {
+      foreach path [find_timing_paths {*}$points -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[touches_regfile $path]} {
+          set how "a path through its points starts or ends in the register file"
+          break
+        }
+      }
+      if {$how ne ""} {
+        break
+      }
+    }
+  }
+  if {$how ne ""} {
     set names [lmap word $arguments {
       join [lmap object $word { expr {[catch {get_full_name $object} name] ? $object : $name} }]
     }]
-    puts "regfile: FAIL $command $names reaches the register file"
+    puts "regfile: FAIL $command $names reaches the register file: $how"
     incr faults
   }
   uplevel #0 [list original_$command {*}$arguments]

@@ -300,3 +300,13 @@ that covers it. Bench runs are named by their ``+test`` plusarg (``doc/verificat
      - medium
      - The join copy delays ``u_carrier3``, which only captures, by the clean run's worst join hold at FF plus 20 ps, with the added nets annotated, and each copy must show its own bound's failure line (Flat timing of four instances)
      - ``make flat-top-bad``: the five copies (annotation, clock between instances, join, inside against alone, views against flat), each caught by its own bound, the other bounds it breaks listed
+   * - DR-58
+     - The register-file check grouped the paths from and to the storage flip-flops only, so the paths from the sequencer's write enables and addresses through the decode to the 48 word clock gates' enables were in neither group, the timed-writes count counted data pins, and an exception that reached only a gate enable passed; taking an exception back also took its points out of the path groups, so even a false path to a storage flip-flop left the groups' figures unchanged
+     - medium
+     - The write group holds the gates' enable pins beside the data pins; the check counts the gates with a timed enable, compares every endpoint's slack of both groups with and without each exception, setting the groups again after each change, and also fails an exception whose own points carry a path that starts at a storage flip-flop or ends in the write group, which finds one on a path that is not the worst to its endpoint (Register file)
+     - ``make check-regfile`` and ``make check-regfile-final`` of every level, each seen to fail on a false path and on a two-cycle multicycle path to one gate's enable, both of which the earlier check passed, and on a setup false path from a write-address register to one storage data pin, which a comparison of slacks alone passed
+   * - DR-59
+     - The SLVT share was judged on the placed design only, before the clock tree's, the global route's and the post-route ECO's cell changes
+     - low
+     - ``make check-slvt-final`` judges each level's final DEF in ``make signoff`` (Timing budget)
+     - ``make check-slvt`` and ``make check-slvt-final`` of every level, each seen to fail on a copy of its DEF with cells turned to SLVT until the share first exceeds 32%

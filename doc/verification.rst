@@ -512,11 +512,15 @@ when its gate passes the edge, and the gate's enable is the decode of the four w
 ports' enables and addresses, so those paths are the control half of every write.
 The check fails on any violation in either group, on a storage flip-flop without a
 timed write or a word gate without a timed enable, and on any exception of the
-constraints that changes the slack of an endpoint of either group when it is taken
-back. Each run is followed by two bad copies of the constraints at SS, which must
-fail: a false path to word 5's gate enable, caught by the count of timed enables and
-by the exception test, and a multicycle path of two cycles on the same pin with its
-hold check kept on the same edge, caught by the exception test alone.
+constraints that reaches the register file: taken back, it changes the slack of an
+endpoint of either group, or a path through its own points starts at a storage
+flip-flop or ends in the write group. Each run is followed by three bad copies of the
+constraints at SS, which must fail: a false path to word 5's gate enable, caught by
+the count of timed enables and by the slacks; a multicycle path of two cycles on the
+same pin with its hold check kept on the same edge, caught by the slacks; and a false
+path for setup from one write-address register to one storage flip-flop's data pin,
+a path 140 ps or more above the worst to that pin, which changes no slack and is
+caught by the paths through its points.
 
 ``make check-slvt`` (placed DEF) and ``make check-slvt-final`` (final DEF) count the
 standard cells by Vt, with tap, fill and decap cells left out, and fail above 32%

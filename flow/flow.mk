@@ -316,15 +316,21 @@ check-slvt-final: $(FLOW_DIR)/final.def
 	$(call slvt_check,$<,final)
 
 # Register-file read and write groups at SS and FF: placed, or routed and extracted. Then two bad copies of the
-# constraints at SS with exceptions on one word gate's enable alone, which the check must fail on: a false path,
-# which also takes the gate out of the timed write enables, and a multicycle path of two cycles with its hold check
-# kept on the same edge, which only the exception test sees.
+# constraints at SS, which the check must fail on: on one word gate's enable alone, a false path, which also takes the
+# gate out of the timed write enables, and a multicycle path of two cycles with its hold check kept on the same edge,
+# which changes the gate's slacks; and a false path for setup from one write-address register to one storage flop's
+# data pin, a path 140 ps or more above the worst to that pin on every level, which changes no slack, so that only
+# the paths through the exception's own points show it.
 REGFILE_BAD_PIN = {u_regfile.word\[5\].u_clock_gate.u_icg/ENA}
 REGFILE_BAD_false = set_false_path -to [get_pins $(REGFILE_BAD_PIN)]
 REGFILE_BAD_false_CAUGHT = FAIL only 47 of 48 word gates have timed write enables;FAIL set_false_path .* reaches the
 REGFILE_BAD_multicycle = set_multicycle_path 2 -setup -to [get_pins $(REGFILE_BAD_PIN)]; \
   set_multicycle_path 1 -hold -to [get_pins $(REGFILE_BAD_PIN)]
 REGFILE_BAD_multicycle_CAUGHT = FAIL set_multicycle_path 2 -setup .* reaches the;FAIL set_multicycle_path 1 -hold .* reaches the
+REGFILE_BAD_FROM = {u_seq.file_write_address\[21\]$$_DFF_P_}
+REGFILE_BAD_TO = {u_regfile.word\[5\].storage_q\[0\]$$_DFF_P_/D}
+REGFILE_BAD_side = set_false_path -setup -from [get_cells $(REGFILE_BAD_FROM)] -to [get_pins $(REGFILE_BAD_TO)]
+REGFILE_BAD_side_CAUGHT = FAIL set_false_path -setup .* a path through its points
 define regfile_check
 	@for corner in SS FF; do \
 	  echo "check: register file at $$corner"; \
@@ -335,6 +341,7 @@ define regfile_check
 	done
 	$(call regfile_bad,$(1),$(2),false)
 	$(call regfile_bad,$(1),$(2),multicycle)
+	$(call regfile_bad,$(1),$(2),side)
 endef
 define regfile_bad
 	@sdc=$(FLOW_DIR)/regfile_bad_$(3).sdc; log=$(FLOW_DIR)/logs/regfile_$(1)bad_$(3).log; \
