@@ -8,14 +8,19 @@ streams, clock pin, reset and scan ports, so this guide describes one instance,
 and you repeat its placement, supply, clock and test connections for the other
 three.
 
-This guide is for release 1.7, which comes in three levels from one RTL. ``qrd``
+This guide is for release 1.8, which comes in three levels from one RTL. ``qrd``
 and ``qrd_1g2`` are two speed grades in one outline with the same pins, and run
 ``core_clk`` at 940 ps and 833 ps (1.2 GHz). ``qrd_compact`` is ``qrd`` in a
-smaller outline, with ``qrd``'s netlist, constraints and goals. Release 1.7 gives
-every level a new clock tree and layout. The figures come from each level's whole
-sign-off with ``--record`` and from the project's checks run on the same layouts,
-recorded in ``runs/2026-12-21-clock-gates.rst``. Each table names its source as a run
-and a check, for example 2026-12-21-clock-gates, sign-off ``ir``.
+smaller outline, with ``qrd``'s netlist, constraints and goals. ``qrd`` and
+``qrd_compact`` ship release 1.7's layouts, and ``qrd_1g2`` ships release 1.8's
+layout, whose post-route ECO gives the chains' inputs more hold (Release 1.8). The
+figures come from the release run that rebuilt the three layouts byte for byte and
+ran every sign-off check and the project's checks on them
+(``runs/2026-12-22-checks.rst``). Where each level's whole sign-off with ``--record``
+gives a figure too (``runs/2026-12-21-clock-gates.rst`` for ``qrd`` and
+``qrd_compact``, ``runs/2026-12-21-flat-top.rst`` for ``qrd_1g2``), the two are equal.
+Each table names its source as a run and a check, for example 2026-12-22-checks,
+sign-off ``ir``.
 
 The eight memories are the kit's ``fakeregfile`` abstract models, which have a
 typical timing view only and no layout. Their power is what their Liberty charges
@@ -55,12 +60,12 @@ View files                                           ``qrd.*``, ``qrd_*``    ``q
 Liberty libraries                                    ``qrd_SS``, ``qrd_FF``  ``qrd_1g2_SS``, ``qrd_1g2_FF``  ``qrd_compact_SS``, ``qrd_compact_FF``  ``make handoff``
 ===================================================  ======================  ==============================  ======================================  ================================
 
-The power figures come from 2026-12-21-clock-gates.
+The power figures come from 2026-12-22-checks, sign-off ``power`` and ``goals``.
 
 The pin tables are ``tests/cases/release_1.2_abstract_pins.txt`` and
 ``tests/cases/qrd_compact_abstract_pins.txt``. The abstracts of ``qrd`` and
-``qrd_1g2`` are equal. Both match release 1.2's table (2026-12-20-release-1.5,
-``make check-abstract``), and the two LEF files written from the release 1.7 layouts
+``qrd_1g2`` are equal. Both match release 1.2's table (2026-12-22-checks,
+``make check-abstract``), and the two LEF files written from the delivered layouts
 are identical. Either speed grade therefore drops into the same slot of your
 floorplan, and only the timing views, the netlist, the GDS and the SPEF differ. The
 clock insertion delay differs as well (Clock), so balance the tree at each slot for
@@ -83,7 +88,7 @@ folders. ``LEVEL=`` may stand in place of ``GRADE=``. The checks below take
 ``GRADE=`` in the same way and work on ``qrd`` without it. ``make check-views``
 allows 3 ps between a timing model and the block's port timing. The timing models
 agree with the port timing within 1.1 ps (``qrd`` and ``qrd_compact``) and 0.7 ps
-(``qrd_1g2``) at both corners in both modes (2026-12-21-clock-gates, ``make
+(``qrd_1g2``) at both corners in both modes (2026-12-22-checks, ``make
 check-views``).
 
 =====================================  ===========================================================
@@ -191,8 +196,7 @@ order and the shape of every pin, supply pins included, with release 1.2's table
 For ``qrd_compact`` it compares the same with ``qrd_compact``'s own table, and
 compares its 155 signal pins with release 1.2's table for their edge, layer,
 direction and order along each edge. The obstructions are not compared. The check
-passes on all three levels (2026-12-20-release-1.5 and 2026-12-21-compact,
-``make check-abstract``).
+passes on all three levels (2026-12-22-checks, ``make check-abstract``).
 
 Place every instance unmirrored (R0), because the strap positions and pin edges
 in this guide hold for that orientation only. The block routes signals on M2 to
@@ -243,39 +247,44 @@ and your grid has at least 1.0%. Sign-off judges the block's share as a goal.
 Sign-off fed each net at those M9 straps and measured the drop below them at
 0.7 V.
 
-===============  ====  =================================  ==================  =======================================
+===============  ====  =================================  ==================  ===============================
 Level            Rail  Drop in the block (estimate)       Left for your grid  Run
-===============  ====  =================================  ==================  =======================================
-``qrd``          VDD   1.26% (8.81 mV) at ``u_col_mem0``  1.74% (12.2 mV)     2026-12-20-release-1.5, sign-off ``ir``
-``qrd``          VSS   1.15% (8.05 mV) at ``u_col_mem1``  1.85% (12.9 mV)     2026-12-20-release-1.5, sign-off ``ir``
-``qrd_1g2``      VDD   1.33% (9.33 mV) at ``u_col_mem0``  1.67% (11.7 mV)     2026-12-20-release-1.5, sign-off ``ir``
-``qrd_1g2``      VSS   1.28% (8.96 mV) at ``u_col_mem1``  1.72% (12.0 mV)     2026-12-20-release-1.5, sign-off ``ir``
-``qrd_compact``  VDD   1.27% (8.92 mV) at ``u_col_mem0``  1.73% (12.1 mV)     2026-12-21-compact, sign-off ``ir``
-``qrd_compact``  VSS   1.11% (7.80 mV) at ``u_col_mem1``  1.89% (13.2 mV)     2026-12-21-compact, sign-off ``ir``
-===============  ====  =================================  ==================  =======================================
+===============  ====  =================================  ==================  ===============================
+``qrd``          VDD   1.26% (8.81 mV) at ``u_col_mem0``  1.74% (12.2 mV)     2026-12-22-checks, sign-off
+                                                                              ``ir``
+``qrd``          VSS   1.15% (8.05 mV) at ``u_col_mem1``  1.85% (12.9 mV)     2026-12-22-checks, sign-off
+                                                                              ``ir``
+``qrd_1g2``      VDD   1.34% (9.36 mV) at ``u_col_mem0``  1.66% (11.6 mV)     2026-12-22-checks, sign-off
+                                                                              ``ir``
+``qrd_1g2``      VSS   1.28% (8.99 mV) at ``u_col_mem1``  1.72% (12.0 mV)     2026-12-22-checks, sign-off
+                                                                              ``ir``
+``qrd_compact``  VDD   1.27% (8.90 mV) at ``u_col_mem0``  1.73% (12.1 mV)     2026-12-22-checks, sign-off
+                                                                              ``ir``
+``qrd_compact``  VSS   1.11% (7.79 mV) at ``u_col_mem1``  1.89% (13.2 mV)     2026-12-22-checks, sign-off
+                                                                              ``ir``
+===============  ====  =================================  ==================  ===============================
 
-``qrd`` draws 58.34 mW at TT on the workload, about 83 mA at 0.7 V, so four
-instances draw about 233 mW and 333 mA. ``qrd_1g2`` draws 64.66 mW, about 92 mA,
-and four instances about 259 mW and 370 mA. ``qrd_compact`` draws 58.35 mW, also
-about 83 mA, and four instances about 233 mW and 333 mA. Sign-off's power groups
-add up to the total, and leakage (1.15 mW, 1.19 mW and 1.16 mW) is counted within
+``qrd`` draws 58.37 mW at TT on the workload, about 83 mA at 0.7 V, so four
+instances draw about 233 mW and 334 mA. ``qrd_1g2`` draws 64.79 mW, about 93 mA,
+and four instances about 259 mW and 370 mA. ``qrd_compact`` draws 58.15 mW, also
+about 83 mA, and four instances about 233 mW and 332 mA. Sign-off's power groups
+add up to the total, and leakage (1.15 mW, 1.21 mW and 1.14 mW) is counted within
 them.
 
 ==========  =========  =============  ===============  ===========================================================
 Group       ``qrd``    ``qrd_1g2``    ``qrd_compact``  Notes
 ==========  =========  =============  ===============  ===========================================================
-Memories    29.83 mW   31.48 mW       29.84 mW         Liberty on the workload 13.83, 15.48 and 13.84 mW, plus 2 mW
+Memories    29.83 mW   31.47 mW       29.84 mW         Liberty on the workload 13.83, 15.47 and 13.84 mW, plus 2 mW
                                                        each specified for the cell array
-Flip-flops  10.74 mW   12.48 mW       10.82 mW         the 90 spare flip-flops about 0.19 mW of it in ``qrd``
+Flip-flops  10.75 mW   12.41 mW       10.75 mW         the 90 spare flip-flops about 0.19 mW of it in ``qrd``
                                                        and ``qrd_compact`` (``make spare-report``)
-Logic       13.93 mW   16.29 mW       14.05 mW
-Clock tree  3.84 mW    4.41 mW        3.64 mW
-Total       58.34 mW   64.66 mW       58.35 mW         2026-12-20-release-1.5 and 2026-12-21-compact, sign-off
-                                                       ``power`` (release 1.4: 58.08 mW)
+Logic       13.97 mW   16.53 mW       13.93 mW
+Clock tree  3.82 mW    4.39 mW        3.62 mW
+Total       58.37 mW   64.79 mW       58.15 mW         2026-12-22-checks, sign-off ``power``
 ==========  =========  =============  ===============  ===========================================================
 
-The 16 memory clock gates draw 0.09 mW (``qrd``), 0.11 mW (``qrd_1g2``) and
-0.09 mW (``qrd_compact``) between them. The memories' share rests on their Liberty
+The 16 memory clock gates draw 0.094 mW (``qrd``), 0.108 mW (``qrd_1g2``) and
+0.095 mW (``qrd_compact``) between them (sign-off's power by instance). The memories' share rests on their Liberty
 and on the specified 2 mW, so the power and the drop are estimates. The drop is
 highest at the north column memories, the most used, and at the cells around them.
 
@@ -306,9 +315,8 @@ Level            Corner  Mean, sharp edge  Mean, ``BUFx4`` pin  Range (ps)  Skew
 ``qrd_compact``  FF      115.1 ps          123.2 ps             115 to 134  19.1 ps  125 to 136
 ===============  ======  ================  ===================  ==========  =======  ==========
 
-The table comes from the release 1.7 run 2026-12-21-clock-gates (``qrd_1g2`` from
-its layout with the post-route clock ECO), ``make handoff``
-for the sharp edge and ``make check-clock`` for the other columns. The insertion
+The table comes from 2026-12-22-checks, ``make handoff`` for the sharp edge and
+``make check-clock`` for the other columns. The insertion
 delay counts from the ``core_clk`` pin to the flip-flops' clock pins. With a sharp
 edge at the pin it is the figure that ``make handoff`` prints and that the Liberty
 views hold. With the pin driven by a ``BUFx4_ASAP7_75t_R``, as the block was timed,
@@ -337,9 +345,9 @@ port path sees at most that much of the block's skew.
 ===============  ==========  =====================  =======  ========================================
 Level            Clock skew  Port-register skew     Allowed  Run
 ===============  ==========  =====================  =======  ========================================
-``qrd``          20.4 ps     13.3 ps at SS          47 ps    2026-12-21-clock-gates, sign-off ``clocks``
-``qrd_1g2``      23.6 ps     15.0 ps at SS          41.7 ps  2026-12-21-clock-gates, sign-off ``clocks``
-``qrd_compact``  20.6 ps     13.0 ps at SS          47 ps    2026-12-21-clock-gates, sign-off ``clocks``
+``qrd``          20.4 ps     13.3 ps at SS          47 ps    2026-12-22-checks, sign-off ``clocks``
+``qrd_1g2``      23.6 ps     15.0 ps at SS          41.7 ps  2026-12-22-checks, sign-off ``clocks``
+``qrd_compact``  20.6 ps     13.0 ps at SS          47 ps    2026-12-22-checks, sign-off ``clocks``
 ===============  ==========  =====================  =======  ========================================
 
 Port timing
@@ -394,16 +402,16 @@ modes. Against sign-off, the port slacks read up to 62 ps lower at SS and 8 to 3
 lower in hold at FF, which is the derate of your tree and the block's with no
 common-path credit.
 
-=================  ======  ========  ============  ===============  ===========================================
+=================  ======  ========  ============  ===============  ===============================
 Check              Corner  ``qrd``   ``qrd_1g2``   ``qrd_compact``  Run
-=================  ======  ========  ============  ===============  ===========================================
-Setup, functional  SS      +25.6 ps  +15.5 ps      +30.1 ps         2026-12-20-release-1.5 and 2026-12-21-compact,
-                                                                    sign-off ``slack``
-Setup, shift       SS      +7.76 ns  +7.75 ns      +7.77 ns         2026-12-20-release-1.5 and 2026-12-21-compact,
-                                                                    sign-off ``slack``
-Hold, both modes   FF      +8.25 ps  +8.52 ps      +8.56 ps         2026-12-20-release-1.5 and 2026-12-21-compact,
-                                                                    sign-off ``slack``
-=================  ======  ========  ============  ===============  ===========================================
+=================  ======  ========  ============  ===============  ===============================
+Setup, functional  SS      +28.7 ps  +15.3 ps      +27.5 ps         2026-12-22-checks, sign-off
+                                                                    ``slack``
+Setup, shift       SS      +7.75 ns  +7.74 ns      +7.73 ns         2026-12-22-checks, sign-off
+                                                                    ``slack``
+Hold, both modes   FF      +8.6 ps   +8.8 ps       +8.6 ps          2026-12-22-checks, sign-off
+                                                                    ``slack``
+=================  ======  ========  ============  ===============  ===============================
 
 Hold margin
 ~~~~~~~~~~~
@@ -411,10 +419,9 @@ Hold margin
 A block timed inside a flat top has been seen to read hold 4 to 6 ps worse than
 when it is timed alone, so the block must keep at least +6 ps of hold slack at
 FF, after the 10 ps hold uncertainty. The layout's ECO stage repairs hold to
-9 ps on the extracted wires, and sign-off measured +8.25 ps (``qrd``),
-+8.52 ps (``qrd_1g2``) and +8.56 ps (``qrd_compact``) at FF in both modes
-(2026-12-20-release-1.5 and 2026-12-21-compact, sign-off ``slack``). The worst
-hold path of each level is a scan hop between two neighbouring flip-flops, where
+9 ps on the extracted wires, and sign-off measured +8.6 ps (``qrd``), +8.8 ps
+(``qrd_1g2``) and +8.6 ps (``qrd_compact``) at FF in both modes (Port timing). The
+worst hold path of each level is a scan hop between two neighbouring flip-flops, where
 the skew between two leaves of the tree counts in full. If you time the instances
 flat, every level leaves you at least 2 ps beyond the 6 ps seen elsewhere, and you
 should still check hold at FF on the paths inside them.
@@ -475,10 +482,8 @@ the chains differs between the levels.
 ==================  ==========  ==============  ===============  ==================  ===========================================================
 Chains              ``qrd``     ``qrd_1g2``     ``qrd_compact``  Inverts end to end  Run
 ==================  ==========  ==============  ===============  ==================  ===========================================================
-0, 1, 2, 4, 5, 6    897 each    897 each        897 each         yes                 2026-12-20-release-1.5 and 2026-12-21-compact,
-                                                                                     ``make check-floorplan``
-3, 7                898 each    898 each        898 each         no                  2026-12-20-release-1.5 and 2026-12-21-compact,
-                                                                                     ``make check-floorplan``
+0, 1, 2, 4, 5, 6    897 each    897 each        897 each         yes                 2026-12-22-checks, ``make check-floorplan``
+3, 7                898 each    898 each        898 each         no                  2026-12-22-checks, ``make check-floorplan``
 ==================  ==========  ==============  ===============  ==================  ===========================================================
 
 You shift with ``scan_en`` high and ``core_clk`` at 100 MHz (10 ns), one
@@ -488,7 +493,7 @@ only an inverted output, and each flip-flop passes that output to the next scan
 input. The data is therefore inverted at every flip-flop of a chain, and a chain
 of odd length inverts from ``scan_in`` to ``scan_out``. The shift simulation of
 the final netlist (``make check-scan-shift``) passed through all eight chains on
-the layouts of all three levels (2026-12-20-release-1.5 and 2026-12-21-compact).
+the layouts of all three levels (2026-12-22-checks).
 
 You can bring all 32 chains of the four instances to the tester, or join
 ``scan_out[k]`` of one instance to ``scan_in[k]`` of the next, which gives chains of
@@ -610,12 +615,14 @@ an island in ``qrd``, within 14.9 um in ``qrd_1g2`` and within 15.9 um in
 ``qrd_compact``. The 585 spare cells take 74.8 um2 (0.70% of the placed area in
 ``qrd``, 0.68% in ``qrd_1g2`` and 0.70% in ``qrd_compact``). In ``qrd`` and
 ``qrd_compact`` they leak 1.7 uW at TT, and the flip-flops draw about 0.19 mW of
-clock power (2026-12-20-release-1.5 and 2026-12-21-compact, ``make spare-report``).
-No spare cell is in use in release 1.6. A fix that uses a spare flip-flop leaves it
+clock power (``make spare-report`` on the layouts of 2026-12-22-checks; the distances
+from ``make check-spares`` in that run). No spare cell is in use in release 1.8. A fix that uses a spare flip-flop leaves it
 in its chain. Only its data input and the loads of its output change, so the tree
 and the chains stay as they are.
 
-The table below comes from ``qrd``'s release 1.5 layout. The island places and
+The table below was written from ``qrd``'s release 1.5 layout by ``make spare-table``,
+and ``make check-spare-table`` finds it equal to the delivered layout's report
+(2026-12-22-checks). The island places and
 cell offsets hold for ``qrd_1g2`` too, but its spare flip-flops hang on leaves of
 the fast grade's tree, which ``make GRADE=qrd_1g2 spare-report`` lists. The cell
 offsets within an island hold for ``qrd_compact`` as well, at island places of its
