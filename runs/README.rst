@@ -83,14 +83,15 @@ Date        Run                      Stage reached   WNS    TNS    Hold   Overfl
 2026-12-21  1.7 compact, release     ECO             +20.6  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
 2026-12-21  1.7 1g2 14, clock ECO    ECO             +8.9   0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
 2026-12-21  release 1.7 release run  ECO             +22.1  0.0    +9.1   0         0    n/a     ``2026-12-21-clock-gates.rst``
-2026-12-21  1.8 top 1g2, clock south   top detail rte  n/a    n/a    -9.6   0         0    n/a     ``2026-12-21-flat-top.rst``
-2026-12-21  1.8 top 1g2, clock midway  top detail rte  n/a    n/a    -1.9   0         0    n/a     ``2026-12-21-flat-top.rst``
-2026-12-21  1.8 top 1g2, SLVT tree     top detail rte  n/a    n/a    -2.7   0         0    n/a     ``2026-12-21-flat-top.rst``
-2026-12-21  1.8 top qrd                top detail rte  n/a    n/a    +5.9   0         0    n/a     ``2026-12-21-flat-top.rst``
-2026-12-21  1.8 top compact            top detail rte  n/a    n/a    +0.7   0         0    n/a     ``2026-12-21-flat-top.rst``
-2026-12-21  1.8 1g2, scan_in +12 ps    ECO             +8.9   0.0    +9.1   0         0    n/a     ``2026-12-21-flat-top.rst``
-2026-12-21  1.8 top 1g2, new base      top detail rte  n/a    n/a    +11.5  0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  1.8 top 1g2, clk south   top detail rte  n/a    n/a    -9.6   0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  1.8 top 1g2, clk midway  top detail rte  n/a    n/a    -1.9   0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  1.8 top 1g2, SLVT tree   top detail rte  n/a    n/a    -2.7   0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  1.8 top qrd              top detail rte  n/a    n/a    +5.9   0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  1.8 top compact          top detail rte  n/a    n/a    +0.7   0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  1.8 1g2, scan_in +12 ps  ECO             +8.9   0.0    +9.1   0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-21  1.8 top 1g2, new base    top detail rte  n/a    n/a    +11.5  0         0    n/a     ``2026-12-21-flat-top.rst``
 2026-12-21  release 1.8 release run  ECO             +22.1  0.0    +9.1   0         0    n/a     ``2026-12-21-flat-top.rst``
+2026-12-22  checks, release run      ECO             +22.1  0.0    +9.1   0         0    n/a     ``2026-12-22-checks.rst``
 ==========  =======================  ==============  =====  =====  =====  ========  ===  ======  ==================================
 
 Hold is the worst of SS and FF once the clock tree exists. The release 1.1 rows
@@ -119,3 +120,5 @@ The release 1.8 rows are the trial top ``qrd_quad`` of four instances (``top det
 in detail, with overflow and router violations of the top alone); their hold column is the worst port hold of the
 flat run at FF (of any group, on any carrier). ``1.8 1g2, scan_in +12 ps`` is ``qrd_1g2``'s new base, whose ECO gives
 the chains' inputs 12 ps more hold.
+The 2026-12-22 row is the release run of the changed register-file and SLVT checks, which rebuilt release 1.8's
+layouts byte for byte (``qrd``'s figures, as in the row above it).

@@ -38,18 +38,28 @@ and +0.7 ps (`qrd`, `qrd_1g2`, `qrd_compact`, each on `scan_in`); and the shared
 port at SS, the top's share of the 470 or 417 ps budget. The five bad copies are each
 caught by their own bound.
 
+Since release 1.8, the register-file and SLVT checks judge all that the requirements
+name for them. The register-file check times the paths to the enables of the 48 word
+clock gates, the control half of every write, beside the storage flip-flops' data pins,
+and fails any exception that reaches the register file, by the groups' slacks or by the
+paths through its own points; the SLVT check reads each level's final DEF in `make
+signoff` as well as the placed one. Each is seen to fail on its bad copies on every
+level (`runs/2026-12-22-checks.rst`). The design and the layouts are release 1.8's.
+
 The block's figures below come from each level's whole sign-off with `--record`: release
 1.8's for `qrd_1g2` (commit `044ca62`) and release 1.7's for `qrd` and `qrd_compact`,
-whose layouts are unchanged (`runs/2026-12-21-clock-gates.rst`). The release run, `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of `044ca62` with the locked
-limits beside it, rebuilt all three levels with final DEFs `436f8b04`, `7390088d` and
-`87207c4e`, passed every own check including the trial top's flat checks and bad
-copies, and ended SIGNOFF PASS under the release bars for `qrd`, `qrd_1g2` and
-`qrd_compact`, 29 checks each with lock 3 of 3 and record 15 of 15, in 108 minutes on
-8 threads, of which the trial tops took 8.0 minutes (188, 138 and 155 s); its flat
-reports equal those of the record. CI (`.ci/run`, 30 steps in four groups) passed 30
-of 30 on `044ca62` in 9.9 minutes beside the release run, and on `6827f27` in 10.8
-minutes alone. Release 1.8 is commit `044ca62`; later commits change documents only.
+whose layouts are unchanged (`runs/2026-12-21-clock-gates.rst`); the register-file and
+SLVT figures come from the release run below. The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `37e6f93` with the locked limits beside
+it, rebuilt all three levels with final DEFs `436f8b04`, `7390088d` and `87207c4e`,
+passed every own check, the changed register-file and SLVT checks and the trial top's
+flat checks and bad copies included, and ended SIGNOFF PASS under the release bars for
+`qrd`, `qrd_1g2` and `qrd_compact`, 29 checks each with lock 3 of 3 and record 15 of
+15, in 61 minutes on 8 threads. CI (`.ci/run`, 30 steps in four groups) passed 30 of
+30 on `37e6f93` in 6.5 minutes beside the release run. Release 1.8 is commit `044ca62`,
+whose own release run passed the same way in 108 minutes; the later commits change the
+two checks and the documents, and the RTL, constraints, layout scripts and layouts are
+release 1.8's.
 
 Release 1.7 is commit `3cf3bab`, and builds from it. Its release run: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of `1f5a7e5` (code equal to `5219726`),
@@ -70,7 +80,9 @@ The figures come from each level's whole sign-off with `--record` and from the o
 checks run on the same layout: `qrd_1g2` on its release 1.8 layout (commit `044ca62`,
 `runs/2026-12-21-flat-top.rst`; its figures equal release 1.7's where the table shows
 them), `qrd` and `qrd_compact` on their release 1.7 layouts, which release 1.8 rebuilds
-byte for byte (`runs/2026-12-21-clock-gates.rst`). `runs/README.rst` lists every run.
+byte for byte (`runs/2026-12-21-clock-gates.rst`). The register-file and SLVT rows come
+from the release run of `37e6f93` on the same layouts (`runs/2026-12-22-checks.rst`).
+`runs/README.rst` lists every run.
 
 | Target | Specification | `qrd` (940 ps) | `qrd_1g2` (833 ps) | `qrd_compact` (940 ps) | Run |
 |---|---|---|---|---|---|
@@ -86,8 +98,8 @@ byte for byte (`runs/2026-12-21-clock-gates.rst`). `runs/README.rst` lists every
 | Memory power | <= 35 mW; <= 39 mW for `qrd_1g2` | 29.83 mW | 31.47 mW | 29.84 mW | sign-off `power`, `goals` |
 | Static IR drop, the block's share | <= 2.0% per rail of the 3% limit | 1.26% VDD, 1.15% VSS | 1.34% VDD, 1.28% VSS | 1.27% VDD, 1.11% VSS | sign-off `ir`, `goals` |
 | Synthesized cells | <= 56,000; <= 60,000 for `qrd_1g2` | 54,445 | 56,701 | 54,445, `qrd`'s netlist byte for byte | sign-off `size`, `goals` |
-| Register file, read and write groups, SS and FF | no violation, no exception | routed: read setup +140.0 ps (SS), write hold +10.1 ps (FF) | routed: read setup +91.8 ps (SS), write hold +9.6 ps (FF) | routed: read setup +119.2 ps (SS), write hold +11.2 ps (FF) | `make check-regfile-final` |
-| SLVT share | <= 32% of cells | 15.0% of 61,143 final cells, 16.8% of 58,696 placed | 19.7% of 63,782 final cells, 21.8% of 60,292 placed | 14.0% of 60,905 final cells, 13.7% of 58,999 placed | `make check-slvt`, `checks/slvt_share.py` on the final DEF |
+| Register file, read and write groups, SS and FF | no violation, no exception | routed: read setup +140.0 ps (SS), write hold +10.1 ps (FF); the 48 word gates' enables timed, setup +145.4 ps (SS), hold +148.0 ps (FF) | routed: read setup +91.8 ps, write hold +9.6 ps; enables +95.1 ps and +137.3 ps | routed: read setup +119.2 ps, write hold +11.2 ps; enables +117.5 ps and +156.1 ps | `make check-regfile-final`, with three bad copies |
+| SLVT share | <= 32% of cells | 15.0% of 61,143 final cells, 16.8% of 58,696 placed | 19.7% of 63,782 final cells, 21.8% of 60,292 placed | 14.0% of 60,905 final cells, 13.7% of 58,999 placed | `make check-slvt-final check-slvt`, each with a bad copy |
 | Outline | rectangle 3:2; frozen for `qrd`; 52% starting utilization | 176.58 x 117.72 um (20,787 um2), 49.5% at the start | the same | 172.53 x 115.02 um (19,844 um2), 52.0% at the start | sign-off `placement`, `goals`; `make check-floorplan` |
 | Pins | `qrd`'s edges and order; release 1.2's places for the grades | the abstract matches release 1.2's in all 157 pins | the same, so the abstracts are equal | its own table of 157 pins; release 1.2's edges, layers and order | `make check-abstract` for each level |
 | Global routing | no overflow, no reserve allowance | 0 at the first route and after repair | 0 and 0 | 0 and 0 | `make route`, `make congestion-probe` |
@@ -139,6 +151,19 @@ three levels.
 
 ## What is closed and what is open
 
+Closed after release 1.8 (`f3b273e`, `37e6f93` and the documents): the register-file
+check holds the enables of the 48 word clock gates in its write group at SS and FF,
+counts them (48 of 48 on every level) beside the timed writes, and fails an exception
+that changes the groups' slacks or whose own paths start at a storage flip-flop or end
+in the write group, each test seen to fail on a bad copy of the constraints on every
+level; the SLVT share is judged on every level's final DEF in `make signoff`, seen to
+fail on a copy just above 32%; DR-58 and DR-59. The documents now state only what the
+block bears out: the accuracy table is the bench's and no bound, the dropped counts add
+up to the packets dropped before the last trailer was built, the latency window
+follows the place of a tone's last beat in the 96-cycle frame, rows close to norm 8 can still
+saturate in fixed point, two rows of "Requests that meet" are completed, and the
+integration guide describes release 1.8 with the delivered layouts' figures.
+
 Closed in release 1.8: the trial top `qrd_quad` of each level from its hand-off views
 (floorplan from the pins and the data flow with channels sized from the pins, tracks
 and repeaters, the top's clock tree on the four `core_clk` pins with the block's
@@ -169,7 +194,10 @@ meets all three clock targets. Releases 1.6 and earlier stay closed as before
 (`runs/2026-12-21-compact.rst`).
 
 Open: no target of release 1.8 is missed. The following remain as listed
-limits. The 6 ps hold margin keeps its basis from other blocks; the trial top
+limits. The register-file check times the functional mode only (sign-off times
+shift), and judges a `set_disable_timing` by the groups' slacks alone; its third bad
+copy names a register and a pin of the synthesized netlists, and would stop the check
+as a failure if synthesis renamed them. The 6 ps hold margin keeps its basis from other blocks; the trial top
 measured no change of hold inside the instances and 8 to 34 ps less hold at the ports
 at FF than sign-off, counted from the mean arrival without common-path credit
 (`runs/2026-12-21-flat-top.rst`), and `qrd_compact`'s `scan_in` keeps only +0.7 ps
@@ -221,8 +249,8 @@ another level, in `build/LEVEL`, with the level's settings from `grades/LEVEL.tc
 | `make level-pins check-level-pins` | `qrd_compact`'s pin script from `qrd`'s, and its comparison with the committed one |
 | `make timing-groups` | the placed setup endpoints grouped by cause, before and after placement's repair |
 | `make eco` | the post-route ECO stage on the routed database: timing repair and, where the flops spread over 23 ps at SS, clock buffer sizing (part of `make gds`) |
-| `make check-floorplan check-slvt check-regfile` | own checks of the placed design |
-| `make check-regfile-final check-scan-shift check-clock` | register file, scan shift and clock report of the final layout, with the clock report's bad copies |
+| `make check-floorplan check-slvt check-regfile` | own checks of the placed design, each with its bad copies |
+| `make check-slvt-final check-regfile-final check-scan-shift check-clock` | SLVT share, register file, scan shift and clock report of the final layout, with the bad copies of the first two and of the clock report |
 | `make memory-paths` | setup and hold of the paths into and out of the memories at both corners |
 | `make equiv equiv-placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | sign-off's early checks on the placed design |
