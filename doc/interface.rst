@@ -76,13 +76,14 @@ A configuration beat applies to every tone that follows it on the stream, up to 
 next configuration beat. From release 1.4 a configuration beat whose ``sqrt_alpha`` is
 zero or has bit 15 set is malformed and is dropped (see Malformed packets), so in this
 document a configuration beat means a kept one unless it is called dropped. Until the
-first configuration beat after reset, ``sqrt_alpha`` is 1.0 and ``tone_count`` is 0. Tones that arrive after reset and
-before any configuration beat are therefore decomposed at once under these values,
-without an end-of-burst flag, and never wait for a configuration. The Euclidean norm
-of every row of H must be below 8. A larger row saturates a leader as the reference
-model does, and the result is then not an MMSE factor. A row close to norm 8 can
-still saturate a leader in fixed point, and an entry of F can exceed one by a few
-units, as in the reference model.
+first configuration beat after reset, ``sqrt_alpha`` is 1.0 and ``tone_count`` is 0.
+Tones that arrive after reset and before any configuration beat are therefore
+decomposed at once under these values, without an end-of-burst flag, and never wait
+for a configuration. The Euclidean norm of every row of H must be below 8. A larger
+row saturates a leader as the reference model does, and the result is then not an MMSE
+factor. In fixed point a row close to norm 8 can still saturate a leader, and an entry
+of F can exceed one by tens of units, most often for a layer whose column of H is weak
+against sqrt(alpha), as in the reference model.
 
 Every tone gets the next sequence number, from 0 after reset, 16 bits wide and
 wrapping. The tones after a configuration beat are counted from 1, and with

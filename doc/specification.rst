@@ -28,8 +28,8 @@ values are at most one, and Qa = H F / sqrt(alpha). The detector knows alpha and
 applies 1/sqrt(alpha) itself. Working on F keeps every leader below the norm of its
 channel row and every entry of F and Qa within one, so nothing saturates for any
 noise term, in exact arithmetic. In fixed point a row close to norm 8 can still
-saturate a leader, and an entry of F can exceed one by a few units, as in the
-reference model.
+saturate a leader, and an entry of F can exceed one by tens of units, most often for
+a layer whose column of H is weak against sqrt(alpha), as in the reference model.
 
 Row updates
 ~~~~~~~~~~~
@@ -142,8 +142,9 @@ gives the errors of F and Qa against it, in units of 2^-12, to which the testben
 holds its runs, for channels with independent Gaussian real and imaginary parts of
 unit variance (rows whose norm reaches 8 excluded). Each figure is the largest error
 seen over 20,000 channels at each end of a range, with some margin. The table is no
-bound: rare Gaussian channels exceed it, by over 600 units in F at sqrt(alpha) = 1/32
-and at 1/128, with results still bit-exact to the reference model.
+bound: rare Gaussian channels exceed it, with F errors of over 600 units at
+sqrt(alpha) = 1/32 and at 1/128; the results are still bit-exact to the reference
+model.
 
 ==================  ==================  ==================
 sqrt(alpha)         F, largest error    Qa, largest error

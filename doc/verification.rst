@@ -198,9 +198,9 @@ at most 2^-6. The nulling vector of layer s(k) is F[s(k)][5-k] times the conjuga
 of column 5-k of Qa. It must lie within twice the F bound of sqrt(alpha) times the
 MMSE filter of the channel reduced to the layers not yet detected.
 
-The table gives the errors to which the testbench holds its runs. It is no bound:
-rare Gaussian channels exceed it, by over 600 units in F at ``sqrt_alpha`` = 1/32 and
-at 1/128, so a new seed can fail a run that checks accuracy although the design
+The table gives the errors to which the testbench holds its runs. It is no bound: rare
+Gaussian channels exceed it, with F errors of over 600 units at ``sqrt_alpha`` = 1/32
+and at 1/128, so a new seed can fail a run that checks accuracy although the design
 matches the model.
 
 Mutants and coverage

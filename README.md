@@ -157,12 +157,8 @@ counts them (48 of 48 on every level) beside the timed writes, and fails an exce
 that changes the groups' slacks or whose own paths start at a storage flip-flop or end
 in the write group, each test seen to fail on a bad copy of the constraints on every
 level; the SLVT share is judged on every level's final DEF in `make signoff`, seen to
-fail on a copy just above 32%; DR-58 and DR-59. The documents now state only what the
-block bears out: the accuracy table is the bench's and no bound, the dropped counts add
-up to the packets dropped before the last trailer was built, the latency window
-follows the place of a tone's last beat in the 96-cycle frame, rows close to norm 8 can still
-saturate in fixed point, two rows of "Requests that meet" are completed, and the
-integration guide describes release 1.8 with the delivered layouts' figures.
+fail on a copy just above 32%; DR-58 and DR-59. The integration guide describes
+release 1.8 with the delivered layouts' figures.
 
 Closed in release 1.8: the trial top `qrd_quad` of each level from its hand-off views
 (floorplan from the pins and the data flow with channels sized from the pins, tracks
